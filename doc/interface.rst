@@ -1,0 +1,320 @@
+.. ============================================================================
+   interface.rst : ports, registers and ordering rules of rroi
+   ============================================================================
+
+===================================
+kinnow-rroi Interface Specification
+===================================
+
+1. Ports
+========
+
+The block ``rroi`` has the ports below. All outputs are driven by flip-flops
+and all inputs go first to a flip-flop or register slice. No timing path
+runs from an input port to an output port. The external delay is the maximum
+budget outside the block, and the minimum is 0. Each port is timed with a
+BUFx4 driver of the kit and a 5 fF load.
+
+====================  ====  =====  ============  =========  ==========================================
+Port                  Dir   Width  Clock         External   Function
+====================  ====  =====  ============  =========  ==========================================
+``clk``               in    1                               core clock, 937.5 MHz
+``rst_n``             in    1      asynchronous             core and AXI4 reset, active low
+``ring_clk``          in    1                               ring clock, 100 MHz
+``ring_rst_n``        in    1      asynchronous             ring reset, active low
+``roi_valid``         in    1      ``clk``       380 ps     descriptor valid
+``roi_ready``         out   1      ``clk``       380 ps     descriptor ready
+``roi_data``          in    128    ``clk``       380 ps     descriptor (section 2)
+``axi_arvalid``       out   1      ``clk``       470 ps     read address valid
+``axi_arready``       in    1      ``clk``       470 ps     read address ready
+``axi_araddr``        out   40     ``clk``       470 ps     tile address
+``axi_arlen``         out   8      ``clk``       470 ps     63
+``axi_arsize``        out   3      ``clk``       470 ps     5 (32 bytes)
+``axi_arburst``       out   2      ``clk``       470 ps     1 (INCR)
+``axi_arid``          out   3      ``clk``       470 ps     destination slot
+``axi_arcache``       out   4      ``clk``       470 ps     0011 (normal, non-cacheable, bufferable)
+``axi_arprot``        out   3      ``clk``       470 ps     000
+``axi_rvalid``        in    1      ``clk``       470 ps     read data valid
+``axi_rready``        out   1      ``clk``       470 ps     read data ready
+``axi_rdata``         in    256    ``clk``       470 ps     four pixels of one tile row
+``axi_rresp``         in    2      ``clk``       470 ps     response, non-zero is an error
+``axi_rlast``         in    1      ``clk``       470 ps     last beat of a burst
+``axi_rid``           in    3      ``clk``       470 ps     slot of the beat
+``bin_tvalid``        out   1      ``clk``       420 ps     bin valid
+``bin_tready``        in    1      ``clk``       420 ps     bin ready
+``bin_tdata``         out   64     ``clk``       420 ps     eight INT8 channels
+``bin_tuser``         out   31     ``clk``       420 ps     tag, group, bin index, error (section 4)
+``bin_tlast``         out   1      ``clk``       420 ps     last bin of a pass
+``ring_in_valid``     in    1      ``ring_clk``  4 ns       ring word valid
+``ring_in_data``      in    48     ``ring_clk``  4 ns       ring word (section 5)
+``ring_out_valid``    out   1      ``ring_clk``  4 ns       ring word valid
+``ring_out_data``     out   48     ``ring_clk``  4 ns       ring word
+``scan_en``           in    1      static                   0 in func, 1 in shift
+``scan_in``           in    24     see below     4 ns       chain inputs, shift mode
+``scan_out``          out   24     see below     4 ns       chain outputs, shift mode
+====================  ====  =====  ============  =========  ==========================================
+
+Scan bit 0 belongs to the ``ring_clk`` chain and bits 1 to 23 to ``clk``
+chains. Their delays apply in the shift mode, where both clocks run at 10 ns.
+Each path from ``rst_n`` or ``ring_rst_n`` to its synchronizer is bounded to
+1.0 ns.
+
+2. ROI descriptor
+=================
+
+A descriptor is transferred on a rising ``clk`` edge with ``roi_valid`` and
+``roi_ready`` both high. Once ``roi_valid`` is high, ``roi_data`` must stay
+unchanged and ``roi_valid`` high until the transfer. The fields of ``roi_data``
+are listed below.
+
+=========  ==========  ===================================================
+Bits       Field       Format
+=========  ==========  ===================================================
+15:0       ``cx``      centre x, unsigned Q10.6 pixels
+31:16      ``cy``      centre y, unsigned Q10.6 pixels
+47:32      ``w``       width along the ROI's u axis, unsigned Q10.6
+63:48      ``h``       height along the v axis, unsigned Q10.6
+72:64      ``a``       angle, 2 pi a/512, turning u from +x toward +y
+79:73                  reserved, ignored
+95:80      ``tag``     copied to ``bin_tuser[15:0]``
+127:96                 reserved, ignored
+=========  ==========  ===================================================
+
+Any value of the fields is legal. An ROI whose samples fall outside the map
+yields zero bins, and one that reaches beyond its first 2x2-tile window is
+pooled in full (Specification, section 4.4). ``roi_ready`` is high only when the
+core is out of reset, a map has been applied, no commit is being served and the
+intake has room.
+
+3. AXI4 read master
+===================
+
+The block reads one feature-map tile per burst and has no write channels. The
+constant fields are given in section 1. ``axi_araddr`` is the tile address of
+the Specification, section 3.1. Its bits 10:0 are zero, and no burst crosses a
+4-KiB boundary. ``axi_arid`` is the destination slot. Up to eight
+bursts are outstanding, at most one for each ID, and an ID is reused only after
+the last beat of its previous burst. ``axi_arvalid`` stays high with its
+fields unchanged until ``axi_arready`` is high.
+
+Read data of bursts with different IDs may interleave in any order, and each
+beat is steered by ``axi_rid`` alone. Beats of one ID arrive in order, and the
+slave asserts ``axi_rlast`` on beat 63. Beat k carries row k >> 2 of the tile
+and pixels 4*(k & 3) to 4*(k & 3) + 3, pixel m in ``axi_rdata[64m+63:64m]``.
+``axi_rready`` comes from a flip-flop and is high only while each bank's fill
+buffer can take another beat.
+
+A response other than OKAY on any beat marks the whole tile as errored. Its
+pixels read as zero, each bin that uses one of them carries the error flag,
+and STATUS bit 2 is set (Specification, section 5.4). The burst is still taken
+to its last beat.
+
+``rst_n`` is the reset of this interface. The slave and the interconnect port
+must be reset with it, so that no beat of a burst requested before the reset
+arrives after it.
+
+4. Pooled bin stream
+====================
+
+Each transfer on the AXI4-Stream carries one bin of one pass. ``bin_tdata``
+holds channel c as INT8 in bits 8c+7:8c, and ``bin_tuser`` holds the fields
+below.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+15:0       ROI tag from the descriptor
+23:16      channel group, 0 to groups - 1
+29:24      bin index ``7*by + bx``, 0 to 48
+30         error flag of the bin
+=========  ======================================================
+
+``bin_tlast`` is high on bin 48, the last bin of each pass. The 49 bins of a
+pass leave one after another in index order. Passes leave in the order in which
+the queue hands them out, which groups ROIs of one window and may differ from
+the order of acceptance (Specification, section 6.2). ``bin_tvalid`` comes from
+a flip-flop, and ``bin_tdata``, ``bin_tuser`` and ``bin_tlast`` stay unchanged
+until the transfer. ``bin_tready`` may stay low for any time, and the engine
+stops granting samples while its output FIFO is almost full.
+
+5. Register ring
+================
+
+5.1 Ring word
+-------------
+
+The ring carries 48-bit words with no back-pressure. The fields of a word are
+listed below.
+
+=========  ==========  ===============================================================
+Bits       Field       Values
+=========  ==========  ===============================================================
+47:46      command     00 write, 01 read request, 10 read response, 11 reserved
+45:40      hop         stations still to pass before the addressed one
+39:32      address     register address
+31:0       data        write data, or the register value in a response
+=========  ==========  ===============================================================
+
+5.2 Station
+-----------
+
+A word on ``ring_in_*`` in ring cycle n leaves on ``ring_out_*`` in cycle n+2,
+one cycle after the station registers it. The station acts on each word as
+follows:
+
+==========================  ==========  ============================================================
+Command                     Hop         Action
+==========================  ==========  ============================================================
+write                       0           applied to the register and consumed, ``ring_out_valid``
+                                        low in its slot
+read request                0           replaced by a read response with hop 0, the same address
+                                        and the register value
+write or read request       not 0       forwarded with hop - 1
+read response, reserved     any         forwarded unchanged
+==========================  ==========  ============================================================
+
+The first station after the ring master is reached with hop 0, the second with
+hop 1, and so on. Every word takes the same time through a station, and read
+responses therefore return in the order of their requests.
+
+6. Registers and commit
+=======================
+
+6.1 Register map
+----------------
+
+The registers sit in the ring domain. The map and its reset behaviour are
+listed below. Bits not named read as 0 and ignore writes. Other addresses read
+as 0 and ignore writes.
+
+=====  ============  ======  ==========================================  ==================================
+Addr   Name          Access  Bits                                        Reset
+=====  ============  ======  ==========================================  ==================================
+0x00   ``MAP_SIZE``  RW      [9:0] W - 1, [25:16] H - 1                  none, unknown at power-up
+0x01   ``BASE_LO``   RW      [31:11] base[31:11], [10:0] read 0          none, unknown at power-up
+0x02   ``BASE_HI``   RW      [7:0] base[39:32]                           none, unknown at power-up
+0x03   ``GROUPS``    RW      [7:0] groups - 1                            none, unknown at power-up
+0x04   ``COMMIT``    W, R    write [0] = 1 requests a commit,            pending 0 after ``ring_rst_n``
+                             read [0] commit pending
+0x05   ``STATUS``    R       [0] commit pending, [1] map applied,        [0] 0 after ``ring_rst_n``,
+                             [2] read error seen (sticky)                [1] and [2] 0 after ``rst_n``
+0x06   ``ID``        R       0x524F4901                                  constant
+=====  ============  ======  ==========================================  ==================================
+
+Registers 0x00 to 0x03 are the held configuration. Neither reset changes them,
+so all four must be written after power-up. STATUS bits 1 and 2 are core flags
+seen through two-flop synchronizers, and a read shows them two to three ring
+cycles late. Bit 2 is cleared by an applied commit and by ``rst_n``.
+
+6.2 Commit
+----------
+
+A new map takes effect only through a commit, and each new map needs one,
+even at an unchanged base address. The ring master commits as follows:
+
+1. It writes ``MAP_SIZE``, ``BASE_LO``, ``BASE_HI`` and ``GROUPS``.
+2. It writes ``COMMIT`` with bit 0 set.
+3. It reads ``COMMIT`` or ``STATUS`` until the pending bit is 0.
+4. STATUS bit 1 then tells whether the map is applied.
+
+A commit is pending from the ``COMMIT`` write until the ring has seen the
+core's acknowledge fall, which is the end of the four-phase handshake. While it
+is pending, writes to 0x00 to 0x03 are ignored and a further ``COMMIT`` write
+has no effect. The configuration is thus stable for the core's copy. On seeing
+the request the core stops accepting ROIs, finishes the accepted ROIs and
+their fetches, then copies the configuration, frees all tile slots, sets the map
+applied and raises its acknowledge. The ROI port reopens once the handshake
+ends in the core. The time a commit takes therefore grows with the ROIs already
+accepted.
+
+7. Resets at the ports
+======================
+
+The ports behave as follows around each reset. Both clocks run throughout, and
+the minimum lengths are those of the Specification, section 9.3.
+
+===============================================  ===============================================================
+Event                                            Ports
+===============================================  ===============================================================
+``rst_n`` falls                                  ``roi_ready``, ``axi_arvalid``, ``axi_rready`` and
+                                                 ``bin_tvalid`` are low from the third ``clk`` rising edge on.
+                                                 Inputs of these interfaces are ignored from then on, and a
+                                                 transfer at the first two edges is lost with the core state.
+``rst_n`` rises                                  The four outputs stay low for at least two more cycles.
+                                                 ``roi_ready`` rises only after a commit has been applied, so
+                                                 a descriptor offered in the first cycle after the reset is
+                                                 not taken.
+``ring_rst_n`` low                               ``ring_out_valid`` is low and ring words are dropped.
+``ring_rst_n`` rises                             Words taken at the first two ``ring_clk`` rising edges after
+                                                 the release are dropped, and later words are handled
+                                                 (edge count to be confirmed by the RTL).
+===============================================  ===============================================================
+
+A core reset alone leaves the ring working and its registers unchanged, and a
+pending commit is served when the core is out of reset. After the reset no map
+is applied, and the ring master commits again when STATUS bit 1 reads 0. A ring
+reset alone leaves ROI, AXI4 and stream traffic running with the applied map.
+
+8. Latency and throughput
+=========================
+
+The latency of a bin is the number of ``clk`` cycles from the grant of its last
+sample to the rising edge at which the bin is transferred with ``bin_tready``
+high. It is measured on an ROI whose tiles are all resident and whose quads
+do not conflict (angle 0, 14x14 pixels, which gives steps of one pixel), with
+the engine idle before it and ``bin_tready`` held high. For an ROI accepted at
+edge t0, the first grant falls at t0 + D_FRONT and the last sample of bin b at
+t0 + D_FRONT + 2b + 1. *Placeholder:* D_FRONT is to be confirmed by the RTL.
+
+Throughput is 196 samples per pass times the number of passes, divided by the
+cycles from the first descriptor accepted to the last bin transferred, with
+``bin_tready`` held high. The testbench prints both figures as below.
+
+======================================  =========================================  ==============
+Line                                    Meaning                                    Limit
+======================================  =========================================  ==============
+``FIGURE bin_latency_cycles N``         worst uncontended latency of the run       at most 14
+``FIGURE samples_per_cycle X.XXX``      throughput of the workload run             at least 1.6
+======================================  =========================================  ==============
+
+9. Ordering where requests meet
+===============================
+
+The outcome wherever two requests meet on one address or resource is given
+below. Where the order is free, the table says so.
+
+=========================================  ====================================================================
+Requests                                   Outcome
+=========================================  ====================================================================
+Two quads, one bank, same word             one read serves both
+Two quads, one bank, different words       the older quad is granted and the later waits for a later cycle
+Fill write and quad read, one bank         an urgent fill (8 cycles waiting, or a full buffer) goes first and
+                                           the read waits, otherwise the read goes first and the fill takes
+                                           a later cycle in which the bank is idle
+Two fill writes, one bank                  in buffer order
+Read of a tile still filling               not granted until all 64 beats are written into the banks
+Two passes needing one tile                one fetch, and both read the same slot
+Read data of different IDs                 free order, each beat steered by ``axi_rid``
+Two bins completing                        in index order, at most one a cycle
+Bins of different passes                   all bins of one pass leave before the next pass's
+Commit against ROI traffic                 intake stops, accepted ROIs and fetches finish, then the map is
+                                           applied and the port reopens. ROIs accepted before
+                                           ``roi_ready`` falls use the old map and all their bins leave
+                                           before any bin of a later ROI
+Held-register write, commit pending        ignored
+``COMMIT`` write, commit pending           no effect
+Ring read, commit pending                  returns the held value, which cannot change
+``rst_n`` against transfers                no port of the core accepts a transfer while the core is in reset
+                                           (section 7). Descriptors, bursts and bins in flight are lost
+``ring_rst_n`` against ring words          words are dropped and ``ring_out_valid`` is low
+``ring_rst_n``, commit pending             a commit not yet copied by the core is dropped, one already copied
+                                           stays applied. The master commits again
+``rst_n``, commit pending                  served once the core is out of reset while the ring still
+                                           requests it. Otherwise the handshake ends with no map applied
+                                           (STATUS bit 1 reads 0) and the master commits again
+``rst_n`` and ``ring_rst_n`` together      each acts as it does alone. Afterwards the held registers keep
+                                           their values, no commit is pending and no map is applied
+Later reads of an errored tile             read as zero with the error flag until the slot is replaced or
+                                           invalidated
+Descriptor against a full queue            ``roi_ready`` stays low until an entry leaves
+=========================================  ====================================================================

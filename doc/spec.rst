@@ -1,0 +1,813 @@
+.. ============================================================================
+   spec.rst : specification and plan of the rotated ROI align engine
+   ============================================================================
+
+=========================
+kinnow-rroi Specification
+=========================
+
+1. Design
+=========
+
+1.1 Overview
+------------
+
+kinnow-rroi is the rotated ROI align engine of a detection NPU. It takes ROI
+descriptors from the NMS block, fetches the feature-map tiles that each ROI
+covers over a 256-bit AXI4 read master, samples the ROI on a 7x7 bin grid with
+2x2 bilinear samples per bin, and sends one pooled INT8 vector per bin and
+channel group on a 64-bit AXI4-Stream. Map size, base address and channel-group
+count are set over a daisy-chained register ring.
+
+The block is one flat ASAP7 hard macro with the top module ``rroi``. It holds
+about 52,000 placed standard cells and eight ``fakeram_256x64`` SRAMs. The core
+clock ``clk`` runs at 937.5 MHz and the ring clock ``ring_clk`` at 100 MHz,
+asynchronous to it. The NPU carries two instances, one per detection head.
+
+At eight channels per bank word the engine grants two samples per cycle. One
+ROI in one eight-channel group (a pass) then takes 98 cycles when no bank conflict
+or tile miss stalls it. The ports, the descriptor, the stream and the registers
+are specified in the Interface Specification.
+
+1.2 Data flow
+-------------
+
+The data path runs from ROI intake through setup, the sorted queue, sample
+generation and grant, bank read, crossbar, lanes and bin sums to the output.
+Tile fetch runs beside it and writes the banks. The units are listed below in
+data-flow order, one module each.
+
+================  ====================  ==============================================================
+Unit              Module                Function
+================  ====================  ==============================================================
+ROI intake        ``rroi_intake``       registers the descriptor, drops reserved fields
+Setup             ``rroi_setup``        sine and cosine, step vectors, first sample, window origin
+Sorted queue      ``rroi_queue``        12 set-up ROIs sorted by window, hands out passes
+Sample generator  ``rroi_sampler``      walks bins and samples, forms quad addresses, masks, fractions
+Tile tracker      ``rroi_tiles``        eight slot tags, fetch requests, window residency, pinning
+Bank arbiter      ``rroi_arbiter``      one-cycle grant of two quads and of fill writes
+Tile fetch        ``rroi_fetch``        AXI4 read master, per-bank fill buffers, beat counting
+Feature banks     ``rroi_bank``         wrapper of one ``fakeram_256x64`` (eight instances)
+Crossbar          ``rroi_crossbar``     steers 512 bank bits to 16 channel-sample lanes
+Lanes             ``rroi_lane``         bilinear interpolation of one channel sample (16 instances)
+Bin accumulator   ``rroi_binsum``       exact bin sum, round half to even, saturation
+Output            ``rroi_out``          16-bin FIFO and AXI4-Stream master
+Register ring     ``rroi_ring``         ring station, held configuration, commit crossing
+Wrappers          ``rroi_clock_gate``,  kit clock gate and two-flop synchronizer
+                  ``rroi_sync``
+================  ====================  ==============================================================
+
+The setup unit accepts a new ROI at least every 8 cycles. The queue, slot tags,
+fill buffers and output FIFO are flip-flops, and the quarter-wave table is a
+constant table in logic. No memory other than the eight banks is a macro.
+
+1.3 Targets
+-----------
+
+The block is built to the targets below. The sign-off configuration holds the
+same figures.
+
+=====================================  ===============================================================
+Item                                   Target
+=====================================  ===============================================================
+Core clock ``clk``                     937.5 MHz (1.0667 ns), uncertainty 28 ps setup, 8 ps hold
+Ring clock ``ring_clk``                100 MHz, asynchronous, uncertainty 300 ps setup, 8 ps hold
+Scan shift                             both clocks at 100 MHz
+Corners                                setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+Threshold voltage                      LVT unrestricted, SLVT at most 35% of cells
+Size                                   about 52,000 placed cells, eight 256x64 SRAMs
+Starting utilization                   46%
+Routing layers                         signals M1 to M7, power on M8 and M9
+Static IR drop                         at most 3% per rail, each SRAM at 3 mW
+Latency, grant to port                 at most 14 cycles without contention
+Throughput, sustained workload         at least 1.6 samples per cycle
+=====================================  ===============================================================
+
+The SRAM's Liberty view has a typical corner only. Its timing therefore carries
+a 10% derate, and any timing or power figure that rests on it is an estimate.
+
+2. Number formats and arithmetic
+================================
+
+The model, the RTL and the testbench follow this section bit for bit. Each
+variable below is the raw integer of its fixed-point field. ``>>>`` is an
+arithmetic shift, which is a floor division.
+
+2.1 Formats
+-----------
+
+The formats of the descriptor fields and of the internal values are listed
+below.
+
+=================================  ==========================  ======  ===============================
+Value                              Format                      Bits    Range
+=================================  ==========================  ======  ===============================
+Centre ``cx``, ``cy``              unsigned Q10.6 pixels       16      0 to 1023.984
+Size ``w``, ``h``                  unsigned Q10.6 pixels       16      0 to 1023.984
+Angle ``a``                        binary angle, 2 pi a/512    9       0 to 511
+Sine, cosine                       signed Q1.14                16      -16384 to 16384
+Step length ``sw``, ``sh``         unsigned, 2^-12 pixel       19
+Step vector ``ux uy vx vy``        signed, 2^-16 pixel         24
+Sample position ``x``, ``y``       signed Q13.16               30
+Fraction ``fx``, ``fy``            unsigned, 1/64 pixel        6       0 to 63
+Pixel                              INT8, two's complement      8       -128 to 127
+Sample value ``s``                 signed, 2^-12               20
+Bin sum ``S``                      signed, 2^-14               22
+Bin value                          INT8                        8       -128 to 127
+=================================  ==========================  ======  ===============================
+
+A positive angle turns the ROI's u axis from +x toward +y, with x to the right
+and y down in map coordinates.
+
+2.2 Sine table and decode
+-------------------------
+
+The quarter-wave table holds 128 entries ``T[k] = round(16384 sin(2 pi k/512))``
+for k = 0 to 127. No entry is an exact half. Index 128 is decoded as exactly
+16384 (1.0) and is not stored, because the cosine of the quadrant boundaries
+needs it. With the quadrant ``q = a[8:7]`` and ``k = a[6:0]``, sine and cosine
+are taken as follows.
+
+===  ==============  ==============
+q    sin             cos
+===  ==============  ==============
+0    ``T[k]``        ``T[128-k]``
+1    ``T[128-k]``    ``-T[k]``
+2    ``-T[k]``       ``-T[128-k]``
+3    ``-T[128-k]``   ``T[k]``
+===  ==============  ==============
+
+2.3 Steps and first sample
+--------------------------
+
+The sample pitch is one fourteenth of the ROI size. The constant 4681/65536
+stands for 1/14::
+
+    sw  = (w * 4681) >> 10            sh  = (h * 4681) >> 10
+    ux  = (sw * cos) >>> 10           uy  = (sw * sin) >>> 10
+    vx  = (sh * (-sin)) >>> 10        vy  = (sh * cos) >>> 10
+    p0x = (cx << 10) - ((13 * (ux + vx)) >>> 1)
+    p0y = (cy << 10) - ((13 * (uy + vy)) >>> 1)
+
+The first sample lies 6.5 steps back from the centre along both axes. The
+14x14 samples thus sit at the quarter points of the 7x7 bins.
+
+2.4 Sample positions and fractions
+----------------------------------
+
+Sample (i, j) has column i along u and row j along v, both 0 to 13. Its
+position is exact in 30 bits::
+
+    x = p0x + i*ux + j*vx             y = p0y + i*uy + j*vy
+    X = x >>> 16    fx = x[15:10]     Y = y >>> 16    fy = y[15:10]
+
+Bin (bx, by) has the index ``b = 7*by + bx`` (0 to 48). Its samples 0 to 3 are
+(2bx, 2by), (2bx+1, 2by), (2bx, 2by+1) and (2bx+1, 2by+1).
+
+2.5 Map edges and masks
+-----------------------
+
+The map is W pixels wide and H pixels high, each 1 to 1024. A sample is inside
+when 0 <= X < W and 0 <= Y < H. An outside sample has the value 0 as a whole,
+and nothing is read from the banks for it. An inside sample reads the quad
+p00 = (X, Y), p10 = (X+1, Y), p01 = (X, Y+1) and p11 = (X+1, Y+1). Pixels p10
+and p11 read as zero when X+1 = W, and p01 and p11 read as zero when Y+1 = H.
+These single-pixel masks apply only to an inside sample's missing neighbour,
+at the right and bottom edges, and take the place of the padding pixels that an
+edge tile holds in memory.
+
+2.6 Interpolation and bin value
+-------------------------------
+
+Each channel c of a sample is interpolated in two separable steps, columns
+first. The result is exact::
+
+    top    = p00*(64 - fx) + p10*fx
+    bottom = p01*(64 - fx) + p11*fx
+    s      = top*(64 - fy) + bottom*fy
+
+The bin value is formed from the exact sum of its four samples, divided by
+2^14 with rounding half to even, and saturated to INT8::
+
+    S = s0 + s1 + s2 + s3
+    q = S >>> 14        r = S & 16383
+    q = q + 1  if r > 8192, or if r == 8192 and q is odd
+    q = min(max(q, -128), 127)
+
+That byte is channel c of the bin. Note that the mean of INT8 values lies in
+the INT8 range, and the saturation therefore does not act on legal pixel data.
+It is kept because the requirements call for it.
+
+2.7 Error flag
+--------------
+
+The error flag of a bin is set when some inside sample of the bin has an
+unmasked pixel in a tile whose fetch ended with an error response. Such a pixel
+reads as zero. Outside samples and masked pixels do not set the flag.
+
+3. Feature map, tiles and banks
+===============================
+
+3.1 Memory layout
+-----------------
+
+The feature map is stored as tiles of 16x16 pixels of one eight-channel group.
+A tile is 2 KiB, with pixels in raster order and channel c in byte c of a
+64-bit pixel word. Tiles are stored in raster order and groups one after
+another from the base address, which is 2 KiB aligned. With ``TW = ceil(W/16)``
+and ``TH = ceil(H/16)``, tile (TX, TY) of group g starts at::
+
+    addr = base + ((g*TH + TY)*TW + TX) * 2048
+
+3.2 Fetch
+---------
+
+A fetch is one AXI4 INCR burst of 64 beats of 32 bytes to the tile address, so
+no burst crosses a 4-KiB boundary. The burst's ID is the destination slot.
+Beat k holds row ``ly = k >> 2`` and pixels ``lx = 4*(k & 3) + m`` for m = 0 to
+3, with pixel m in ``rdata[64m+63:64m]``. A tile with TX < 0, TY < 0, TX >= TW
+or TY >= TH is not fetched, because only masked pixels or outside samples
+could fall in it. An edge tile is fetched whole, and its padding pixels are
+masked (section 2.5).
+
+3.3 Bank map
+------------
+
+Pixel (X, Y) of the map, with ``lx = X & 15`` and ``ly = Y & 15``, lies in the
+bank and word below. The slot is the tile's slot in the tracker::
+
+    bank = {lx[1] ^ ly[1], ly[0], lx[0]}
+    word = {slot[2:0], ly[3:1], lx[3:2]}
+
+The map is one to one. Bank and word give back ly[3:1], lx[3:2], ly[0] and
+lx[0], and lx[1] follows from bank[2] and ly[1]. Each bank holds 32 words of
+each of the eight slots, and the eight 256-word banks hold the eight tiles with
+no spare word.
+
+The four pixels of a quad lie in four different banks. X and X+1 differ in bit
+0, as do Y and Y+1, also across a tile boundary. The quad's pixels therefore
+cover the four values of {ly[0], lx[0]} in bank bits 1 and 0.
+
+Two quads one pixel apart along one axis share one column or row of pixels,
+which lie in the same words, and their far pixels differ from the first quad's
+in bit 1 of that axis, which moves them to the other half of the banks. They
+do not conflict. Two quads one pixel apart on a diagonal do conflict, because
+the far corner (X+2, Y+2) flips both lx[1] and ly[1] and so lands in the first
+pixel's bank at another word. No map of eight banks avoids every diagonal
+case. The grant loop handles the remaining conflicts (section 4).
+
+3.4 Fill writes
+---------------
+
+A beat of row ly writes its four pixels m = 0 to 3 into the banks
+``{m[1] ^ ly[1], ly[0], m[0]}``, at word ``{slot, ly[3:1], k[1:0]}``. These are
+four different banks, all with bank[1] = ly[0]. Each bank has a fill
+buffer of at least two entries. ``axi_rready`` is high only while each bank's
+buffer can take one more entry after the beat held in the read slice is pushed,
+because the banks that a beat uses depend on its ID. A fill write takes its bank
+as set out in section 4.2. A slot becomes ready only when all 64 beats of its
+burst have been written into the banks, not when they are buffered.
+
+4. Grant loop
+=============
+
+4.1 Pairing rule
+----------------
+
+The sampler keeps a window of two bins (eight quads) of the current pass. In
+each cycle the arbiter grants up to two quads:
+
+* A is the oldest quad of the window not yet granted. It is granted when its
+  tiles are ready and none of its banks is reserved by an urgent fill.
+* B is the first later quad of the window not yet granted that is resident,
+  uses no reserved bank and does not conflict with A.
+
+Two quads conflict when some pixel class {ly[0], lx[0]} is read by both in one
+bank at different words. Quads that read the same word share one read. B is
+never the last quad still to be granted of the second bin. An outside sample
+needs no bank and no tile and is granted like any other, with the value zero.
+No quad is granted while the output FIFO reports that it is almost full
+(section 7.1). Samples do not pair across passes.
+
+Searching the whole two-bin window finds a partner where no pairing inside one
+bin exists. A 22x22 ROI at 22.5 degrees has bins whose quads start at (4,4),
+(5,4), (3,5) and (5,6). Rows conflict on bank 7, columns on bank 1 and diagonals
+on bank 0. A pairing within the bin would take three cycles a bin (1.33
+samples a cycle). With the two-bin window the spare quad pairs with a quad of
+the next bin. The reference model gives the resulting rate for each case.
+
+4.2 Bank arbitration
+--------------------
+
+Each bank serves one read or one write a cycle. In each cycle the banks are
+assigned in this order:
+
+1. A fill whose head entry has waited 8 or more cycles, or whose buffer is
+   full, is urgent. It reserves its bank, and quads that need that bank wait.
+2. Otherwise a granted read takes the bank.
+3. Otherwise the head of the bank's fill buffer is written.
+
+The arbiter registers the enable, write enable, address and write data of each
+bank. These registers drive the SRAM pins over the whole next cycle, which keeps
+the long wires to the macros outside the loop. The grant loop is one cycle by
+design, because a two-cycle grant halves throughput. The sampler precomputes its next
+state for each of the three outcomes (both quads, A alone, none).
+
+4.3 Ordering guarantees
+-----------------------
+
+The pairing rule gives the following guarantees, which the model and the
+testbench check:
+
+* Samples are granted oldest first, except for the one partner B a cycle.
+* Bins complete in index order, and at most one bin completes in a cycle.
+* The oldest quad is granted as soon as its tiles are ready, no urgent fill
+  holds its banks and the output FIFO has room.
+* A fill becomes urgent after 8 cycles at the head of its buffer, and an urgent
+  fill always takes its bank.
+* All bins of a pass leave before any bin of the next pass.
+
+4.4 Window and window movement
+------------------------------
+
+The window of an ROI is a 2x2 block of tiles. Its origin is taken from the four
+corner samples (i, j in {0, 13}) as ``(Xmin >>> 4, Ymin >>> 4)`` in signed tile
+coordinates. The tracker presents the window as four registered entries, one
+per quadrant, each with a slot, a ready bit and an error bit. The residency
+check is therefore a select by quadrant and not a tag search. A tile outside
+the map is presented as ready with no slot.
+
+At the start of a pass the sampler requests the pass's window. When quad A
+needs a tile outside the presented window, the sampler stalls and requests the
+window whose origin is A's tile ``(X >>> 4, Y >>> 4)``, and the pass goes on
+once that window is resident. Any legal ROI is thus pooled, however far its
+bilinear reach goes. An ROI whose reach fits the first window does not move it.
+
+For example, an ROI at angle 0 centred at (21.9375, 16) and 20 pixels square
+has its first window at tile columns 0 and 1. Its last sample column, at
+x = 31.22, reads pixel column 32 in tile column 2. The window therefore moves to
+origin column 1 for the last sample of each bin row and back to origin column 0
+for the next row. A move waits for its tiles only when they are not resident,
+and the pinning rule (section 5.2) protects only the window in use.
+
+5. Tile slots
+=============
+
+5.1 States
+----------
+
+Each of the eight slots is free, filling or ready, and a ready slot carries an
+error bit. The tag of a slot is its tile's group and position (g, TX, TY). A
+fetch moves a slot from free or ready to filling, and the last bank write of
+its burst moves it to ready.
+
+5.2 Pinning, fetch order and replacement
+----------------------------------------
+
+Only two passes pin slots: the tiles of the window that the current pass has
+requested, and the tiles of the next pass's window, which the queue reports
+ahead. Their eight tiles always fit in the eight slots. The tracker fetches the
+missing tiles of the current window first and then those of the next pass.
+Tiles for later passes are prefetched only into slots that neither pinned
+window needs. The victim is the least recently used slot that is unpinned and
+free or ready. A filling slot is never replaced, so a burst ID is reused only
+after the last beat of its previous burst. A tile that two passes need is
+fetched once and read by both.
+
+5.3 Invalidation
+----------------
+
+An applied commit frees all slots. A commit is applied only when no fetch or
+fill is in flight (section 9.2), and no slot is then filling. A core reset
+frees all slots as well.
+
+5.4 Error outcome
+-----------------
+
+A read response other than OKAY on any beat of a burst marks the slot ready
+with its error bit set, once the last beat has been written. All pixels of
+that slot read as zero, the error flag is set on each bin that used one of its
+unmasked pixels (section 2.7), and the sticky error bit of the status register
+is set. The slot keeps its tag and is used like any ready slot until it is
+replaced or invalidated.
+
+5.5 Model check
+---------------
+
+The slot protocol (fetch, fill, pinning, replacement and invalidation against
+reads in flight) and the grant pipeline are model-checked in Murphi before their
+RTL. The model ``slot_messages`` treats any unexpected message as an error,
+and ``grant_pipeline`` steps the grant loop cycle by cycle with its tables and
+only the stalls and bypasses stated here. Both check ownership, data, order and
+deadlock.
+
+*Placeholder:* the sizes of the models, what each leaves out, what they found
+and the decisions that followed are recorded here after the model runs (see
+runs/).
+
+6. Queue order
+==============
+
+6.1 Window key
+--------------
+
+The queue holds 12 set-up ROIs. Each entry is keyed by its window origin, with
+wx and wy clamped to 0 to 63, as ``key = 64*wy + wx``.
+
+6.2 Batches
+-----------
+
+The queue hands out passes, one ROI in one channel group each. When no batch is
+running, it starts one from the entries whose window equals the last window
+handed out, up to 4 ROIs in arrival order. If there are none, it takes up to 4
+entries of one window with the smallest key at or after the last key, wrapping
+to the smallest key overall. A batch runs group by group, as (r0, g0),
+(r1, g0), and so on, then (r0, g1), so that each group's tiles are fetched once
+for the batch and the next group's tiles are prefetched during the current one.
+An entry leaves the queue after its last group.
+
+6.3 Waiting bound and largest batch
+-----------------------------------
+
+Each entry counts the batches started without it. An entry passed over 8 times
+is taken as the next batch, alone or with the entries of its window, oldest
+first. Every entry older than a waiting entry has been passed over at least as
+often and goes first. At most 8 + 11 = 19 batches therefore start ahead of an
+accepted ROI. The largest batch is 4 ROIs, which is 4G passes for G channel
+groups. An ROI thus waits at most 76G passes before its batch starts.
+
+7. Output and latency
+=====================
+
+7.1 Output stream
+-----------------
+
+Each completed bin is rounded, saturated and written with its tag, group, bin
+index, error flag and last flag into a 16-entry output FIFO, which drives the
+AXI4-Stream from registers. Bins leave in index order within a pass and passes
+leave in the order the queue hands them out, which is not the acceptance order.
+The FIFO reports almost full when 8 or more entries are taken, and grants stop
+then. At most 6 bins can be in the pipeline behind a stopped grant, and the 8
+free entries take them.
+
+7.2 Pipeline
+------------
+
+The stages from the grant are listed below. The grant is decided in cycle G,
+and stage Cn holds its data in cycle G+n.
+
+=========  ================================================================
+Stage      Work
+=========  ================================================================
+G          arbiter decision, registered into the bank command registers
+C1         bank command registers drive the SRAM pins
+C2         SRAM read data registered near the crossbar
+C3         crossbar select into the lane input registers
+C4         column step
+C5         row step
+C6         bin sum
+C7         rounding and saturation
+C8         output FIFO write
+Port       FIFO head register drives ``bin_tdata`` (cycle to be confirmed by
+           the RTL)
+=========  ================================================================
+
+The latency limit is 14 cycles and the plan aims at 11. *Placeholder:* the
+stage count and the latency figure are to be confirmed by the RTL. The latency
+definition and the figure that the testbench prints are given in the Interface
+Specification, section 8.
+
+8. Throughput
+=============
+
+8.1 Bank time
+-------------
+
+A granted quad reads at most four bank words, and a pass at most 784 bank words
+in 98 cycles. At the target of 1.6 samples per cycle a pass has 122.5
+cycles, or 980 bank cycles. That leaves at least 196 bank cycles for fill
+writes, while a new tile needs 256 (32 in each bank). A pass can therefore
+bring in about 0.77 new tile without a stall when each read pair uses all
+eight banks, and more where quads share words or samples fall outside the map.
+
+8.2 AXI budget
+--------------
+
+The read port brings one tile in 64 cycles at one beat a cycle, which is about
+1.9 tiles in a pass of 122.5 cycles. The bank time of section 8.1 is therefore
+the tighter budget. Batches and group order (section 6.2) keep the new-tile
+rate down, and the model computes both budgets for the workload.
+
+8.3 Sustained workload
+----------------------
+
+The workload is fixed here, before any throughput run, and is not changed to
+meet the target. Its parameters are listed below.
+
+=========================  ==================================================================
+Parameter                  Value
+=========================  ==================================================================
+Map                        200 x 120 pixels (13 x 8 tiles), 2 channel groups
+ROIs                       48, in 12 clusters of 4, each centre within 6 pixels of its cluster's
+Cluster centres            on a 4 x 3 grid over the map
+ROI size                   w and h independent, 8 to 28 pixels
+Angles                     spread over all 512 codes, 32 and 64 (22.5 and 45 degrees) included
+Arrival order              raster order of the centres, as the NMS block delivers them
+Memory                     100 cycles from AR handshake to the first beat, then one beat a cycle
+Burst order                in order within a burst, bursts returned in AR order
+Output                     ``bin_tready`` held high
+Generator                  model/workload.py, fixed linear-congruential sequence, seed 1
+=========================  ==================================================================
+
+The generator writes the descriptors to tests/cases/workload_rois.hex and the
+expected bins to tests/cases/workload_bins.hex. Each test memory, in the
+testbench and the model alike, holds byte c of pixel (x, y) in group g as
+``(x*7 + y*13 + c*29 + g*53 + ((x ^ y) & 15)*3) & 255``, read as INT8. This
+holds for padding pixels too, so that masking is tested. Throughput is defined
+in the Interface Specification, section 8.
+
+8.4 Figures
+-----------
+
+*Placeholder:* the model's throughput, new-tile rate and fill-stall cycles for
+the workload are recorded here once model/throughput.py has run (see runs/).
+
+*Placeholder:* the workload run sets the measured throughput (see runs/).
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+The two clock domains are listed below.
+
+============  =========  ===============  ====================================================
+Clock         Func       Shift            Domain
+============  =========  ===============  ====================================================
+``clk``       1.0667 ns  10 ns            all units but the ring station
+``ring_clk``  10 ns      10 ns            ring station and the held configuration registers
+============  =========  ===============  ====================================================
+
+``clk`` is the LPDDR5X-7500 command clock, which also clocks the NPU memory
+fabric. ``ring_clk`` is asynchronous to it in both modes.
+
+9.2 Crossings
+-------------
+
+Configuration crosses to the core by a four-phase commit handshake. The ring
+raises a request, which the core samples through ``rroi_sync``. The core
+raises ``commit_hold``, which stops ROI intake, and waits until the engine is
+idle: no ROI, pass, sample, fetch or fill is in flight, though the output FIFO
+may still hold bins. In one cycle the core then copies the held registers,
+derives TW and TH, frees all slots, marks the map applied, clears the sticky
+error bit and raises an acknowledge. The ring samples the acknowledge through
+a synchronizer and drops the request, and the core then drops the
+acknowledge and ``commit_hold``. The copy is a qualified crossing, because the
+held registers cannot be written while a commit is pending (Interface
+Specification, section 6). The core copies only in a cycle in which it still
+sees the request. If the request falls first, the core drops ``commit_hold``
+without copying.
+
+The map-applied and error bits cross back to the ring each through a separate
+two-flop synchronizer. Each path between the domains, and each path from an
+asynchronous reset input, is bounded to 1.0 ns, which is less than one core
+period.
+
+9.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are active-low asynchronous inputs. Each is
+synchronized in its own domain by two stages and then pipelined to the units.
+All other flip-flops are reset synchronously, because the kit's scan flip-flops
+have no asynchronous reset, and pure data behind a valid bit has no reset. Both
+clocks must run during either reset. Each reset's minimum length covers its
+pipeline and the other domain's synchronizer, so that the other domain sees
+each handshake signal that the reset clears. The effect of each reset alone is
+given below.
+
+================  ==========================  ==================================================================
+Reset             Minimum low time            Effect
+================  ==========================  ==================================================================
+``rst_n``         8 ``clk`` cycles and 3      clears the core: queue, passes, slots (all free), fetch state,
+                  ``ring_clk`` cycles, which  fill buffers, output FIFO, map applied, sticky error and the
+                  is 32 ``clk`` cycles in     commit acknowledge. Bins in the FIFO are lost. It is also the
+                  the func mode               reset of the AXI4 interface. The ring keeps its registers, and a
+                                              pending commit is served once the core is out of reset.
+``ring_rst_n``    4 ``ring_clk`` cycles       clears the station and the ring side of the commit handshake.
+                                              The held registers are unchanged. The core keeps its
+                                              configuration and its traffic. A commit that the core has not
+                                              copied is dropped, and one already copied stays applied.
+================  ==========================  ==================================================================
+
+While a domain is in reset its ports are quiet. ``roi_ready``,
+``axi_arvalid``, ``axi_rready`` and ``bin_tvalid`` are low from the third
+``clk`` rising edge after ``rst_n`` falls until at least two cycles after it
+rises, and ``roi_ready`` stays low until a commit is applied after the reset.
+``ring_out_valid`` is low and incoming ring words are dropped while the station
+is in reset. The cycle counts seen at the ports are given in the Interface
+Specification, section 7.
+
+9.4 Modes
+---------
+
+The block has two timing modes. In ``func``, ``clk`` runs at 1.0667 ns,
+``ring_clk`` at 10 ns and ``scan_en`` is held at 0. In ``shift``, both clocks
+run at 10 ns and ``scan_en`` is held at 1.
+
+9.5 Scan
+--------
+
+All flip-flops are scanned. There are 24 chains, each with a ``scan_in`` and a
+``scan_out`` bit. Chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 23
+the ``clk`` flip-flops. Each chain has at most 600 flip-flops, which limits the
+core domain to 13,800. Scan flip-flops are swapped in after the floorplan, and
+the chains are stitched by location after the first global placement. No chain
+ends on a synchronizer's first stage. The RTL ties ``scan_out`` low.
+
+*Placeholder:* the first synthesis sets the flip-flop count of each domain and
+the chain lengths (see runs/).
+
+9.6 Clock gating
+----------------
+
+Each register group of 8 or more bits that loads under an enable (a pipeline
+stage with a valid, a FIFO entry, a configuration register) is clocked through
+``rroi_clock_gate``, which wraps the kit's integrated clock gate. Its test enable
+is ``scan_en``, which opens the gates during shift. A gated register with a
+synchronous reset includes the reset in its gate enable.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is an L. Its bounding rectangle is 1.4 times as wide as it is high,
+and its upper-right quarter is notched out for the NMS block. The area follows
+from 46% utilization of the L-shaped core by standard cells after scan insertion
+and the eight macros. The first estimate uses about 6,500 um2 of cells (52,000
+cells) and 5,620 um2 of macros (eight of 16.72 x 42.0 um). The derivation is
+given below.
+
+=====================================  =========================================
+Quantity                               Estimate
+=====================================  =========================================
+Cells and macros                       6,500 + 5,620 = 12,120 um2
+L area at 46%                          12,120 / 0.46 = 26,350 um2
+Bounding rectangle (4/3 of the L)      35,130 um2
+Height, sqrt(35,130 / 1.4)             158.4 um
+Width, 1.4 x height                    221.8 um
+Notch (upper-right quarter)            110.9 x 79.2 um
+Left leg                               110.9 um wide, 158.4 um high
+Lower leg                              221.8 um wide, 79.2 um high
+=====================================  =========================================
+
+These figures are an estimate, to be replaced by the first synthesis.
+*Placeholder:* the first synthesis sets the cell area and the outline (see
+runs/). The outline is snapped to the placement grid (0.054 um sites in rows of
+0.27 um). The notch is outside the block and holds no rows, straps or wires.
+
+10.2 Pin edges
+--------------
+
+The interfaces are placed on the edges below, which face their partner blocks.
+
+=================================  ============================================
+Interface                          Edge
+=================================  ============================================
+ROI descriptors (``roi_``)         both inner edges of the notch
+AXI4 read master (``axi_``)        south edge
+Pooled bins (``bin_``)             east edge of the lower leg
+Register ring (``ring_``)          west edge
+Scan (``scan_``)                   west edge
+``clk``, ``rst_n``                 inner corner of the notch
+=================================  ============================================
+
+10.3 Macros
+-----------
+
+The macros stand upright (42.0 um edge vertical) in two rows. Banks 0 to 3 form
+a row across the left leg, above the level of the inner corner, and banks 4 to 7
+a row along the lower leg, east of the corner. A row of four with 10 um between
+macros is 96.9 um long and fits each 110.9 um leg. Each macro's pin edge faces
+toward the inner corner, east in the left leg (orientation MY) and west in the
+lower leg (orientation R0). The channels between macros carry the pin wires. No
+standard cell is placed within 2 um of a macro.
+
+10.4 Unit regions
+-----------------
+
+The units start in the regions below. The congestion map and the worst paths
+decide the final placement.
+
+=======================================  =============================================================
+Units                                    Region
+=======================================  =============================================================
+Crossbar, lanes, bin sums                around the inner corner, between the two macro rows
+Intake, setup, queue, sampler, arbiter   along the notch's inner edges, next to the ROI pins and the corner
+Tile tracker                             beside the arbiter
+Tile fetch                               south edge under the inner corner
+Output                                   east edge of the lower leg
+Ring station, held configuration         west edge
+=======================================  =============================================================
+
+11. Power
+=========
+
+11.1 Supplies and layers
+------------------------
+
+The supplies are ``VDD`` and ``VSS``. The grid layers are listed below.
+
+=========  ================================================================
+Layers     Use
+=========  ================================================================
+M1, M2     standard-cell rails
+M5, M6     straps, M5 crossing the SRAMs' M4 supply pins
+M8, M9     mesh, fed from the NPU's bumps
+M1 to M7   signal routing (no signal above M7)
+=========  ================================================================
+
+*Placeholder:* the first IR-drop run sets the M5 and M6 strap pitch (see
+runs/).
+
+11.2 IR drop and feed points
+----------------------------
+
+Static IR drop is at most 3% of the supply on each rail, at the workload's
+power with each SRAM taken at 3 mW. The limit covers the block's grid from
+its M9 feed points to the cell rails. The drop of the package and bumps is the
+chip's. The analysis assumes bumps on a 50 um pitch on M9 over the block,
+alternating VDD and VSS in a checkerboard, and each bump feeds the nearest M9
+strap of its net. M9 straps run in VDD and VSS pairs under each bump column,
+so that each bump lands on a strap of its net. With the estimated outline the
+bumps sit at (25 + 50i, 25 + 50j) um for i = 0 to 3 and j = 0 to 2, less the two
+over the notch. That leaves 5 VDD bumps (i + j even) and 5 VSS bumps.
+
+*Placeholder:* the first power run sets the workload power (see runs/).
+
+12. Sizing parameter
+====================
+
+``CHANNELS``, the number of channels per bank word, sizes the block. It is 8 as
+planned, and 4 and 16 are also accepted, because the kit has 256x32, 256x64 and
+256x128 macros. The sizes that follow from it are listed below.
+
+==========================  ============  ============  ============
+Item                        4             8             16
+==========================  ============  ============  ============
+Bank macro                  256x32        256x64        256x128
+Lanes (2 x CHANNELS)        8             16            32
+Crossbar width (bits)       256           512           1024
+Tile (bytes)                1,024         2,048         4,096
+Beats per tile              32            64            128
+Output beats per bin        half a beat   1             2
+==========================  ============  ============  ============
+
+At four channels a bin fills the low half of a beat. At sixteen the fetch time
+per sample doubles, and that value is taken only where the model shows that the
+workload still meets its throughput. The first synthesis counts the cells, and
+``CHANNELS`` is then set to the accepted value that comes nearest 52,000 placed
+cells. The planned split at eight channels is about 16,000 cells in the lanes,
+5,000 each in the crossbar and the queue, 4,000 each in setup, sampler and grant
+with the tracker, 3,000 in fetch, 3,000 in bin sums and output and 1,500 in the
+ring, with about 15% more for scan, clock-tree and repair buffers.
+
+*Placeholder:* the first synthesis sets the cell count and the value of
+``CHANNELS`` (see runs/).
+
+13. Verification
+================
+
+A Python reference model (model/) is bit-exact for the pooled values and gives
+the throughput of the workload. The self-checking top-level testbench is written
+from this specification by an author other than the RTL's. Its runs are listed
+below by name.
+
+========================  ==========================================================================
+Run                       Covers
+========================  ==========================================================================
+``test=workload``         sustained workload, throughput and latency figures, activity for power
+``test=random,seed=1``    random ROIs over every quadrant, all four map edges, outside samples,
+                          map sizes that are not multiples of 16
+``test=angles``           angle codes 0, 127, 128, 129, 255, 256, 383, 384 and 511, conflict ROIs
+                          at 22.5 and 45 degrees, reach past the first window, oversize ROIs
+``test=edges``            map 100 pixels wide, samples over each edge, outside samples, uniform map
+``test=backpressure``     random ``bin_tready``, full output FIFO, sampler stall
+``test=memory``           long and random memory latency, bursts interleaved by ID, short ROIs
+                          that retire while fills run
+``test=errors``           error responses, per-bin error flag, zero pixels, sticky status
+``test=ring``             register access, hop addressing, read responses, writes during a commit,
+                          one ROI on two maps at one base, commit while ROIs are queued
+``test=reset_core``       ``rst_n`` alone in mid-traffic at the minimum length, access right after,
+                          core reset during a fill
+``test=reset_ring``       ``ring_rst_n`` alone in mid-traffic and in each cycle of the handshake
+``test=reset_both``       both resets together at the minimum length, then traffic
+``test=groups``           four channel groups, three disjoint windows in a row, full queue,
+                          starvation bound
+========================  ==========================================================================
+
+``make model`` runs the Murphi models ``slot_messages`` and ``grant_pipeline``
+(section 5.5) outside CI, and each counterexample becomes a testbench case.
+model/throughput.py computes the budgets of section 8 for the workload.
