@@ -1,0 +1,17 @@
+# ============================================================================
+# rroi_shift.sdc : scan shift mode of rroi
+# ============================================================================
+
+# ---------------------------------------------------------------- mode settings
+set core_period            10000
+set core_setup_uncertainty 300
+set core_hold_uncertainty  8
+set ring_period            10000
+set ring_setup_uncertainty 300
+set ring_hold_uncertainty  8
+set scan_enable            1
+
+# The tester drives scan_in and samples scan_out with 40% of the shift period.
+set scan_budget            4000
+
+source [file join [file dirname [info script]] rroi_common.sdc]
