@@ -86,10 +86,10 @@ set_input_delay  {*}$ring_edge -min 0    $ring_in
 set_output_delay {*}$ring_edge -max 4000 $ring_out
 set_output_delay {*}$ring_edge -min 0    $ring_out
 
-# Scan chains: chain 0 holds the ring_clk flip-flops, chains 1 to 23 the clk ones
+# Scan chains: chain 0 holds the ring_clk flip-flops, chains 1 to 31 the clk ones
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 1} {$chain < 24} {incr chain} {
+for {set chain 1} {$chain < 32} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }

@@ -103,9 +103,9 @@ run sets the block's power (see runs/).
 7. Scan
 =======
 
-The block has 24 scan chains, with ``scan_in[23:0]``, ``scan_out[23:0]`` and
+The block has 32 scan chains, with ``scan_in[31:0]``, ``scan_out[31:0]`` and
 ``scan_en`` on the west edge. Chain 0 is clocked by ``ring_clk`` and chains 1
-to 23 by ``clk``. Each chain holds at most 600 flip-flops. Shift runs both
+to 31 by ``clk``. Each chain holds at most 600 flip-flops. Shift runs both
 clocks at 100 MHz with ``scan_en`` at 1. ``scan_en`` is 0 in functional
 operation and also opens the block's clock gates during shift.
 

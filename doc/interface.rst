@@ -50,11 +50,11 @@ Port                  Dir   Width  Clock         External   Function
 ``ring_out_valid``    out   1      ``ring_clk``  4 ns       ring word valid
 ``ring_out_data``     out   48     ``ring_clk``  4 ns       ring word
 ``scan_en``           in    1      static                   0 in func, 1 in shift
-``scan_in``           in    24     see below     4 ns       chain inputs, shift mode
-``scan_out``          out   24     see below     4 ns       chain outputs, shift mode
+``scan_in``           in    32     see below     4 ns       chain inputs, shift mode
+``scan_out``          out   32     see below     4 ns       chain outputs, shift mode
 ====================  ====  =====  ============  =========  ==========================================
 
-Scan bit 0 belongs to the ``ring_clk`` chain and bits 1 to 23 to ``clk``
+Scan bit 0 belongs to the ``ring_clk`` chain and bits 1 to 31 to ``clk``
 chains. Their delays apply in the shift mode, where both clocks run at 10 ns.
 Each path from ``rst_n`` or ``ring_rst_n`` to its synchronizer is bounded to
 1.0 ns.

@@ -618,10 +618,12 @@ run at 10 ns and ``scan_en`` is held at 1.
 9.5 Scan
 --------
 
-All flip-flops are scanned. There are 24 chains, each with a ``scan_in`` and a
-``scan_out`` bit. Chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 23
+All flip-flops are scanned. There are 32 chains, each with a ``scan_in`` and a
+``scan_out`` bit. Chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 31
 the ``clk`` flip-flops. Each chain has at most 600 flip-flops, which limits the
-core domain to 13,800. Scan flip-flops are swapped in after the floorplan, and
+core domain to 18,600. The first synthesis gave about 13,850 core flip-flops,
+more than the 13,800 that 23 core chains would take, so the port count was
+raised from 24 to 32 before the RTL froze. Scan flip-flops are swapped in after the floorplan, and
 the chains are stitched by location after the first global placement. No chain
 ends on a synchronizer's first stage. The RTL ties ``scan_out`` low.
 

@@ -120,10 +120,10 @@ foreach inst $flops {
 }
 
 # ---------------------------------------------------------------- chains
-# Chain 0 holds the ring_clk flip-flops; chains 1 to 23 share the clk ones
+# Chain 0 holds the ring_clk flip-flops; chains 1 to 31 share the clk ones
 # evenly. A chain over the limit is stitched all the same and reported, so
 # that the floorplan check shows it with the rest.
-set chain_count 24
+set chain_count 32
 set longest     600
 set core_chains [expr {$chain_count - 1}]
 set per_chain   [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]

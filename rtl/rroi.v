@@ -41,15 +41,15 @@ module rroi (
 
     input  wire         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [23:0]  scan_in,
+    input  wire [31:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [23:0]  scan_out
+    output wire [31:0]  scan_out
 );
 
     localparam CHANNELS = 8;
 
     // Scan chains are stitched in the layout flow.
-    assign scan_out = 24'd0;
+    assign scan_out = 32'd0;
 
     // ------------------------------------------------------------------------
     // Resets

@@ -340,7 +340,7 @@ set clock_problems {}
 set end_problems {}
 set on_chain [dict create]
 set longest 0
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < 32} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         lappend chain_problems "scan_in\[$chain\] missing"
@@ -386,7 +386,7 @@ foreach inst $flops {
         lappend chain_problems "[$inst getName] on no chain"
     }
 }
-verdict "24 chains from scan_in to scan_out, every flip-flop on one" $chain_problems
+verdict "32 chains from scan_in to scan_out, every flip-flop on one" $chain_problems
 verdict "chains of 600 flip-flops or fewer (longest $longest)" $length_problems
 verdict "one clock per chain, ring_clk on chain 0" $clock_problems
 verdict "no chain ends on a first synchronizer stage" $end_problems
