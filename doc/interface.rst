@@ -237,9 +237,9 @@ the minimum lengths are those of the Specification, section 9.3.
 Event                                            Ports
 ===============================================  ===============================================================
 ``rst_n`` falls                                  ``roi_ready``, ``axi_arvalid``, ``axi_rready`` and
-                                                 ``bin_tvalid`` are low from the third ``clk`` rising edge on.
+                                                 ``bin_tvalid`` are low from the fourth ``clk`` rising edge on.
                                                  Inputs of these interfaces are ignored from then on, and a
-                                                 transfer at the first two edges is lost with the core state.
+                                                 transfer at the first three edges is lost with the core state.
 ``rst_n`` rises                                  The four outputs stay low for at least two more cycles.
                                                  ``roi_ready`` rises only after a commit has been applied, so
                                                  a descriptor offered in the first cycle after the reset is

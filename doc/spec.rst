@@ -601,7 +601,7 @@ Reset             Minimum low time            Effect
 ================  ==========================  ==================================================================
 
 While a domain is in reset its ports are quiet. ``roi_ready``,
-``axi_arvalid``, ``axi_rready`` and ``bin_tvalid`` are low from the third
+``axi_arvalid``, ``axi_rready`` and ``bin_tvalid`` are low from the fourth
 ``clk`` rising edge after ``rst_n`` falls until at least two cycles after it
 rises, and ``roi_ready`` stays low until a commit is applied after the reset.
 ``ring_out_valid`` is low and incoming ring words are dropped while the station

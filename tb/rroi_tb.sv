@@ -1,0 +1,1360 @@
+// ============================================================================
+// rroi_tb.sv : self-checking top-level testbench of rroi
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rroi_tb;
+
+  import rroi_tb_reference::*;
+
+  // Front-end delay, cycles from ROI acceptance to its first grant
+  localparam int  D_FRONT        = 10;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real WATCHDOG_NS    = 400000.0;
+
+  localparam logic [7:0]  REGISTER_MAP_SIZE = 8'h00;
+  localparam logic [7:0]  REGISTER_BASE_LO  = 8'h01;
+  localparam logic [7:0]  REGISTER_BASE_HI  = 8'h02;
+  localparam logic [7:0]  REGISTER_GROUPS   = 8'h03;
+  localparam logic [7:0]  REGISTER_COMMIT   = 8'h04;
+  localparam logic [7:0]  REGISTER_STATUS   = 8'h05;
+  localparam logic [7:0]  REGISTER_ID       = 8'h06;
+  localparam logic [31:0] ID_VALUE          = 32'h524F_4901;
+
+  localparam logic [1:0]  COMMAND_WRITE     = 2'b00;
+  localparam logic [1:0]  COMMAND_READ      = 2'b01;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real period_ns = 1.0667;
+
+  logic         clk            = 0;
+  logic         ring_clk       = 0;
+  logic         rst_n          = 0;
+  logic         ring_rst_n     = 0;
+  logic         scan_en        = 0;
+  logic [31:0]  scan_in        = '0;
+  logic [31:0]  scan_out;
+
+  logic         roi_valid      = 0;
+  logic         roi_ready;
+  logic [127:0] roi_data       = '0;
+
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [2:0]   axi_arid;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [2:0]   axi_rid;
+
+  logic         bin_tvalid;
+  logic         bin_tready;
+  logic [63:0]  bin_tdata;
+  logic [30:0]  bin_tuser;
+  logic         bin_tlast;
+
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0667;
+    forever
+      #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ring clock offset keeps its edges away from the core's
+  initial begin
+    #0.37;
+    forever
+      #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    rroi_tb_reference::cycle++;
+
+  // ==========================================================================
+  // Design and bench models
+  // ==========================================================================
+
+  rroi dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .roi_valid      (roi_valid),
+    .roi_ready      (roi_ready),
+    .roi_data       (roi_data),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_arid       (axi_arid),
+    .axi_arcache    (axi_arcache),
+    .axi_arprot     (axi_arprot),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_rid        (axi_rid),
+    .bin_tvalid     (bin_tvalid),
+    .bin_tready     (bin_tready),
+    .bin_tdata      (bin_tdata),
+    .bin_tuser      (bin_tuser),
+    .bin_tlast      (bin_tlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  rroi_tb_memory u_memory (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arid    (axi_arid),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rid     (axi_rid)
+  );
+
+  rroi_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  rroi_tb_scoreboard u_scoreboard (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .bin_tvalid (bin_tvalid),
+    .bin_tready (bin_tready),
+    .bin_tdata  (bin_tdata),
+    .bin_tuser  (bin_tuser),
+    .bin_tlast  (bin_tlast)
+  );
+
+  // ==========================================================================
+  // Core reset window
+  // ==========================================================================
+
+  // Ready and valid outputs must be low from the fourth rising edge after
+  // rst_n falls until two edges after it rises.
+  localparam int QUIET_AFTER_FALL = 4;
+  localparam int QUIET_AFTER_RISE = 2;
+
+  bit core_high       = 0;
+  int core_low_edges  = 0;
+  int core_high_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_high) begin
+        core_high      = 0;
+        core_low_edges = 0;
+      end
+      core_low_edges++;
+    end
+    else begin
+      if (!core_high) begin
+        core_high       = 1;
+        core_high_edges = 0;
+      end
+      core_high_edges++;
+    end
+  end
+
+  // the first few are printed, every one counts
+  int quiet_failures = 0;
+
+  always @(negedge clk) begin
+    bit quiet;
+    if (!rst_n)
+      quiet = !core_high && core_low_edges >= QUIET_AFTER_FALL;
+    else
+      quiet = !core_high || core_high_edges < QUIET_AFTER_RISE;
+    if (quiet && (roi_ready || axi_arvalid || axi_rready || bin_tvalid)) begin
+      quiet_failures++;
+      if (quiet_failures <= 3)
+        fail($sformatf("core reset: roi_ready %0d axi_arvalid %0d axi_rready %0d bin_tvalid %0d after rising edge %0d since rst_n %s",
+                       roi_ready, axi_arvalid, axi_rready, bin_tvalid,
+                       rst_n ? (core_high ? core_high_edges : 0) : core_low_edges, rst_n ? "rose" : "fell"));
+      else
+        rroi_tb_reference::failures++;
+    end
+  end
+
+  // no ROI before the first map is committed
+  bit commit_requested = 0;
+
+  always @(negedge clk)
+    if (!commit_requested && core_high && roi_ready)
+      fail("roi_ready high before any map was committed");
+
+  // ==========================================================================
+  // ROI driver
+  // ==========================================================================
+
+  // Every bench process drives and samples on the falling clock edge. No
+  // rising-edge flop of the design, gated or not, can then race the bench.
+
+  logic [127:0]    pending_descriptor [$];
+  int              pending_map        [$];
+  logic [127:0]    offered_descriptor = '0;
+  int              offered_map        = 0;
+  bit              roi_taken          = 0;
+  int              roi_gap_maximum    = 0;
+  int              roi_gap_left       = 0;
+  int              rois_accepted      = 0;
+  longint          accept_cycle [int];
+  longint unsigned driver_random      = 64'hD6E8_FEB8_6659_FD93;
+
+  always @(negedge clk) begin
+    roi_t roi;
+
+    driver_random = random_next(driver_random);
+    if (roi_taken) begin
+      roi_valid    = 0;
+      roi_taken    = 0;
+      roi_gap_left = (roi_gap_maximum > 0) ? int'(random_output(driver_random) % (roi_gap_maximum + 1)) : 0;
+    end
+
+    // next descriptor, or filler while idle
+    if (!roi_valid) begin
+      if (pending_descriptor.size() > 0 && roi_gap_left == 0) begin
+        offered_descriptor = pending_descriptor.pop_front();
+        offered_map        = pending_map.pop_front();
+        roi_valid          = 1;
+        roi_data           = offered_descriptor;
+      end
+      else begin
+        if (roi_gap_left > 0)
+          roi_gap_left--;
+        roi_data = {4{random_output(driver_random)}};
+      end
+    end
+
+    // transfer at the next rising edge
+    if (roi_valid && roi_ready) begin
+      roi = roi_from_descriptor(offered_descriptor);
+      roi_taken = 1;
+      rois_accepted++;
+      accept_cycle[int'(roi.tag)] = cycle + 1;
+      u_scoreboard.register_roi(rois_accepted, roi, offered_map);
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Common tasks
+  // ==========================================================================
+
+  int next_tag = 1;
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  function automatic logic [15:0] fixed(real value);
+    int raw;
+    raw = $rtoi(value * 64.0 + 0.5);
+    if (raw < 0)
+      raw = 0;
+    if (raw > 65535)
+      raw = 65535;
+    return 16'(raw);
+  endfunction
+
+  function automatic roi_t make_roi_raw(int centre_x, int centre_y, int width, int height, int angle);
+    roi_t roi;
+    roi.centre_x = 16'((centre_x < 0) ? 0 : (centre_x > 65535) ? 65535 : centre_x);
+    roi.centre_y = 16'((centre_y < 0) ? 0 : (centre_y > 65535) ? 65535 : centre_y);
+    roi.width    = 16'(width);
+    roi.height   = 16'(height);
+    roi.angle    = 9'(angle);
+    roi.tag      = 16'(next_tag);
+    next_tag++;
+    return roi;
+  endfunction
+
+  function automatic roi_t make_roi(real centre_x, real centre_y, real width, real height, int angle);
+    return make_roi_raw(int'(fixed(centre_x)), int'(fixed(centre_y)), int'(fixed(width)), int'(fixed(height)), angle);
+  endfunction
+
+  function automatic int pass_key(int tag, int group);
+    return (tag << 8) | group;
+  endfunction
+
+  // reserved descriptor bits carry noise, which the design must ignore
+  task automatic send_roi(roi_t roi, int map);
+    logic [38:0] reserved;
+    reserved = {7'(random_range(0, 127)), 31'(random_range(0, 32'h7FFF_FFFF)), 1'(random_range(0, 1))};
+    pending_descriptor.push_back(roi_descriptor(roi, reserved));
+    pending_map.push_back(map);
+  endtask
+
+  task automatic send_descriptor(logic [127:0] descriptor, int map);
+    pending_descriptor.push_back(descriptor);
+    pending_map.push_back(map);
+  endtask
+
+  task automatic wait_sent(longint limit, string what);
+    longint start;
+    start = cycle;
+    while ((pending_descriptor.size() > 0 || roi_valid) && cycle - start < limit)
+      @(negedge clk);
+    if (pending_descriptor.size() > 0 || roi_valid)
+      fatal($sformatf("%s: %0d ROIs still waiting for roi_ready after %0d cycles", what,
+                      pending_descriptor.size() + roi_valid, limit));
+  endtask
+
+  task automatic drain(longint limit, string what);
+    wait_sent(limit, what);
+    u_scoreboard.wait_drained(limit, what);
+  endtask
+
+  task automatic wait_memory_idle(longint limit, string what);
+    longint start;
+    start = cycle;
+    while (u_memory.outstanding() > 0 && cycle - start < limit)
+      @(negedge clk);
+    if (u_memory.outstanding() > 0)
+      fail($sformatf("%s: %0d bursts unfinished", what, u_memory.outstanding()));
+  endtask
+
+  task automatic wait_fill_in_progress(longint limit);
+    longint start;
+    start = cycle;
+    while (!u_memory.fill_in_progress() && cycle - start < limit)
+      @(negedge clk);
+    if (!u_memory.fill_in_progress())
+      fail("no tile fill in progress to reset into");
+  endtask
+
+  task automatic wait_bins(longint count, longint limit);
+    longint start;
+    longint target;
+    start  = cycle;
+    target = u_scoreboard.bins_seen + count;
+    while (u_scoreboard.bins_seen < target && cycle - start < limit)
+      @(negedge clk);
+    if (u_scoreboard.bins_seen < target)
+      fail($sformatf("fewer than %0d bins within %0d cycles", count, limit));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(int length, bit random_phase);
+    int phase;
+    @(posedge clk);
+    phase = random_range(5, 40) + ((random_range(0, 1) == 1) ? 55 : 0);
+    if (random_phase)
+      #(period_ns * phase / 100.0);
+    else
+      #(period_ns / 4.0);
+    rst_n = 0;
+    repeat (length)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    u_scoreboard.flush();
+    note($sformatf("core reset of %0d cycles released", length));
+  endtask
+
+  task automatic ring_reset(int length);
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    ring_rst_n = 0;
+    repeat (length)
+      @(posedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    ring_rst_n = 1;
+    note($sformatf("ring reset of %0d ring cycles released", length));
+  endtask
+
+  task automatic both_reset(int core_length, int ring_length);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n      = 0;
+    ring_rst_n = 0;
+    fork
+      begin
+        repeat (core_length)
+          @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1;
+        u_scoreboard.flush();
+      end
+      begin
+        repeat (ring_length)
+          @(posedge ring_clk);
+        #(RING_PERIOD_NS / 4.0);
+        ring_rst_n = 1;
+      end
+    join
+    note($sformatf("core reset of %0d cycles and ring reset of %0d ring cycles released", core_length, ring_length));
+  endtask
+
+  task automatic power_up();
+    rst_n      = 0;
+    ring_rst_n = 0;
+    repeat (6)
+      @(posedge ring_clk);
+    #(RING_PERIOD_NS / 4.0);
+    ring_rst_n = 1;
+    u_ring.start_checking();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    u_scoreboard.start_checking();
+    u_ring.idle(6);
+  endtask
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  task automatic write_map_registers(int width, int height, int groups, logic [39:0] base);
+    u_ring.write_register(REGISTER_MAP_SIZE, {6'd0, 10'(height - 1), 6'd0, 10'(width - 1)});
+    u_ring.write_register(REGISTER_BASE_LO, base[31:0]);
+    u_ring.write_register(REGISTER_BASE_HI, {24'd0, base[39:32]});
+    u_ring.write_register(REGISTER_GROUPS, {24'd0, 8'(groups - 1)});
+  endtask
+
+  task automatic commit_and_wait(int limit, string what);
+    logic [31:0] data;
+    bit          answered;
+    int          polls;
+
+    commit_requested = 1;
+    u_ring.write_register(REGISTER_COMMIT, 32'd1);
+    u_ring.idle(2);
+    polls = 0;
+    do begin
+      u_ring.read_register(REGISTER_COMMIT, data, answered);
+      polls++;
+    end while ((!answered || data[0]) && polls < limit);
+    if (!answered || data[0])
+      fatal($sformatf("%s: commit still pending after %0d polls", what, polls));
+  endtask
+
+  task automatic setup_map(int width, int height, int groups, logic [39:0] base, int pattern, output int map);
+    map = add_map(width, height, groups, base, pattern);
+    write_map_registers(width, height, groups, base);
+    commit_and_wait(400, "map commit");
+    note($sformatf("map %0d: %0d x %0d pixels, %0d groups, base %h", map, width, height, groups, base));
+  endtask
+
+  task automatic check_map_registers(int width, int height, int groups, logic [39:0] base, string what);
+    u_ring.read_expect(REGISTER_MAP_SIZE, 32'h03FF_03FF, {6'd0, 10'(height - 1), 6'd0, 10'(width - 1)}, what);
+    u_ring.read_expect(REGISTER_BASE_LO,  32'hFFFF_FFFF, {base[31:11], 11'd0}, what);
+    u_ring.read_expect(REGISTER_BASE_HI,  32'h0000_00FF, {24'd0, base[39:32]}, what);
+    u_ring.read_expect(REGISTER_GROUPS,   32'h0000_00FF, {24'd0, 8'(groups - 1)}, what);
+  endtask
+
+  // ==========================================================================
+  // Queue order for a queue that holds every entry at each decision
+  // ==========================================================================
+
+  function automatic void predict_order(roi_t first, roi_t entries [$], int groups, output int order [$]);
+    int   windows_x [$];
+    int   windows_y [$];
+    int   passed    [$];
+    int   batch     [$];
+    int   last_x;
+    int   last_y;
+    int   last_key;
+    int   chosen_x;
+    int   chosen_y;
+    int   best;
+    int   key;
+    int   window_x;
+    int   window_y;
+    bit   chosen;
+
+    order.delete();
+    for (int group = 0; group < groups; group++)
+      order.push_back(pass_key(int'(first.tag), group));
+    roi_window(first, last_x, last_y);
+    last_key = window_key(last_x, last_y);
+
+    foreach (entries[index]) begin
+      roi_window(entries[index], window_x, window_y);
+      windows_x.push_back(window_x);
+      windows_y.push_back(window_y);
+      passed.push_back(0);
+    end
+
+    while (entries.size() > 0) begin
+      // starved entry, same window, or next key in sweep order
+      best = -1;
+      foreach (entries[index])
+        if (best < 0 && passed[index] >= 8)
+          best = index;
+      if (best < 0)
+        foreach (entries[index])
+          if (best < 0 && windows_x[index] == last_x && windows_y[index] == last_y)
+            best = index;
+      if (best < 0) begin
+        foreach (entries[index]) begin
+          key = window_key(windows_x[index], windows_y[index]);
+          if (key >= last_key && (best < 0 || key < window_key(windows_x[best], windows_y[best])))
+            best = index;
+        end
+        if (best < 0)
+          foreach (entries[index]) begin
+            key = window_key(windows_x[index], windows_y[index]);
+            if (best < 0 || key < window_key(windows_x[best], windows_y[best]))
+              best = index;
+          end
+      end
+      chosen_x = windows_x[best];
+      chosen_y = windows_y[best];
+
+      // up to four of that window, in arrival order
+      batch.delete();
+      foreach (entries[index])
+        if (batch.size() < 4 && windows_x[index] == chosen_x && windows_y[index] == chosen_y)
+          batch.push_back(index);
+      for (int group = 0; group < groups; group++)
+        foreach (batch[position])
+          order.push_back(pass_key(int'(entries[batch[position]].tag), group));
+
+      // the rest were passed over once more
+      for (int index = entries.size() - 1; index >= 0; index--) begin
+        chosen = 0;
+        foreach (batch[position])
+          if (batch[position] == index)
+            chosen = 1;
+        if (chosen) begin
+          entries.delete(index);
+          windows_x.delete(index);
+          windows_y.delete(index);
+          passed.delete(index);
+        end
+        else
+          passed[index]++;
+      end
+      last_x   = chosen_x;
+      last_y   = chosen_y;
+      last_key = window_key(chosen_x, chosen_y);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  logic [127:0] workload_descriptors [0:63];
+
+  task automatic test_workload();
+    int     count;
+    int     references;
+    int     map;
+    int     mismatches;
+    int     first_tag;
+    longint latency;
+    longint worst;
+    longint span;
+    real    rate;
+    roi_t   roi;
+
+    for (int index = 0; index < 64; index++)
+      workload_descriptors[index] = '1;
+    $readmemh("tests/cases/workload_rois.hex", workload_descriptors);
+    count = 0;
+    for (int index = 0; index < 64; index++)
+      if (workload_descriptors[index] != '1)
+        count++;
+    if (count != 48)
+      fail($sformatf("workload file holds %0d ROIs, expected 48", count));
+
+    u_memory.configure(100, 100, 0, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(200, 120, 2, 40'h3A_0004_0000, PATTERN_STANDARD, map);
+
+    // reference bins against the bench's own arithmetic
+    u_scoreboard.load_reference("tests/cases/workload_bins.hex", references);
+    if (references != count * 2 * BINS)
+      fail($sformatf("reference file holds %0d bins, expected %0d", references, count * 2 * BINS));
+    mismatches = 0;
+    for (int index = 0; index < count; index++)
+      mismatches += u_scoreboard.compare_reference(roi_from_descriptor(workload_descriptors[index]), map);
+    note($sformatf("%0d reference bins read, %0d differ from the bench arithmetic", references, mismatches));
+
+    // latency on resident tiles
+    roi     = make_roi(40.0, 40.0, 14.0, 14.0, 0);
+    roi.tag = 16'hFFF0;
+    send_roi(roi, map);
+    drain(20000, "latency warm-up ROI");
+    roi.tag = 16'hFFF1;
+    u_scoreboard.set_probe(pass_key(int'(roi.tag), 0));
+    send_roi(roi, map);
+    drain(20000, "latency ROI");
+    worst = -1000;
+    for (int bin = 0; bin < BINS; bin++) begin
+      latency = u_scoreboard.probe_cycles[bin] - accept_cycle[int'(roi.tag)] - longint'(D_FRONT + 2 * bin + 1);
+      if (latency > worst)
+        worst = latency;
+    end
+    note($sformatf("latency ROI: bins 0 and 48 transferred %0d and %0d cycles after acceptance, D_FRONT taken as %0d",
+                   u_scoreboard.probe_cycles[0] - accept_cycle[int'(roi.tag)],
+                   u_scoreboard.probe_cycles[BINS - 1] - accept_cycle[int'(roi.tag)], D_FRONT));
+    $display("FIGURE bin_latency_cycles %0d", worst);
+
+    // sustained workload from empty slots
+    commit_and_wait(400, "workload commit");
+    first_tag = int'(roi_from_descriptor(workload_descriptors[0]).tag);
+    for (int index = 0; index < count; index++)
+      send_descriptor(workload_descriptors[index], map);
+    drain(200000, "workload");
+
+    span = u_scoreboard.last_transfer_cycle - accept_cycle[first_tag];
+    rate = 196.0 * count * 2 / span;
+    $display("FIGURE samples_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", span);
+  endtask
+
+  // ==========================================================================
+  // Test: random ROIs on random maps
+  // ==========================================================================
+
+  task automatic test_random();
+    int          map;
+    int          width;
+    int          height;
+    int          groups;
+    int          centre_x;
+    int          centre_y;
+    logic [39:0] base;
+    roi_t        roi;
+
+    u_memory.configure(20, 200, 1, 80, 10);
+    u_scoreboard.set_ready(80);
+    roi_gap_maximum = 6;
+
+    for (int round = 0; round < 3; round++) begin
+      // map size never a multiple of 16
+      if (round == 2) begin
+        width  = random_range(3, 15);
+        height = random_range(40, 90);
+      end
+      else begin
+        width  = random_range(17, 400);
+        height = random_range(17, 260);
+      end
+      if (width % 16 == 0)
+        width++;
+      if (height % 16 == 0)
+        height++;
+      groups = random_range(1, 3);
+      base   = {8'(random_range(0, 255)), 21'(random_range(0, 32'h1F_FFFF)), 11'd0};
+      setup_map(width, height, groups, base, (round == 0) ? PATTERN_STANDARD : PATTERN_HASH, map);
+
+      for (int index = 0; index < 14; index++) begin
+        case (index % 7)
+          0, 6: begin
+            centre_x = random_range(0, width * 64);
+            centre_y = random_range(0, height * 64);
+          end
+          1: begin
+            centre_x = random_range(0, 8 * 64);
+            centre_y = random_range(0, height * 64);
+          end
+          2: begin
+            centre_x = random_range((width - 8) * 64, (width + 8) * 64);
+            centre_y = random_range(0, height * 64);
+          end
+          3: begin
+            centre_x = random_range(0, width * 64);
+            centre_y = random_range(0, 8 * 64);
+          end
+          4: begin
+            centre_x = random_range(0, width * 64);
+            centre_y = random_range((height - 8) * 64, (height + 8) * 64);
+          end
+          default: begin
+            centre_x = random_range(0, (width + 40) * 64);
+            centre_y = random_range(0, (height + 40) * 64);
+          end
+        endcase
+        roi = make_roi_raw(centre_x, centre_y, random_range(40, 40 * 64), random_range(40, 40 * 64),
+                           (index % 4) * 128 + random_range(0, 127));
+        send_roi(roi, map);
+      end
+      drain(80000, $sformatf("random round %0d", round));
+    end
+    roi_gap_maximum = 0;
+  endtask
+
+  // ==========================================================================
+  // Test: angle codes, bank conflicts and window moves
+  // ==========================================================================
+
+  task automatic test_angles();
+    int map;
+    int slot;
+    int codes [9] = '{0, 127, 128, 129, 255, 256, 383, 384, 511};
+
+    u_memory.configure(40, 40, 0, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(250, 150, 2, 40'h07_FFE0_0000, PATTERN_STANDARD, map);
+
+    // quadrant boundaries, square and oblong
+    slot = 0;
+    foreach (codes[index]) begin
+      send_roi(make_roi(24.0 + 40.0 * (slot % 6), 24.0 + 36.0 * ((slot / 6) % 4), 14.0, 14.0, codes[index]), map);
+      slot++;
+      send_roi(make_roi(24.5 + 40.0 * (slot % 6), 24.25 + 36.0 * ((slot / 6) % 4), 20.0, 11.5, codes[index]), map);
+      slot++;
+    end
+    drain(60000, "quadrant angles");
+
+    // 22.5 and 45 degree multiples put pairs on diagonal banks
+    for (int step = 1; step < 16; step += 2) begin
+      send_roi(make_roi(30.0 + 12.0 * step, 40.0, 14.0, 14.0, 32 * step), map);
+      send_roi(make_roi(30.0 + 12.0 * step, 100.0, 20.0, 20.0, 32 * step + 32), map);
+    end
+    drain(60000, "conflict angles");
+
+    // reach past the 2x2 window, tile boundaries, oversize
+    send_roi(make_roi(23.41, 40.0, 17.0, 10.0, 0), map);
+    send_roi(make_roi(32.0, 48.0, 14.0, 14.0, 0), map);
+    send_roi(make_roi(47.99, 63.99, 9.0, 9.0, 5), map);
+    send_roi(make_roi(64.0, 64.0, 31.9, 31.9, 0), map);
+    send_roi(make_roi(125.0, 75.0, 100.0, 60.0, 37), map);
+    send_roi(make_roi(125.0, 75.0, 160.0, 100.0, 0), map);
+    send_roi(make_roi(60.0, 60.0, 64.0, 64.0, 64), map);
+    send_roi(make_roi(200.0, 100.0, 40.0, 8.0, 200), map);
+    drain(120000, "window moves");
+  endtask
+
+  // ==========================================================================
+  // Test: map edges
+  // ==========================================================================
+
+  task automatic send_edge_set(int map);
+    real places [16][2] = '{'{0.0, 35.0}, '{2.5, 35.0}, '{99.5, 35.0}, '{100.0, 35.0}, '{98.0, 10.0},
+                            '{50.0, 0.0}, '{50.0, 69.5}, '{50.0, 70.0}, '{0.0, 0.0}, '{100.0, 70.0},
+                            '{99.5, 69.5}, '{104.0, 35.0}, '{150.0, 35.0}, '{300.0, 300.0},
+                            '{50.0, 35.0}, '{96.2, 66.7}};
+    foreach (places[index])
+      send_roi(make_roi(places[index][0], places[index][1], 10.0 + (index % 4) * 3.0, 12.0 + (index % 3) * 2.5,
+                        random_range(0, 511)), map);
+    send_roi(make_roi(50.0, 35.0, 120.0, 90.0, 0), map);
+    send_roi(make_roi(50.0, 35.0, 110.0, 100.0, 21), map);
+  endtask
+
+  task automatic test_edges();
+    int map;
+
+    u_memory.configure(30, 90, 1, 100, 0);
+    u_scoreboard.set_ready(100);
+
+    // uniform map: every unmasked pixel reads 100, padding included
+    setup_map(100, 70, 2, 40'h00_4000_0000, PATTERN_UNIFORM, map);
+    send_edge_set(map);
+    drain(120000, "edges on a uniform map");
+
+    wait_memory_idle(5000, "uniform map");
+    setup_map(100, 70, 2, 40'h00_4000_0000, PATTERN_STANDARD, map);
+    send_edge_set(map);
+    drain(120000, "edges on the standard map");
+  endtask
+
+  // ==========================================================================
+  // Test: stream back-pressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    int map;
+
+    u_memory.configure(60, 60, 0, 100, 0);
+    setup_map(180, 90, 2, 40'h11_0000_0000, PATTERN_STANDARD, map);
+
+    // random ready
+    u_scoreboard.set_ready(50);
+    for (int index = 0; index < 8; index++)
+      send_roi(make_roi(20.0 + 19.0 * index, 30.0 + 5.0 * (index % 3), 12.0, 16.0, 40 * index), map);
+    drain(60000, "random ready");
+
+    // full output FIFO stalls the sampler
+    u_scoreboard.set_ready(100);
+    u_scoreboard.hold_ready_low(900);
+    for (int index = 0; index < 5; index++)
+      send_roi(make_roi(30.0 + 30.0 * index, 60.0, 14.0, 14.0, 64 * index), map);
+    drain(60000, "ready held low");
+
+    // sparse ready, then every other cycle
+    u_scoreboard.set_ready(8);
+    for (int index = 0; index < 2; index++)
+      send_roi(make_roi(60.0 + 50.0 * index, 45.0, 10.0, 10.0, 100 + index), map);
+    drain(100000, "sparse ready");
+    u_scoreboard.set_ready(50);
+    for (int index = 0; index < 4; index++) begin
+      u_scoreboard.hold_ready_low(random_range(20, 200));
+      send_roi(make_roi(150.0 - 30.0 * index, 20.0 + 15.0 * index, 18.0, 9.0, 300 + 7 * index), map);
+    end
+    drain(100000, "bursty ready");
+    u_scoreboard.set_ready(100);
+  endtask
+
+  // ==========================================================================
+  // Test: memory latency, interleaving and short ROIs
+  // ==========================================================================
+
+  task automatic test_memory();
+    int map;
+    int tile_x;
+    int tile_y;
+
+    setup_map(240, 100, 2, 40'h80_0010_0000, PATTERN_STANDARD, map);
+    u_scoreboard.set_ready(100);
+
+    // long random latency, bursts interleaved by ID
+    u_memory.configure(300, 600, 1, 50, 25);
+    for (int index = 0; index < 8; index++)
+      send_roi(make_roi(20.0 + 27.0 * index, 20.0 + 9.0 * index, 16.0, 12.0, random_range(0, 511)), map);
+    drain(150000, "long latency");
+
+    // short ROIs retire while the rest of their window fills
+    u_memory.configure(50, 700, 1, 100, 0);
+    for (int index = 0; index < 20; index++) begin
+      tile_x = random_range(0, 14);
+      tile_y = random_range(0, 6);
+      send_roi(make_roi(16.0 * tile_x + random_range(3, 12), 16.0 * tile_y + random_range(3, 12),
+                        0.5 + random_range(0, 2), 0.5 + random_range(0, 2), random_range(0, 511)), map);
+    end
+    drain(150000, "short ROIs");
+
+    // fast memory
+    u_memory.configure(1, 3, 1, 100, 0);
+    for (int index = 0; index < 6; index++)
+      send_roi(make_roi(200.0 - 31.0 * index, 80.0 - 11.0 * index, 15.0, 15.0, random_range(0, 511)), map);
+    drain(60000, "fast memory");
+    wait_memory_idle(5000, "memory test");
+  endtask
+
+  // ==========================================================================
+  // Test: error responses
+  // ==========================================================================
+
+  task automatic expect_error_status(bit value, string what);
+    u_ring.idle(4);
+    u_ring.read_expect(REGISTER_STATUS, 32'h0000_0004, {29'd0, value, 2'd0}, what);
+  endtask
+
+  task automatic test_errors();
+    int map;
+
+    u_memory.configure(40, 120, 1, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(160, 96, 2, 40'h00_0020_0000, PATTERN_STANDARD, map);
+    set_error_tile(map, 0, 2, 1, -1);
+    set_error_tile(map, 1, 2, 1, 0);
+    set_error_tile(map, 0, 5, 3, 63);
+    set_error_tile(map, 1, 6, 4, 17);
+    expect_error_status(0, "error status after the commit");
+
+    // inside, straddling and beside the failing tiles
+    send_roi(make_roi(40.0, 24.0, 8.0, 8.0, 0), map);
+    send_roi(make_roi(32.0, 24.0, 20.0, 8.0, 0), map);
+    send_roi(make_roi(88.0, 56.0, 14.0, 14.0, 30), map);
+    send_roi(make_roi(104.0, 72.0, 16.0, 16.0, 64), map);
+    send_roi(make_roi(95.5, 63.5, 12.0, 6.0, 140), map);
+    drain(60000, "error tiles");
+    expect_error_status(1, "error status after failing reads");
+
+    // a commit clears the sticky flag
+    commit_and_wait(400, "commit after errors");
+    expect_error_status(0, "error status after a commit");
+    send_roi(make_roi(130.0, 20.0, 12.0, 12.0, 10), map);
+    drain(30000, "clean ROI");
+    expect_error_status(0, "error status after clean reads");
+
+    send_roi(make_roi(37.0, 20.0, 12.0, 12.0, 90), map);
+    drain(30000, "error ROI after commit");
+    expect_error_status(1, "error status after new failing reads");
+  endtask
+
+  // ==========================================================================
+  // Test: ring access and commits
+  // ==========================================================================
+
+  task automatic test_ring();
+    int          map;
+    int          first_map;
+    logic [31:0] value;
+    logic [47:0] word;
+    roi_t        roi;
+
+    u_memory.configure(40, 40, 0, 100, 0);
+    u_scoreboard.set_ready(100);
+
+    // identity and unused addresses
+    u_ring.read_expect(REGISTER_ID, 32'hFFFF_FFFF, ID_VALUE, "ID register");
+    u_ring.read_expect(8'h07, 32'hFFFF_FFFF, 32'd0, "unused address 07");
+    u_ring.read_expect(8'h3F, 32'hFFFF_FFFF, 32'd0, "unused address 3F");
+    u_ring.read_expect(8'hFF, 32'hFFFF_FFFF, 32'd0, "unused address FF");
+
+    // held registers: field widths
+    u_ring.write_register(REGISTER_MAP_SIZE, 32'hFFFF_FFFF);
+    u_ring.write_register(REGISTER_BASE_LO, 32'hFFFF_FFFF);
+    u_ring.write_register(REGISTER_BASE_HI, 32'hFFFF_FFFF);
+    u_ring.write_register(REGISTER_GROUPS, 32'hFFFF_FFFF);
+    u_ring.read_expect(REGISTER_MAP_SIZE, 32'h03FF_03FF, 32'h03FF_03FF, "MAP_SIZE fields");
+    u_ring.read_expect(REGISTER_BASE_LO, 32'hFFFF_FFFF, 32'hFFFF_F800, "BASE_LO fields");
+    u_ring.read_expect(REGISTER_BASE_HI, 32'h0000_00FF, 32'h0000_00FF, "BASE_HI fields");
+    u_ring.read_expect(REGISTER_GROUPS, 32'h0000_00FF, 32'h0000_00FF, "GROUPS fields");
+    for (int index = 0; index < 3; index++) begin
+      value = {31'(random_range(0, 32'h7FFF_FFFF)), 1'(random_range(0, 1))};
+      u_ring.write_register(REGISTER_BASE_LO, value);
+      u_ring.read_expect(REGISTER_BASE_LO, 32'hFFFF_FFFF, {value[31:11], 11'd0}, "BASE_LO random");
+    end
+
+    // write then read on consecutive ring cycles
+    u_ring.send({COMMAND_WRITE, 6'd0, REGISTER_GROUPS, 32'h0000_0042});
+    u_ring.read_expect(REGISTER_GROUPS, 32'h0000_00FF, 32'h0000_0042, "read right after a write");
+
+    // words for other stations pass with one hop fewer
+    u_ring.write_register(REGISTER_GROUPS, 32'h0000_0005, 1);
+    u_ring.write_register(REGISTER_GROUPS, 32'h0000_0006, 63);
+    u_ring.send({COMMAND_READ, 6'd7, REGISTER_ID, 32'h1234_5678});
+    u_ring.send({2'b10, 6'd0, REGISTER_GROUPS, 32'hCAFE_F00D});
+    u_ring.send({2'b10, 6'd3, REGISTER_ID, 32'h0BAD_CAFE});
+    u_ring.send({2'b11, 6'd0, REGISTER_GROUPS, 32'h0000_0009});
+    u_ring.send({2'b11, 6'd9, REGISTER_MAP_SIZE, 32'hFFFF_0000});
+    for (int index = 0; index < 24; index++) begin
+      word[47:46] = 2'(random_range(0, 3));
+      word[45:40] = 6'((word[47:46] < 2) ? random_range(1, 63) : random_range(0, 63));
+      word[39:0]  = {8'(random_range(0, 255)), 31'(random_range(0, 32'h7FFF_FFFF)), 1'(random_range(0, 1))};
+      u_ring.send(word);
+    end
+    u_ring.flush_sends();
+    u_ring.idle(3);
+    u_ring.read_expect(REGISTER_GROUPS, 32'h0000_00FF, 32'h0000_0042, "GROUPS after words for other stations");
+
+    // read-only registers ignore writes
+    u_ring.write_register(REGISTER_ID, 32'h0);
+    u_ring.write_register(REGISTER_STATUS, 32'hFFFF_FFFF);
+    u_ring.write_register(8'h20, 32'hFFFF_FFFF);
+    u_ring.read_expect(REGISTER_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    u_ring.read_expect(8'h20, 32'hFFFF_FFFF, 32'd0, "unused address after a write");
+
+    // first map
+    setup_map(200, 100, 2, 40'h05_5550_0000, PATTERN_STANDARD, first_map);
+    u_ring.read_expect(REGISTER_STATUS, 32'h0000_0007, 32'h0000_0002, "status after the first commit");
+    check_map_registers(200, 100, 2, 40'h05_5550_0000, "held registers after a commit");
+
+    // same ROI on two maps at one base
+    roi = make_roi(61.3, 37.8, 15.0, 13.0, 77);
+    send_roi(roi, first_map);
+    drain(30000, "ROI on the first map");
+    wait_memory_idle(5000, "first map");
+    setup_map(200, 100, 2, 40'h05_5550_0000, PATTERN_SECOND, map);
+    roi.tag = 16'(next_tag);
+    next_tag++;
+    send_roi(roi, map);
+    drain(30000, "same ROI on the second map");
+
+    // commit while ROIs are queued
+    u_memory.configure(400, 500, 1, 100, 0);
+    for (int index = 0; index < 6; index++)
+      send_roi(make_roi(20.0 + 30.0 * index, 30.0 + 10.0 * index, 12.0, 12.0, 50 * index), map);
+    wait_sent(5000, "ROIs before the commit");
+    first_map = map;
+    map = add_map(150, 80, 3, 40'h06_0000_0000, PATTERN_STANDARD);
+    write_map_registers(150, 80, 3, 40'h06_0000_0000);
+    u_ring.write_register(REGISTER_COMMIT, 32'd1);
+    u_ring.idle(2);
+    u_ring.read_expect(REGISTER_COMMIT, 32'h0000_0001, 32'h0000_0001, "commit pending while ROIs run");
+    u_ring.read_expect(REGISTER_STATUS, 32'h0000_0001, 32'h0000_0001, "status pending while ROIs run");
+
+    // held registers are frozen while the commit waits
+    u_ring.write_register(REGISTER_GROUPS, 32'h0000_0000);
+    u_ring.write_register(REGISTER_MAP_SIZE, 32'h0000_0000);
+    u_ring.write_register(REGISTER_BASE_LO, 32'h0000_0000);
+    check_map_registers(150, 80, 3, 40'h06_0000_0000, "held registers while a commit waits");
+
+    // later ROIs take the new map
+    for (int index = 0; index < 4; index++)
+      send_roi(make_roi(20.0 + 33.0 * index, 20.0 + 14.0 * index, 10.0, 14.0, 25 * index), map);
+    commit_and_wait(4000, "commit behind queued ROIs");
+    drain(100000, "ROIs around a commit");
+    check_map_registers(150, 80, 3, 40'h06_0000_0000, "held registers after the commit");
+    u_ring.read_expect(REGISTER_STATUS, 32'h0000_0007, 32'h0000_0002, "status at the end");
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+
+  task automatic send_traffic(int map, int count, int width, int height);
+    for (int index = 0; index < count; index++)
+      send_roi(make_roi(random_range(8, width - 8) + random_range(0, 63) / 64.0,
+                        random_range(8, height - 8) + random_range(0, 63) / 64.0,
+                        random_range(6, 24), random_range(6, 24), random_range(0, 511)), map);
+  endtask
+
+  task automatic test_reset_core();
+    int map;
+    int accepted;
+
+    u_memory.configure(150, 250, 1, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(240, 96, 2, 40'h00_7700_0000, PATTERN_STANDARD, map);
+
+    // reset in a fill with a commit pending, first ROI from the first cycle
+    send_traffic(map, 8, 240, 96);
+    wait_bins(40, 40000);
+    u_ring.write_register(REGISTER_COMMIT, 32'd1);
+    wait_fill_in_progress(20000);
+    pending_descriptor.delete();
+    pending_map.delete();
+    core_reset(8, 0);
+    send_traffic(map, 6, 240, 96);
+    commit_and_wait(4000, "commit held over a core reset");
+    drain(80000, "traffic after a core reset with a pending commit");
+
+    // reset clears the applied map: no ROI until the next commit
+    send_traffic(map, 8, 240, 96);
+    wait_bins(60, 40000);
+    wait_fill_in_progress(20000);
+    pending_descriptor.delete();
+    pending_map.delete();
+    core_reset(8, 0);
+    accepted = rois_accepted;
+    send_traffic(map, 3, 240, 96);
+    wait_cycles(300);
+    if (rois_accepted != accepted)
+      fail("ROI accepted after a core reset before any commit");
+    u_ring.read_expect(REGISTER_STATUS, 32'h0000_0003, 32'h0000_0000, "status after a core reset");
+    check_map_registers(240, 96, 2, 40'h00_7700_0000, "held registers after a core reset");
+    commit_and_wait(400, "commit after a core reset");
+    drain(60000, "traffic after a core reset");
+
+    // reset clears the sticky error flag
+    set_error_tile(map, 0, 1, 1, 5);
+    send_roi(make_roi(24.0, 24.0, 8.0, 8.0, 0), map);
+    drain(30000, "error ROI before a core reset");
+    expect_error_status(1, "error status before a core reset");
+    core_reset(8, 0);
+    expect_error_status(0, "error status after a core reset");
+    commit_and_wait(400, "commit after the error reset");
+
+    // reset in each core cycle of the commit handshake
+    for (int delay = 0; delay < 60; delay += 3) begin
+      u_ring.write_register(REGISTER_COMMIT, 32'd1);
+      wait_cycles(delay);
+      core_reset(8, 0);
+      commit_and_wait(400, $sformatf("commit after a core reset %0d cycles into the handshake", delay));
+      u_ring.read_expect(REGISTER_STATUS, 32'h0000_0003, 32'h0000_0002, "status after the handshake reset");
+      send_traffic(map, 1, 240, 96);
+      drain(20000, "ROI after a handshake reset");
+    end
+
+    // asynchronous reset edge, longer pulse
+    u_memory.configure(20, 400, 1, 70, 20);
+    send_traffic(map, 8, 240, 96);
+    wait_bins(100, 40000);
+    wait_fill_in_progress(20000);
+    pending_descriptor.delete();
+    pending_map.delete();
+    core_reset(21, 1);
+    send_traffic(map, 4, 240, 96);
+    commit_and_wait(400, "commit after an asynchronous core reset");
+    drain(60000, "traffic after an asynchronous core reset");
+  endtask
+
+  // ==========================================================================
+  // Test: ring reset
+  // ==========================================================================
+
+  task automatic test_reset_ring();
+    int map;
+
+    u_memory.configure(80, 120, 1, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(200, 100, 2, 40'h0A_0000_0000, PATTERN_STANDARD, map);
+
+    // mid-traffic, then reads from the first ring cycle after release
+    send_traffic(map, 10, 200, 100);
+    wait_bins(30, 40000);
+    ring_reset(4);
+    for (int index = 0; index < 8; index++)
+      u_ring.send({COMMAND_READ, 6'd0, REGISTER_ID, 32'd0});
+    u_ring.flush_sends();
+    u_ring.idle(4);
+    note($sformatf("%0d of 8 reads answered from the first ring cycle after reset",
+                   u_ring.check_answers(ID_VALUE, "ID read right after a ring reset")));
+    check_map_registers(200, 100, 2, 40'h0A_0000_0000, "held registers after a ring reset");
+    u_ring.read_expect(REGISTER_STATUS, 32'h0000_0003, 32'h0000_0002, "status after a ring reset");
+    drain(80000, "traffic across a ring reset");
+
+    // words sent deep inside a reset are not taken
+    fork
+      ring_reset(12);
+      begin
+        u_ring.idle(6);
+        u_ring.send({COMMAND_WRITE, 6'd0, REGISTER_GROUPS, 32'h0000_0007});
+        u_ring.send({COMMAND_READ, 6'd0, REGISTER_ID, 32'd0});
+        u_ring.send({COMMAND_WRITE, 6'd0, REGISTER_MAP_SIZE, 32'h0000_0000});
+        u_ring.flush_sends();
+      end
+    join
+    u_ring.idle(6);
+    check_map_registers(200, 100, 2, 40'h0A_0000_0000, "held registers after words sent in reset");
+
+    // reset in each ring cycle of the commit handshake
+    for (int delay = 0; delay < 14; delay++) begin
+      if (delay % 2 == 1)
+        send_traffic(map, 2, 200, 100);
+      u_ring.send({COMMAND_WRITE, 6'd0, REGISTER_COMMIT, 32'h0000_0001});
+      u_ring.flush_sends();
+      u_ring.idle(delay);
+      ring_reset(4);
+      u_ring.idle(6);
+      commit_and_wait(4000, $sformatf("commit after a ring reset %0d cycles into the handshake", delay));
+      u_ring.read_expect(REGISTER_STATUS, 32'h0000_0003, 32'h0000_0002, "status after the handshake reset");
+      send_traffic(map, 1, 200, 100);
+    end
+    drain(80000, "traffic across handshake resets");
+    check_map_registers(200, 100, 2, 40'h0A_0000_0000, "held registers at the end");
+  endtask
+
+  // ==========================================================================
+  // Test: both resets
+  // ==========================================================================
+
+  task automatic test_reset_both();
+    int map;
+
+    u_memory.configure(60, 120, 1, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(200, 100, 2, 40'h0B_0000_0000, PATTERN_STANDARD, map);
+
+    // together at the minimum lengths
+    send_traffic(map, 8, 200, 100);
+    wait_bins(50, 40000);
+    wait_fill_in_progress(20000);
+    pending_descriptor.delete();
+    pending_map.delete();
+    both_reset(8, 4);
+    send_traffic(map, 5, 200, 100);
+    for (int index = 0; index < 8; index++)
+      u_ring.send({COMMAND_READ, 6'd0, REGISTER_ID, 32'd0});
+    u_ring.flush_sends();
+    u_ring.idle(4);
+    note($sformatf("%0d of 8 reads answered from the first ring cycle after both resets",
+                   u_ring.check_answers(ID_VALUE, "ID read right after both resets")));
+    u_ring.read_expect(REGISTER_STATUS, 32'h0000_0003, 32'h0000_0000, "status after both resets");
+    check_map_registers(200, 100, 2, 40'h0B_0000_0000, "held registers after both resets");
+    commit_and_wait(400, "commit after both resets");
+    drain(60000, "traffic after both resets");
+
+    // core held longer: the commit waits for it
+    send_traffic(map, 6, 200, 100);
+    wait_bins(40, 40000);
+    pending_descriptor.delete();
+    pending_map.delete();
+    fork
+      both_reset(120, 4);
+      begin
+        u_ring.idle(6);
+        u_ring.write_register(REGISTER_COMMIT, 32'd1);
+      end
+    join
+    send_traffic(map, 4, 200, 100);
+    commit_and_wait(400, "commit issued during a core reset");
+    drain(60000, "traffic after a long core reset");
+
+    // ring held longer
+    send_traffic(map, 6, 200, 100);
+    wait_bins(40, 40000);
+    pending_descriptor.delete();
+    pending_map.delete();
+    both_reset(8, 10);
+    send_traffic(map, 4, 200, 100);
+    u_ring.idle(6);
+    commit_and_wait(400, "commit after a long ring reset");
+    drain(60000, "traffic after a long ring reset");
+  endtask
+
+  // ==========================================================================
+  // Test: channel groups and queue order
+  // ==========================================================================
+
+  localparam int GROUP_TEST_GROUPS = 4;
+
+  function automatic roi_t window_roi(int tile, real offset, int angle);
+    roi_t roi;
+    int   window_x;
+    int   window_y;
+    roi = make_roi(16.0 * tile + 8.0 + offset, 6.0, 6.0 + offset / 2.0, 6.0, angle);
+    roi_window(roi, window_x, window_y);
+    if (window_x != tile || window_y != 0)
+      fail($sformatf("bench ROI meant for window %0d lies in window %0d,%0d", tile, window_x, window_y));
+    return roi;
+  endfunction
+
+  // Every entry is queued behind a stalled first pass before the second
+  // decision, which fixes the order
+  task automatic run_ordered_phase(roi_t first, roi_t entries [$], int map, string what);
+    int order [$];
+
+    commit_and_wait(400, {what, " commit"});
+    u_memory.set_stall(1);
+    send_roi(first, map);
+    wait_sent(2000, what);
+    wait_cycles(200);
+    foreach (entries[index])
+      send_roi(entries[index], map);
+    wait_sent(3000, {what, ": the queue must hold 12 ROIs"});
+    wait_cycles(200);
+    predict_order(first, entries, GROUP_TEST_GROUPS, order);
+    u_scoreboard.expect_order(order);
+    u_memory.set_stall(0);
+    drain(150000, what);
+  endtask
+
+  task automatic test_groups();
+    int   map;
+    int   accepted;
+    roi_t first;
+    roi_t entries [$];
+    int   arrival [11] = '{12, 2, 7, 12, 0, 7, 12, 2, 7, 12, 12};
+
+    u_memory.configure(30, 60, 1, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(320, 12, GROUP_TEST_GROUPS, 40'h00_0800_0000, PATTERN_STANDARD, map);
+
+    // starvation: the entry behind the sweep is taken after eight batches
+    first = window_roi(8, 0.0, 0);
+    entries.delete();
+    entries.push_back(window_roi(3, 0.5, 0));
+    for (int tile = 9; tile < 19; tile++)
+      entries.push_back(window_roi(tile, -1.0 + 0.2 * tile, 0));
+    run_ordered_phase(first, entries, map, "starvation order");
+
+    // batches of one window, at most four, in arrival order, then the wrap
+    first = window_roi(2, 0.0, 0);
+    entries.delete();
+    foreach (arrival[index])
+      entries.push_back(window_roi(arrival[index], -2.0 + 0.4 * index, 0));
+    run_ordered_phase(first, entries, map, "batch order");
+
+    // three disjoint windows in a row
+    commit_and_wait(400, "disjoint windows commit");
+    send_roi(make_roi(12.0, 6.0, 12.0, 8.0, 3), map);
+    send_roi(make_roi(76.0, 6.0, 12.0, 8.0, 509), map);
+    send_roi(make_roi(140.0, 6.0, 12.0, 8.0, 7), map);
+    drain(60000, "three disjoint windows");
+
+    // a full queue stops roi_ready
+    commit_and_wait(400, "full queue commit");
+    u_memory.set_stall(1);
+    accepted = rois_accepted;
+    for (int index = 0; index < 20; index++)
+      send_roi(make_roi(random_range(4, 316) + 0.5, 6.0, random_range(4, 10), random_range(3, 8), random_range(0, 511)), map);
+    wait_cycles(1500);
+    note($sformatf("%0d of 20 ROIs accepted while the first pass waits for memory", rois_accepted - accepted));
+    if (rois_accepted - accepted < 12)
+      fail($sformatf("only %0d ROIs accepted while the first pass waits, the queue holds 12", rois_accepted - accepted));
+    if (rois_accepted - accepted >= 20)
+      fail("all 20 ROIs accepted while the first pass waits: roi_ready never fell");
+    u_memory.set_stall(0);
+    drain(150000, "full queue");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : run
+    string test;
+    int    seed;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    build_sine_table();
+    note($sformatf("test %s, seed %0d, clock period %0.4f ns", test, seed, period_ns));
+
+    power_up();
+    case (test)
+      "workload":     test_workload();
+      "random":       test_random();
+      "angles":       test_angles();
+      "edges":        test_edges();
+      "backpressure": test_backpressure();
+      "memory":       test_memory();
+      "errors":       test_errors();
+      "ring":         test_ring();
+      "reset_core":   test_reset_core();
+      "reset_ring":   test_reset_ring();
+      "reset_both":   test_reset_both();
+      "groups":       test_groups();
+      default:        fail({"unknown test ", test});
+    endcase
+
+    wait_cycles(50);
+    note($sformatf("%0d ROIs accepted, %0d passes and %0d bins checked (%0d flagged, %0d zero, %0d passes in a predicted order)",
+                   rois_accepted, u_scoreboard.passes_completed, u_scoreboard.bins_seen,
+                   u_scoreboard.error_bins, u_scoreboard.zero_bins, u_scoreboard.ordered_passes));
+    note($sformatf("%0d bursts read (%0d with an error response), %0d ring words checked",
+                   u_memory.bursts_accepted, u_memory.bursts_errored, u_ring.words_checked));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
