@@ -5,7 +5,8 @@
 include flow/flow.mk
 include tools/tools.mk
 
-.PHONY: synth floorplan place check-floorplan equivalence early
+.PHONY: synth floorplan place cts global-route route final gds picture views layout
+.PHONY: check-floorplan equivalence early
 
 # ---------------------------------------------------------------- implementation
 synth: $(SYNTH_NETLIST)
@@ -13,6 +14,22 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(LAYOUT_DIR)/2_5_scan_swap.odb
 
 place: $(PLACE_REPORT)
+
+cts: $(LAYOUT_DIR)/4_1_cts.odb
+
+global-route: $(LAYOUT_DIR)/5_1_global_route.odb
+
+route: $(LAYOUT_DIR)/5_3_fill.odb
+
+final: $(FINAL_REPORTS)
+
+gds: $(FINAL_GDS)
+
+picture: picture-run
+
+views: $(VIEWS)
+
+layout: final gds views
 
 # ---------------------------------------------------------------- checks
 check-floorplan: check-floorplan-run
