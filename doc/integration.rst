@@ -44,7 +44,7 @@ Specification, sections 5 and 6.
 ===================
 
 At power-up, both resets are asserted with both clocks running, ``rst_n`` for
-at least 32 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
+at least 64 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
 cycles. The NoC port of each instance must be reset with its ``rst_n``. The
 resets may be released in any order. The ring master then brings up each
 instance:

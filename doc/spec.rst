@@ -583,15 +583,18 @@ All other flip-flops are reset synchronously, because the kit's scan flip-flops
 have no asynchronous reset, and pure data behind a valid bit has no reset. Both
 clocks must run during either reset. Each reset's minimum length covers its
 pipeline and the other domain's synchronizer, so that the other domain sees
-each handshake signal that the reset clears. The effect of each reset alone is
+each handshake signal that the reset clears. When both resets start together,
+the ring clears its commit request at the fourth ``ring_clk`` edge, and the
+core must still be in reset when its synchronizer delivers that, which sets
+the six ``ring_clk`` cycles of ``rst_n``. The effect of each reset alone is
 given below.
 
 ================  ==========================  ==================================================================
 Reset             Minimum low time            Effect
 ================  ==========================  ==================================================================
-``rst_n``         8 ``clk`` cycles and 3      clears the core: queue, passes, slots (all free), fetch state,
+``rst_n``         8 ``clk`` cycles and 6      clears the core: queue, passes, slots (all free), fetch state,
                   ``ring_clk`` cycles, which  fill buffers, output FIFO, map applied, sticky error and the
-                  is 32 ``clk`` cycles in     commit acknowledge. Bins in the FIFO are lost. It is also the
+                  is 64 ``clk`` cycles in     commit acknowledge. Bins in the FIFO are lost. It is also the
                   the func mode               reset of the AXI4 interface. The ring keeps its registers, and a
                                               pending commit is served once the core is out of reset.
 ``ring_rst_n``    4 ``ring_clk`` cycles       clears the station and the ring side of the commit handshake.

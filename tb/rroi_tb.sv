@@ -11,6 +11,8 @@ module rroi_tb;
   // Front-end delay, cycles from ROI acceptance to its first grant
   localparam int  D_FRONT        = 10;
   localparam real RING_PERIOD_NS = 10.0;
+  localparam int  CORE_RESET_MIN = 64;
+  localparam int  RING_RESET_MIN = 4;
   localparam real WATCHDOG_NS    = 400000.0;
 
   localparam logic [7:0]  REGISTER_MAP_SIZE = 8'h00;
@@ -1056,7 +1058,7 @@ module rroi_tb;
     wait_fill_in_progress(20000);
     pending_descriptor.delete();
     pending_map.delete();
-    core_reset(8, 0);
+    core_reset(CORE_RESET_MIN, 0);
     send_traffic(map, 6, 240, 96);
     commit_and_wait(4000, "commit held over a core reset");
     drain(80000, "traffic after a core reset with a pending commit");
@@ -1067,7 +1069,7 @@ module rroi_tb;
     wait_fill_in_progress(20000);
     pending_descriptor.delete();
     pending_map.delete();
-    core_reset(8, 0);
+    core_reset(CORE_RESET_MIN, 0);
     accepted = rois_accepted;
     send_traffic(map, 3, 240, 96);
     wait_cycles(300);
@@ -1083,7 +1085,7 @@ module rroi_tb;
     send_roi(make_roi(24.0, 24.0, 8.0, 8.0, 0), map);
     drain(30000, "error ROI before a core reset");
     expect_error_status(1, "error status before a core reset");
-    core_reset(8, 0);
+    core_reset(CORE_RESET_MIN, 0);
     expect_error_status(0, "error status after a core reset");
     commit_and_wait(400, "commit after the error reset");
 
@@ -1091,7 +1093,7 @@ module rroi_tb;
     for (int delay = 0; delay < 60; delay += 3) begin
       u_ring.write_register(REGISTER_COMMIT, 32'd1);
       wait_cycles(delay);
-      core_reset(8, 0);
+      core_reset(CORE_RESET_MIN, 0);
       commit_and_wait(400, $sformatf("commit after a core reset %0d cycles into the handshake", delay));
       u_ring.read_expect(REGISTER_STATUS, 32'h0000_0003, 32'h0000_0002, "status after the handshake reset");
       send_traffic(map, 1, 240, 96);
@@ -1125,7 +1127,7 @@ module rroi_tb;
     // mid-traffic, then reads from the first ring cycle after release
     send_traffic(map, 10, 200, 100);
     wait_bins(30, 40000);
-    ring_reset(4);
+    ring_reset(RING_RESET_MIN);
     for (int index = 0; index < 8; index++)
       u_ring.send({COMMAND_READ, 6'd0, REGISTER_ID, 32'd0});
     u_ring.flush_sends();
@@ -1157,7 +1159,7 @@ module rroi_tb;
       u_ring.send({COMMAND_WRITE, 6'd0, REGISTER_COMMIT, 32'h0000_0001});
       u_ring.flush_sends();
       u_ring.idle(delay);
-      ring_reset(4);
+      ring_reset(RING_RESET_MIN);
       u_ring.idle(6);
       commit_and_wait(4000, $sformatf("commit after a ring reset %0d cycles into the handshake", delay));
       u_ring.read_expect(REGISTER_STATUS, 32'h0000_0003, 32'h0000_0002, "status after the handshake reset");
@@ -1184,7 +1186,7 @@ module rroi_tb;
     wait_fill_in_progress(20000);
     pending_descriptor.delete();
     pending_map.delete();
-    both_reset(8, 4);
+    both_reset(CORE_RESET_MIN, RING_RESET_MIN);
     send_traffic(map, 5, 200, 100);
     for (int index = 0; index < 8; index++)
       u_ring.send({COMMAND_READ, 6'd0, REGISTER_ID, 32'd0});
