@@ -264,7 +264,11 @@ high. It is measured on an ROI whose tiles are all resident and whose quads
 do not conflict (angle 0, 14x14 pixels, which gives steps of one pixel), with
 the engine idle before it and ``bin_tready`` held high. For an ROI accepted at
 edge t0, the first grant falls at t0 + D_FRONT and the last sample of bin b at
-t0 + D_FRONT + 2b + 1. *Placeholder:* D_FRONT is to be confirmed by the RTL.
+t0 + D_FRONT + 2b + 1, where a grant falls on the edge that loads the bank
+command registers. D_FRONT is 19 cycles: the descriptor is registered at t0,
+the setup runs six cycles, the queue writes the entry and chooses the batch in
+six more, the pass is offered at t0 + 13, and the sampler needs five cycles
+to fill its two-bin window before the first grant.
 
 Throughput is 196 samples per pass times the number of passes, divided by the
 cycles from the first descriptor accepted to the last bin transferred, with

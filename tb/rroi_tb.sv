@@ -9,7 +9,7 @@ module rroi_tb;
   import rroi_tb_reference::*;
 
   // Front-end delay, cycles from ROI acceptance to its first grant
-  localparam int  D_FRONT        = 10;
+  localparam int  D_FRONT        = 19;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int  CORE_RESET_MIN = 64;
   localparam int  RING_RESET_MIN = 4;
@@ -634,6 +634,12 @@ module rroi_tb;
     roi.tag = 16'hFFF0;
     send_roi(roi, map);
     drain(20000, "latency warm-up ROI");
+
+    // the other tiles of the window are still filling: wait for the port to go quiet
+    while (u_memory.outstanding() != 0)
+      @(negedge clk);
+    repeat (40)
+      @(negedge clk);
     roi.tag = 16'hFFF1;
     u_scoreboard.set_probe(pass_key(int'(roi.tag), 0));
     send_roi(roi, map);
