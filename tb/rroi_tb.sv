@@ -655,6 +655,12 @@ module rroi_tb;
                    u_scoreboard.probe_cycles[BINS - 1] - accept_cycle[int'(roi.tag)], D_FRONT));
     $display("FIGURE bin_latency_cycles %0d", worst);
 
+    // without contention two samples are granted every cycle, so bins leave two cycles apart
+    for (int bin = 1; bin < BINS; bin++)
+      if (u_scoreboard.probe_cycles[bin] - u_scoreboard.probe_cycles[bin - 1] != 2)
+        fail($sformatf("uncontended bin %0d left %0d cycles after bin %0d, expected 2",
+                       bin, u_scoreboard.probe_cycles[bin] - u_scoreboard.probe_cycles[bin - 1], bin - 1));
+
     // sustained workload from empty slots
     commit_and_wait(400, "workload commit");
     first_tag = int'(roi_from_descriptor(workload_descriptors[0]).tag);
@@ -737,6 +743,16 @@ module rroi_tb;
       end
       drain(80000, $sformatf("random round %0d", round));
     end
+
+    // dense rotated ROIs inside a large map, for the pairing and conflict paths
+    setup_map(241, 177, 1, 40'h21_0000_0000, PATTERN_HASH, map);
+    for (int index = 0; index < 40; index++) begin
+      roi = make_roi_raw(random_range(40 * 64, 200 * 64), random_range(40 * 64, 137 * 64),
+                         random_range(14 * 64, 44 * 64), random_range(14 * 64, 44 * 64),
+                         random_range(0, 511));
+      send_roi(roi, map);
+    end
+    drain(120000, "random dense round");
     roi_gap_maximum = 0;
   endtask
 
