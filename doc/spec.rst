@@ -338,17 +338,19 @@ check is therefore a select by quadrant and not a tag search. A tile outside
 the map is presented as ready with no slot.
 
 At the start of a pass the sampler requests the pass's window. When quad A
-needs a tile outside the presented window, the sampler stalls and requests the
-window whose origin is A's tile ``(X >>> 4, Y >>> 4)``, and the pass goes on
-once that window is resident. Any legal ROI is thus pooled, however far its
+needs a tile outside the presented window, the sampler stalls and requests a
+window that takes A in, moving the origin on each axis only as far as A needs
+and keeping it where A already fits. The pass goes on once that window is
+resident. Any legal ROI is thus pooled, however far its
 bilinear reach goes. An ROI whose reach fits the first window does not move it.
 
 For example, an ROI at angle 0 centred at (21.9375, 16) and 20 pixels square
 has its first window at tile columns 0 and 1. Its last sample column, at
 x = 31.22, reads pixel column 32 in tile column 2. The window therefore moves to
 origin column 1 for the last sample of each bin row and back to origin column 0
-for the next row. A move waits for its tiles only when they are not resident,
-and the pinning rule (section 5.2) protects only the window in use.
+for the next row. A move waits for its tiles only when they are not resident.
+The replacement rule of section 5.2 keeps the tiles of the current reach that
+the window has left, so that moving back finds them resident.
 
 5. Tile slots
 =============
@@ -364,15 +366,25 @@ its burst moves it to ready.
 5.2 Pinning, fetch order and replacement
 ----------------------------------------
 
-Only two passes pin slots: the tiles of the window that the current pass has
-requested, and the tiles of the next pass's window, which the queue reports
-ahead. Their eight tiles always fit in the eight slots. The tracker fetches the
-missing tiles of the current window first and then those of the next pass.
-Tiles for later passes are prefetched only into slots that neither pinned
-window needs. The victim is the least recently used slot that is unpinned and
-free or ready. A filling slot is never replaced, so a burst ID is reused only
-after the last beat of its previous burst. A tile that two passes need is
-fetched once and read by both.
+The reach of a pass runs from the tile of the smallest corner sample's floor
+to the tile of one pixel past the largest corner sample's floor. The setup
+records its span on each axis (one, two, or three or more tiles), and the
+queue keeps it with the entry. Only two passes pin slots: the tiles of the
+window that the current pass has requested, and the tiles of the next pass's
+window, which the queue reports ahead. In both, only the quadrants that the
+reach covers are fetched and pinned, so the pinned tiles always fit in the
+eight slots. The tracker fetches the missing tiles of the current window first
+and then those of the next pass.
+
+A miss of the requested window takes a free slot, else the least recently
+used ready slot that no pass pins and the current reach does not cover, else
+one that only the next pass pins, else one of the current reach. It never
+takes a slot of the requested window or a filling slot, so a burst ID is
+reused only after the last beat of its previous burst. Tiles of the next pass
+are fetched only into slots that neither pass pins and the current reach does
+not cover, and only while such slots outnumber the tiles of the current reach
+that are not yet held. A tile that two passes need is fetched once and read by
+both.
 
 5.3 Invalidation
 ----------------
@@ -401,9 +413,38 @@ and ``grant_pipeline`` steps the grant loop cycle by cycle with its tables and
 only the stalls and bypasses stated here. Both check ownership, data, order and
 deadlock.
 
-*Placeholder:* the sizes of the models, what each leaves out, what they found
-and the decisions that followed are recorded here after the model runs (see
-runs/).
+The models run at the smallest size at which requests collide. In
+``slot_messages`` a window is one tile, two slots stand for the eight, three
+tiles compete for them, bursts have two beats and two passes pin slots; it has
+73,720 states and runs in about a second. ``grant_pipeline`` has two slots,
+three tiles, two banks, fill buffers two deep, a fill that turns urgent after
+two cycles and three quads a pass; it has 241,756 states and runs in about 100
+seconds, most of it the liveness proof. ``make model`` runs both and also runs
+each once with one design rule turned off, which must produce that rule's
+counterexample.
+
+Neither model found an error in the rules stated here. With a rule removed,
+they produce the counterexamples below, each of which has a bench run.
+
+==========================================  ========================================  ====================
+Rule removed                                Counterexample                            Bench run
+==========================================  ========================================  ====================
+memory side reset with the core             an old beat arrives for a freed slot      ``test=reset_core``
+a filling slot is never replaced            a burst ID is reissued while open         ``test=memory``
+ready only after the buffers drain          a slot is read before its last write      ``test=memory``
+a commit frees every slot                   the new map reads the old map's tile      ``test=ring``
+==========================================  ========================================  ====================
+
+The following had to be decided. The look-ahead of the next pass holds once
+it is announced, until the current pass ends. A window may move before the
+pass's first read. A fill is done in the cycle its last write leaves its
+buffer. No guard stops the replacement of a slot with a read still in the
+bank command register, because the first write of a new tile comes at least
+five cycles after its request, which the pipeline model checks. The sampler
+compares the presented window's origin and group with its request before it
+uses the entries. ``grant_pipeline`` leaves out conflicts between quads, the
+partner rule, the output stall, commits and resets (which ``slot_messages``
+covers), and the path of errors to the bins.
 
 6. Queue order
 ==============

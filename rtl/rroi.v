@@ -175,6 +175,8 @@ module rroi (
     wire [23:0] roi_vy;
     wire [7:0]  roi_wx;
     wire [7:0]  roi_wy;
+    wire [7:0]  roi_ex;
+    wire [7:0]  roi_ey;
     wire        setup_idle;
 
     rroi_setup u_setup (
@@ -200,6 +202,8 @@ module rroi (
         .roi_vy      (roi_vy),
         .roi_wx      (roi_wx),
         .roi_wy      (roi_wy),
+        .roi_ex      (roi_ex),
+        .roi_ey      (roi_ey),
         .setup_idle  (setup_idle)
     );
 
@@ -219,10 +223,12 @@ module rroi (
     wire [23:0] pass_vy;
     wire [7:0]  pass_wx;
     wire [7:0]  pass_wy;
+    wire [3:0]  pass_span;
     wire        next_valid;
     wire [7:0]  next_wx;
     wire [7:0]  next_wy;
     wire [7:0]  next_group;
+    wire [3:0]  next_need;
     wire        queue_empty;
 
     rroi_queue u_queue (
@@ -241,6 +247,8 @@ module rroi (
         .roi_vy        (roi_vy),
         .roi_wx        (roi_wx),
         .roi_wy        (roi_wy),
+        .roi_ex        (roi_ex),
+        .roi_ey        (roi_ey),
         .pass_valid    (pass_valid),
         .pass_ready    (pass_ready),
         .pass_tag      (pass_tag),
@@ -253,10 +261,12 @@ module rroi (
         .pass_vy       (pass_vy),
         .pass_wx       (pass_wx),
         .pass_wy       (pass_wy),
+        .pass_span     (pass_span),
         .next_valid    (next_valid),
         .next_wx       (next_wx),
         .next_wy       (next_wy),
         .next_group    (next_group),
+        .next_need     (next_need),
         .queue_empty   (queue_empty)
     );
 
@@ -268,6 +278,9 @@ module rroi (
     wire [7:0]  win_req_x;
     wire [7:0]  win_req_y;
     wire [7:0]  win_req_group;
+    wire [7:0]  win_req_reach_x;
+    wire [7:0]  win_req_reach_y;
+    wire [3:0]  win_req_span;
     wire        win_valid;
     wire [7:0]  win_x;
     wire [7:0]  win_y;
@@ -306,57 +319,61 @@ module rroi (
     wire        tiles_idle;
 
     rroi_sampler u_sampler (
-        .clk            (clk),
-        .rst            (rst_grant),
-        .scan_en        (scan_en),
-        .cfg_width_m1   (cfg_width_m1),
-        .cfg_height_m1  (cfg_height_m1),
-        .pass_valid     (pass_valid),
-        .pass_ready     (pass_ready),
-        .pass_tag       (pass_tag),
-        .pass_group     (pass_group),
-        .pass_p0x       (pass_p0x),
-        .pass_p0y       (pass_p0y),
-        .pass_ux        (pass_ux),
-        .pass_uy        (pass_uy),
-        .pass_vx        (pass_vx),
-        .pass_vy        (pass_vy),
-        .pass_wx        (pass_wx),
-        .pass_wy        (pass_wy),
-        .win_req_valid  (win_req_valid),
-        .win_req_x      (win_req_x),
-        .win_req_y      (win_req_y),
-        .win_req_group  (win_req_group),
-        .win_valid      (win_valid),
-        .win_x          (win_x),
-        .win_y          (win_y),
-        .win_group      (win_group),
-        .quad_pending   (quad_pending),
-        .quad_fit       (quad_fit),
-        .quad_need      (quad_need),
-        .quad_relative  (quad_relative),
-        .quad_in_map    (quad_in_map),
-        .quad_mask      (quad_mask),
-        .quad_tile_edge (quad_tile_edge),
-        .quad_read      (quad_read),
-        .quad_high      (quad_high),
-        .quad_x_odd     (quad_x_odd),
-        .quad_x_even    (quad_x_even),
-        .quad_y_odd     (quad_y_odd),
-        .quad_y_even    (quad_y_even),
-        .quad_parity    (quad_parity),
-        .quad_fx        (quad_fx),
-        .quad_fy        (quad_fy),
-        .conflict_first (conflict_first),
-        .conflict_cross (conflict_cross),
-        .first_bin      (first_bin),
-        .second_bin     (second_bin),
-        .window_ok      (window_ok),
-        .run_tag        (run_tag),
-        .run_group      (run_group),
-        .sampler_idle   (sampler_idle),
-        .grant_taken    (grant_taken),
-        .grant_shift    (grant_shift)
+        .clk             (clk),
+        .rst             (rst_grant),
+        .scan_en         (scan_en),
+        .cfg_width_m1    (cfg_width_m1),
+        .cfg_height_m1   (cfg_height_m1),
+        .pass_valid      (pass_valid),
+        .pass_ready      (pass_ready),
+        .pass_tag        (pass_tag),
+        .pass_group      (pass_group),
+        .pass_p0x        (pass_p0x),
+        .pass_p0y        (pass_p0y),
+        .pass_ux         (pass_ux),
+        .pass_uy         (pass_uy),
+        .pass_vx         (pass_vx),
+        .pass_vy         (pass_vy),
+        .pass_wx         (pass_wx),
+        .pass_wy         (pass_wy),
+        .pass_span       (pass_span),
+        .win_req_valid   (win_req_valid),
+        .win_req_x       (win_req_x),
+        .win_req_y       (win_req_y),
+        .win_req_group   (win_req_group),
+        .win_req_reach_x (win_req_reach_x),
+        .win_req_reach_y (win_req_reach_y),
+        .win_req_span    (win_req_span),
+        .win_valid       (win_valid),
+        .win_x           (win_x),
+        .win_y           (win_y),
+        .win_group       (win_group),
+        .quad_pending    (quad_pending),
+        .quad_fit        (quad_fit),
+        .quad_need       (quad_need),
+        .quad_relative   (quad_relative),
+        .quad_in_map     (quad_in_map),
+        .quad_mask       (quad_mask),
+        .quad_tile_edge  (quad_tile_edge),
+        .quad_read       (quad_read),
+        .quad_high       (quad_high),
+        .quad_x_odd      (quad_x_odd),
+        .quad_x_even     (quad_x_even),
+        .quad_y_odd      (quad_y_odd),
+        .quad_y_even     (quad_y_even),
+        .quad_parity     (quad_parity),
+        .quad_fx         (quad_fx),
+        .quad_fy         (quad_fy),
+        .conflict_first  (conflict_first),
+        .conflict_cross  (conflict_cross),
+        .first_bin       (first_bin),
+        .second_bin      (second_bin),
+        .window_ok       (window_ok),
+        .run_tag         (run_tag),
+        .run_group       (run_group),
+        .sampler_idle    (sampler_idle),
+        .grant_taken     (grant_taken),
+        .grant_shift     (grant_shift)
     );
 
     wire        fetch_req_valid;
@@ -380,10 +397,14 @@ module rroi (
         .win_req_x       (win_req_x),
         .win_req_y       (win_req_y),
         .win_req_group   (win_req_group),
+        .win_req_reach_x (win_req_reach_x),
+        .win_req_reach_y (win_req_reach_y),
+        .win_req_span    (win_req_span),
         .next_valid      (next_valid),
         .next_wx         (next_wx),
         .next_wy         (next_wy),
         .next_group      (next_group),
+        .next_need       (next_need),
         .win_valid       (win_valid),
         .win_x           (win_x),
         .win_y           (win_y),

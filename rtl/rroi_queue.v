@@ -20,6 +20,8 @@ module rroi_queue (
     input  wire signed [23:0] roi_vy,
     input  wire signed [7:0]  roi_wx,
     input  wire signed [7:0]  roi_wy,
+    input  wire signed [7:0]  roi_ex,
+    input  wire signed [7:0]  roi_ey,
 
     output reg                pass_valid,
     input  wire               pass_ready,
@@ -33,17 +35,19 @@ module rroi_queue (
     output wire signed [23:0] pass_vy,
     output wire signed [7:0]  pass_wx,
     output wire signed [7:0]  pass_wy,
+    output wire [3:0]         pass_span,
 
     output reg                next_valid,
     output wire signed [7:0]  next_wx,
     output wire signed [7:0]  next_wy,
     output wire [7:0]         next_group,
+    output wire [3:0]         next_need,
 
     output wire               queue_empty
 );
 
     localparam       ENTRIES  = 12;
-    localparam       RECORD   = 188;
+    localparam       RECORD   = 192;
     localparam       RANK     = 15;
     localparam [3:0] BATCH    = 4'd4;
     localparam [3:0] PATIENCE = 4'd8;
@@ -57,6 +61,7 @@ module rroi_queue (
     localparam VX_LOW     = 124;
     localparam VY_LOW     = 148;
     localparam WINDOW_LOW = 172;
+    localparam SPAN_LOW   = 188;
 
     integer i;
     integer j;
@@ -73,6 +78,21 @@ module rroi_queue (
                 tile_key = 6'd63;
             end else begin
                 tile_key = origin[5:0];
+            end
+        end
+    endfunction
+
+    // Tiles of the reach past the window origin, 3 standing for 3 or more
+    function [1:0] reach_span;
+        input [7:0] origin;
+        input [7:0] last;
+        reg   [7:0] distance;
+        begin
+            distance = last - origin;
+            if (|distance[7:2]) begin
+                reach_span = 2'd3;
+            end else begin
+                reach_span = distance[1:0];
             end
         end
     endfunction
@@ -108,7 +128,8 @@ module rroi_queue (
     wire               write_entry = setup_valid & setup_ready;
     wire [ENTRIES-1:0] entry_write = free_pick & {ENTRIES{write_entry}};
 
-    wire [RECORD-1:0] record = {roi_wy, roi_wx, roi_vy, roi_vx, roi_uy, roi_ux, roi_p0y, roi_p0x, roi_tag};
+    wire [3:0]        span   = {reach_span(roi_wy, roi_ey), reach_span(roi_wx, roi_ex)};
+    wire [RECORD-1:0] record = {span, roi_wy, roi_wx, roi_vy, roi_vx, roi_uy, roi_ux, roi_p0y, roi_p0x, roi_tag};
 
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
@@ -369,6 +390,8 @@ module rroi_queue (
 
     // Group by group, oldest member first
     reg  [7:0] group;
+    reg        next_wide_x;
+    reg        next_wide_y;
 
     wire [ENTRIES-1:0] pending   = batch_start ? batch_members : (entry_batch & ~entry_done);
     wire [7:0]         group_now = batch_start ? 8'd0 : group;
@@ -386,6 +409,15 @@ module rroi_queue (
     wire               group_end  = load & ~|(pending & ~pick);
     wire               last_group = (group_now == cfg_groups_m1);
     wire [ENTRIES-1:0] leaving    = pick & {ENTRIES{load & last_group}};
+    wire [ENTRIES-1:0] wide_x;
+    wire [ENTRIES-1:0] wide_y;
+
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : g_wide
+            assign wide_x[e] = |entry_record[e][SPAN_LOW +: 2];
+            assign wide_y[e] = |entry_record[e][SPAN_LOW + 2 +: 2];
+        end
+    endgenerate
 
     wire [ENTRIES-1:0] batch_base = batch_start ? batch_members : entry_batch;
     wire [ENTRIES-1:0] done_base  = batch_start ? {ENTRIES{1'b0}} : entry_done;
@@ -400,12 +432,16 @@ module rroi_queue (
             entry_done  <= {ENTRIES{1'b0}};
             group       <= 8'd0;
             next_valid  <= 1'b0;
+            next_wide_x <= 1'b0;
+            next_wide_y <= 1'b0;
         end else begin
             entry_valid <= (entry_valid & ~leaving) | entry_write;
             entry_batch <= batch_next;
             entry_done  <= done_next;
             group       <= group_next;
             next_valid  <= |(batch_next & ~done_next);
+            next_wide_x <= |(batch_next & ~done_next & wide_x);
+            next_wide_y <= |(batch_next & ~done_next & wide_y);
         end
     end
 
@@ -472,21 +508,25 @@ module rroi_queue (
         end
     end
 
-    assign pass_tag = pass_record[TAG_LOW +: 16];
-    assign pass_p0x = pass_record[P0X_LOW +: 30];
-    assign pass_p0y = pass_record[P0Y_LOW +: 30];
-    assign pass_ux  = pass_record[UX_LOW +: 24];
-    assign pass_uy  = pass_record[UY_LOW +: 24];
-    assign pass_vx  = pass_record[VX_LOW +: 24];
-    assign pass_vy  = pass_record[VY_LOW +: 24];
-    assign pass_wx  = pass_record[WINDOW_LOW +: 8];
-    assign pass_wy  = pass_record[WINDOW_LOW + 8 +: 8];
+    assign pass_tag  = pass_record[TAG_LOW +: 16];
+    assign pass_p0x  = pass_record[P0X_LOW +: 30];
+    assign pass_p0y  = pass_record[P0Y_LOW +: 30];
+    assign pass_ux   = pass_record[UX_LOW +: 24];
+    assign pass_uy   = pass_record[UY_LOW +: 24];
+    assign pass_vx   = pass_record[VX_LOW +: 24];
+    assign pass_vy   = pass_record[VY_LOW +: 24];
+    assign pass_wx   = pass_record[WINDOW_LOW +: 8];
+    assign pass_wy   = pass_record[WINDOW_LOW + 8 +: 8];
+    assign pass_span = pass_record[SPAN_LOW +: 4];
 
     // The look-ahead is the first pass not yet loaded. It shares the batch
     // window, and the group register already holds its group.
     assign next_wx    = last_window[7:0];
     assign next_wy    = last_window[15:8];
     assign next_group = group;
+
+    // Quadrants that some waiting pass of the batch reaches
+    assign next_need  = {next_wide_x & next_wide_y, next_wide_y, next_wide_x, 1'b1};
 
     assign queue_empty = ~|entry_valid & ~pass_valid;
 

@@ -22,11 +22,15 @@ module rroi_sampler (
     input  wire [23:0]  pass_vy,
     input  wire [7:0]   pass_wx,
     input  wire [7:0]   pass_wy,
+    input  wire [3:0]   pass_span,
 
     output wire         win_req_valid,
     output wire [7:0]   win_req_x,
     output wire [7:0]   win_req_y,
     output wire [7:0]   win_req_group,
+    output wire [7:0]   win_req_reach_x,
+    output wire [7:0]   win_req_reach_y,
+    output wire [3:0]   win_req_span,
     input  wire         win_valid,
     input  wire [7:0]   win_x,
     input  wire [7:0]   win_y,
@@ -120,6 +124,9 @@ module rroi_sampler (
     reg  [23:0] step_u_y;
     reg  [23:0] step_v_x;
     reg  [23:0] step_v_y;
+    reg  [7:0]  reach_x;
+    reg  [7:0]  reach_y;
+    reg  [3:0]  reach_span;
     wire [29:0] step_ux;
     wire [29:0] step_uy;
     wire [29:0] step_vx;
@@ -133,12 +140,15 @@ module rroi_sampler (
     );
 
     always @(posedge pass_clk) begin
-        tag      <= pass_tag;
-        group    <= pass_group;
-        step_u_x <= pass_ux;
-        step_u_y <= pass_uy;
-        step_v_x <= pass_vx;
-        step_v_y <= pass_vy;
+        tag        <= pass_tag;
+        group      <= pass_group;
+        step_u_x   <= pass_ux;
+        step_u_y   <= pass_uy;
+        step_v_x   <= pass_vx;
+        step_v_y   <= pass_vy;
+        reach_x    <= pass_wx;
+        reach_y    <= pass_wy;
+        reach_span <= pass_span;
     end
 
     assign step_ux = {{6{step_u_x[23]}}, step_u_x};
@@ -462,11 +472,14 @@ module rroi_sampler (
         end
     end
 
-    assign win_req_valid = request_valid;
-    assign win_req_x     = request_x;
-    assign win_req_y     = request_y;
-    assign win_req_group = request_group;
-    assign window_ok     = window_match;
+    assign win_req_valid   = request_valid;
+    assign win_req_x       = request_x;
+    assign win_req_y       = request_y;
+    assign win_req_group   = request_group;
+    assign win_req_reach_x = reach_x;
+    assign win_req_reach_y = reach_y;
+    assign win_req_span    = reach_span;
+    assign window_ok       = window_match;
 
     // ------------------------------------------------------------------------
     // Window residency fields

@@ -27,6 +27,8 @@ module rroi_setup (
     output reg  signed [23:0] roi_vy,
     output reg  signed [7:0]  roi_wx,
     output reg  signed [7:0]  roi_wy,
+    output reg  signed [7:0]  roi_ex,
+    output reg  signed [7:0]  roi_ey,
 
     output wire               setup_idle
 );
@@ -247,6 +249,10 @@ module rroi_setup (
     wire [27:0] uy_negative = s3_uy[23] ? uy_wide : 28'd0;
     wire [27:0] vx_negative = s3_vx[23] ? vx_wide : 28'd0;
     wire [27:0] vy_negative = s3_vy[23] ? vy_wide : 28'd0;
+    wire [27:0] ux_positive = s3_ux[23] ? 28'd0 : ux_wide;
+    wire [27:0] uy_positive = s3_uy[23] ? 28'd0 : uy_wide;
+    wire [27:0] vx_positive = s3_vx[23] ? 28'd0 : vx_wide;
+    wire [27:0] vy_positive = s3_vy[23] ? 28'd0 : vy_wide;
 
     wire [27:0] span_x      = ux_wide * 28'd13 + vx_wide * 28'd13;
     wire [27:0] span_y      = uy_wide * 28'd13 + vy_wide * 28'd13;
@@ -256,6 +262,8 @@ module rroi_setup (
     reg  [26:0] s4_half_y;
     reg  [27:0] s4_low_x;
     reg  [27:0] s4_low_y;
+    reg  [27:0] s4_far_x;
+    reg  [27:0] s4_far_y;
     reg  [23:0] s4_ux;
     reg  [23:0] s4_uy;
     reg  [23:0] s4_vx;
@@ -269,6 +277,8 @@ module rroi_setup (
         s4_half_y <= span_y[27:1];
         s4_low_x  <= ux_negative * 28'd13 + vx_negative * 28'd13;
         s4_low_y  <= uy_negative * 28'd13 + vy_negative * 28'd13;
+        s4_far_x  <= ux_positive * 28'd13 + vx_positive * 28'd13;
+        s4_far_y  <= uy_positive * 28'd13 + vy_positive * 28'd13;
         s4_ux     <= s3_ux;
         s4_uy     <= s3_uy;
         s4_vx     <= s3_vx;
@@ -279,7 +289,7 @@ module rroi_setup (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: first sample and window origin
+    // Stage 5: first sample, window origin and reach end
     // ------------------------------------------------------------------------
 
     wire [29:0] centre_x  = {4'd0, s4_cx, 10'd0};
@@ -292,11 +302,21 @@ module rroi_setup (
     wire [29:0] corner_y  = centre_y - half_y + low_y;
     wire        unused_corner = &{1'b0, corner_x[29:28], corner_x[19:0], corner_y[29:28], corner_y[19:0]};
 
+    // The reach ends one pixel past the floor of the far corner, so one
+    // whole pixel is added before the tile is taken.
+    wire [29:0] far_x      = {{2{s4_far_x[27]}}, s4_far_x};
+    wire [29:0] far_y      = {{2{s4_far_y[27]}}, s4_far_y};
+    wire [29:0] end_x      = centre_x - half_x + far_x + 30'h10000;
+    wire [29:0] end_y      = centre_y - half_y + far_y + 30'h10000;
+    wire        unused_end = &{1'b0, end_x[29:28], end_x[19:0], end_y[29:28], end_y[19:0]};
+
     always @(posedge stage_clk[5]) begin
         roi_p0x <= centre_x - half_x;
         roi_p0y <= centre_y - half_y;
         roi_wx  <= corner_x[27:20];
         roi_wy  <= corner_y[27:20];
+        roi_ex  <= end_x[27:20];
+        roi_ey  <= end_y[27:20];
         roi_ux  <= s4_ux;
         roi_uy  <= s4_uy;
         roi_vx  <= s4_vx;

@@ -15,10 +15,14 @@ module rroi_tiles (
     input  wire [7:0]   win_req_x,
     input  wire [7:0]   win_req_y,
     input  wire [7:0]   win_req_group,
+    input  wire [7:0]   win_req_reach_x,
+    input  wire [7:0]   win_req_reach_y,
+    input  wire [3:0]   win_req_span,
     input  wire         next_valid,
     input  wire [7:0]   next_wx,
     input  wire [7:0]   next_wy,
     input  wire [7:0]   next_group,
+    input  wire [3:0]   next_need,
 
     output reg          win_valid,
     output reg  [7:0]   win_x,
@@ -64,10 +68,14 @@ module rroi_tiles (
     reg  [7:0] current_x;
     reg  [7:0] current_y;
     reg  [7:0] current_group;
+    reg  [7:0] current_reach_x;
+    reg  [7:0] current_reach_y;
+    reg  [3:0] current_span;
     reg        ahead_valid;
     reg  [7:0] ahead_x;
     reg  [7:0] ahead_y;
     reg  [7:0] ahead_group;
+    reg  [3:0] ahead_need;
     reg        inputs_moved;
 
     always @(posedge clk) begin
@@ -80,18 +88,47 @@ module rroi_tiles (
             ahead_valid   <= next_valid;
             inputs_moved  <= (win_req_valid != current_valid) | (next_valid != ahead_valid)
                            | (win_req_x != current_x) | (win_req_y != current_y) | (win_req_group != current_group)
-                           | (next_wx != ahead_x) | (next_wy != ahead_y) | (next_group != ahead_group);
+                           | (next_wx != ahead_x) | (next_wy != ahead_y) | (next_group != ahead_group)
+                           | (win_req_reach_x != current_reach_x) | (win_req_reach_y != current_reach_y)
+                           | (win_req_span != current_span) | (next_need != ahead_need);
         end
     end
 
     always @(posedge clk) begin
-        current_x     <= win_req_x;
-        current_y     <= win_req_y;
-        current_group <= win_req_group;
-        ahead_x       <= next_wx;
-        ahead_y       <= next_wy;
-        ahead_group   <= next_group;
+        current_x       <= win_req_x;
+        current_y       <= win_req_y;
+        current_group   <= win_req_group;
+        current_reach_x <= win_req_reach_x;
+        current_reach_y <= win_req_reach_y;
+        current_span    <= win_req_span;
+        ahead_x         <= next_wx;
+        ahead_y         <= next_wy;
+        ahead_group     <= next_group;
+        ahead_need      <= next_need;
     end
+
+    // ------------------------------------------------------------------------
+    // Reach of the requested window
+    // ------------------------------------------------------------------------
+
+    // Only the quadrants that the pass's bilinear reach covers are fetched
+    // and pinned. A span of 3 stands for 3 or more tiles and covers all.
+    wire [7:0] offset_x;
+    wire [7:0] offset_y;
+    wire [1:0] reach_column;
+    wire [1:0] reach_row;
+    wire [3:0] current_need;
+
+    assign offset_x = current_x - current_reach_x;
+    assign offset_y = current_y - current_reach_y;
+
+    assign reach_column[0] = (&current_span[1:0]) | (offset_x <= {6'd0, current_span[1:0]});
+    assign reach_column[1] = (&current_span[1:0]) | (offset_x < {6'd0, current_span[1:0]});
+    assign reach_row[0]    = (&current_span[3:2]) | (offset_y <= {6'd0, current_span[3:2]});
+    assign reach_row[1]    = (&current_span[3:2]) | (offset_y < {6'd0, current_span[3:2]});
+
+    assign current_need = {reach_row[1] & reach_column[1], reach_row[1] & reach_column[0],
+                           reach_row[0] & reach_column[1], reach_row[0] & reach_column[0]};
 
     // ------------------------------------------------------------------------
     // Window tiles
@@ -122,7 +159,8 @@ module rroi_tiles (
             assign coordinate_x = {origin_x[7], origin_x} + {8'd0, tile[0]};
             assign coordinate_y = {origin_y[7], origin_y} + {8'd0, tile[1]};
 
-            assign tile_wanted[tile]       = (tile < 4) ? current_valid : ahead_valid;
+            assign tile_wanted[tile]       = (tile < 4) ? current_valid & current_need[tile % 4]
+                                                        : ahead_valid & ahead_need[tile % 4];
             assign tile_inside[tile]       = ~coordinate_x[8] & (coordinate_x[7:0] < {1'b0, cfg_tiles_x})
                                            & ~coordinate_y[8] & (coordinate_y[7:0] < {1'b0, cfg_tiles_y});
             assign tile_x[tile*6 +: 6]     = coordinate_x[5:0];
@@ -151,33 +189,67 @@ module rroi_tiles (
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Resident tiles of the current reach
+    // ------------------------------------------------------------------------
+
+    // A moving window comes back to tiles of its reach that it has left, so
+    // these are kept from look-ahead fetches and replaced last.
+    wire [7:0] kept;
+
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_kept
+            wire [7:0] offset_column;
+            wire [7:0] offset_row;
+            wire       column_kept;
+            wire       row_kept;
+
+            assign offset_column = {2'b00, tag_x[slot*6 +: 6]} - current_reach_x;
+            assign offset_row    = {2'b00, tag_y[slot*6 +: 6]} - current_reach_y;
+            assign column_kept   = ~offset_column[7] & ((&current_span[1:0]) | (offset_column <= {6'd0, current_span[1:0]}));
+            assign row_kept      = ~offset_row[7] & ((&current_span[3:2]) | (offset_row <= {6'd0, current_span[3:2]}));
+
+            assign kept[slot] = current_valid & occupied[slot] & (tag_group[slot*8 +: 8] == current_group)
+                              & column_kept & row_kept;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Fetch choice
     // ------------------------------------------------------------------------
 
     // Missing tiles of the requested window go first, then those of the next
     // pass. The choice is registered and taken a cycle later.
     wire [7:0] pinned;
+    wire [7:0] pinned_window;
+    wire [7:0] fetchable;
+    reg        ahead_room;
+
+    assign fetchable = {tile_missing[7:4] & {4{ahead_room}}, tile_missing[3:0]};
     wire [7:0] chosen;
     wire [7:0] chosen_group;
     wire [5:0] chosen_x;
     wire [5:0] chosen_y;
     reg        wanted_any;
     reg  [7:0] wanted_pinned;
+    reg  [7:0] wanted_window;
+    reg  [7:0] wanted_kept;
+    reg        wanted_current;
     reg  [7:0] wanted_group;
     reg  [5:0] wanted_x;
     reg  [5:0] wanted_y;
 
-    assign pinned = ({8{tile_wanted[0]}} & tile_match[0*8 +: 8]) | ({8{tile_wanted[1]}} & tile_match[1*8 +: 8])
-                  | ({8{tile_wanted[2]}} & tile_match[2*8 +: 8]) | ({8{tile_wanted[3]}} & tile_match[3*8 +: 8])
-                  | ({8{tile_wanted[4]}} & tile_match[4*8 +: 8]) | ({8{tile_wanted[5]}} & tile_match[5*8 +: 8])
-                  | ({8{tile_wanted[6]}} & tile_match[6*8 +: 8]) | ({8{tile_wanted[7]}} & tile_match[7*8 +: 8]);
+    assign pinned_window = ({8{tile_wanted[0]}} & tile_match[0*8 +: 8]) | ({8{tile_wanted[1]}} & tile_match[1*8 +: 8])
+                         | ({8{tile_wanted[2]}} & tile_match[2*8 +: 8]) | ({8{tile_wanted[3]}} & tile_match[3*8 +: 8]);
+    assign pinned        = pinned_window
+                         | ({8{tile_wanted[4]}} & tile_match[4*8 +: 8]) | ({8{tile_wanted[5]}} & tile_match[5*8 +: 8])
+                         | ({8{tile_wanted[6]}} & tile_match[6*8 +: 8]) | ({8{tile_wanted[7]}} & tile_match[7*8 +: 8]);
 
     generate
         for (tile = 0; tile < 8; tile = tile + 1) begin : g_chosen
             if (tile == 0) begin : g_first
-                assign chosen[tile] = tile_missing[tile];
+                assign chosen[tile] = fetchable[tile];
             end else begin : g_later
-                assign chosen[tile] = tile_missing[tile] & ~|tile_missing[tile-1:0];
+                assign chosen[tile] = fetchable[tile] & ~|fetchable[tile-1:0];
             end
         end
 
@@ -204,15 +276,54 @@ module rroi_tiles (
         if (rst) begin
             wanted_any <= 1'b0;
         end else begin
-            wanted_any <= |tile_missing;
+            wanted_any <= |fetchable;
         end
     end
 
     always @(posedge clk) begin
-        wanted_pinned <= pinned;
-        wanted_group  <= chosen_group;
-        wanted_x      <= chosen_x;
-        wanted_y      <= chosen_y;
+        wanted_pinned  <= pinned;
+        wanted_window  <= pinned_window;
+        wanted_kept    <= kept;
+        wanted_current <= |tile_missing[3:0];
+        wanted_group   <= chosen_group;
+        wanted_x       <= chosen_x;
+        wanted_y       <= chosen_y;
+    end
+
+    // ------------------------------------------------------------------------
+    // Room for the next pass
+    // ------------------------------------------------------------------------
+
+    // The next pass's tiles are fetched only into slots that the current
+    // reach does not still need, counted from the reach's tile count.
+    function [3:0] ones;
+        input [7:0] bits;
+        integer     n;
+        begin
+            ones = 4'd0;
+            for (n = 0; n < 8; n = n + 1) begin
+                ones = ones + {3'd0, bits[n]};
+            end
+        end
+    endfunction
+
+    wire [2:0] reach_columns;
+    wire [2:0] reach_rows;
+    wire [5:0] reach_tiles;
+    wire [4:0] reach_covered;
+
+    assign reach_columns = {1'b0, current_span[1:0]} + 3'd1;
+    assign reach_rows    = {1'b0, current_span[3:2]} + 3'd1;
+    assign reach_tiles   = reach_columns * reach_rows;
+    assign reach_covered = {1'b0, ones(wanted_kept)}
+                         + {1'b0, ones(~occupied | (ready & ~wanted_pinned & ~wanted_kept))};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ahead_room <= 1'b0;
+        end else begin
+            ahead_room <= ({1'b0, reach_covered} > reach_tiles);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -226,6 +337,9 @@ module rroi_tiles (
     wire [63:0] older_flat;
     wire [7:0]  free_slot;
     wire [7:0]  replaceable;
+    wire [7:0]  spare;
+    wire [7:0]  ahead_only;
+    wire [7:0]  candidates;
     wire [7:0]  first_free;
     wire [7:0]  least_recent;
     wire [7:0]  victim;
@@ -235,7 +349,12 @@ module rroi_tiles (
     reg         settling;
 
     assign free_slot   = ~occupied;
-    assign replaceable = free_slot | (ready & ~wanted_pinned);
+    // A miss of the requested window may also take a slot that only the
+    // next pass pins, then one of the reach, and never one of its window.
+    assign spare       = ready & ~wanted_pinned & ~wanted_kept;
+    assign ahead_only  = ready & ~wanted_window & ~wanted_kept;
+    assign replaceable = free_slot | spare | (ready & ~wanted_window & {8{wanted_current}});
+    assign candidates  = |spare ? spare : (|ahead_only & wanted_current) ? ahead_only : replaceable;
 
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_victim
@@ -244,7 +363,7 @@ module rroi_tiles (
             end else begin : g_later
                 assign first_free[slot] = free_slot[slot] & ~|free_slot[slot-1:0];
             end
-            assign least_recent[slot] = replaceable[slot] & ~|(replaceable & ~older_flat[slot*8 +: 8] & ~(8'd1 << slot));
+            assign least_recent[slot] = candidates[slot] & ~|(candidates & ~older_flat[slot*8 +: 8] & ~(8'd1 << slot));
         end
     endgenerate
 
