@@ -752,6 +752,15 @@ module rroi_tb;
                          random_range(0, 511));
       send_roi(roi, map);
     end
+    // Steps of about 4 pixels across and 8 down: the first two samples of a bin
+    // then conflict, and the first and third meet in one bank at words that
+    // differ only in one row bit.
+    for (int index = 0; index < 8; index++) begin
+      roi = make_roi_raw(random_range(60 * 64, 180 * 64), random_range(70 * 64, 105 * 64),
+                         random_range(54 * 64, 58 * 64), random_range(110 * 64, 114 * 64),
+                         (index < 4) ? 0 : random_range(0, 2));
+      send_roi(roi, map);
+    end
     drain(120000, "random dense round");
     roi_gap_maximum = 0;
   endtask
