@@ -31,7 +31,7 @@ step() {
 
 # ---------------------------------------------------------------- function
 step model      python3 model/check_model.py
-step function   signoff run signoff/rroi.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function   signoff run signoff/rroi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # ---------------------------------------------------------------- implementation
 step place          make place
