@@ -4,9 +4,12 @@
 
 include flow/flow.mk
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: synth floorplan place cts global-route route final gds picture views layout
 .PHONY: check-floorplan equivalence early
+.PHONY: check-scan check-xprop check-vt check-clocks check-targets own-checks
+.PHONY: check-scan-bad check-xprop-bad check-vt-bad check-clocks-bad check-targets-bad own-checks-bad
 
 # ---------------------------------------------------------------- implementation
 synth: $(SYNTH_NETLIST)
@@ -43,3 +46,16 @@ early: $(PLACED_DEF)
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off of the level, from the layout onward, then the checks
+# that the sign-off command does not make.
+.PHONY: signoff model
+signoff: layout
+	signoff run signoff/rroi.toml -j 8
+	$(MAKE) own-checks
+
+# Reference model checks and the Murphi slot-protocol models, outside CI.
+model:
+	python3 model/check_model.py
+	bash model/murphi/run.sh

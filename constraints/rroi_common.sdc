@@ -1,8 +1,8 @@
 # ============================================================================
 # rroi_common.sdc : clocks, port budgets and exceptions of every mode
 # ============================================================================
-# The mode file sets the periods, uncertainties, scan budget and scan_en value
-# below, then sources this file. Times are in ps and loads in fF.
+# The mode file sets the periods, uncertainties, scan budget, scan_en value
+# and port driver below, then sources this file. Times are in ps and loads in fF.
 
 # ---------------------------------------------------------------- core clock
 create_clock -name clk -period $core_period [get_ports clk]
@@ -34,7 +34,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # ---------------------------------------------------------------- drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with no port driver (port_driver empty),
+# because write_timing_model would count it into every arc of the view.
+if {$port_driver ne ""} {
+    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -10,6 +10,7 @@ set ring_period            10000
 set ring_setup_uncertainty 300
 set ring_hold_uncertainty  8
 set scan_enable            1
+set port_driver            BUFx4_ASAP7_75t_R
 
 # The tester drives scan_in and samples scan_out with 40% of the shift period.
 set scan_budget            4000

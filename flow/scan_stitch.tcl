@@ -289,9 +289,10 @@ while {[llength $loads] > $fanout} {
     set drivers {}
     set index 0
     foreach group [split_groups $loads $fanout] {
-        set name "scan_enable_tree_${level}_$index"
-        set inst [odb::dbInst_create $block $tree_buffer $name]
-        set net  [odb::dbNet_create $block $name]
+        # A net named as the instance that drives it keeps no parasitics
+        # when the timer reads them from SPEF, so the names differ.
+        set inst [odb::dbInst_create $block $tree_buffer "scan_enable_buffer_${level}_$index"]
+        set net  [odb::dbNet_create $block "scan_enable_${level}_$index"]
         [$inst findITerm Y] connect $net
         set sum_x 0
         set sum_y 0

@@ -6,18 +6,29 @@ set kit    $::env(PLATFORM_DIR)
 set layout $::env(LAYOUT_DIR)
 set_thread_count $::env(LAYOUT_THREADS)
 
-# ---------------------------------------------------------------- slow corner
-# LVT and SLVT cells as synthesized, the RVT buffers for the port driver of
-# the constraints, and the SRAM's typical view.
-foreach vt {LVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib
-                   SIMPLE_%s_SS_nldm_211120.lib.gz} {
-        read_liberty $kit/lib/NLDM/asap7sc7p5t_[format $group $vt]
-    }
+# ---------------------------------------------------------------- corners
+# Placement is timed at the slow corner alone. From the clock tree on, a
+# stage names its corners in timing_corners before it sources this file:
+# setup is repaired at SS, hold at SS and FF. Each corner reads the LVT and
+# SLVT cells as synthesized, the RVT buffers for the port driver of the
+# constraints, and the SRAM's typical view, which is the only one it has.
+if {![info exists timing_corners]} {
+    set timing_corners {slow}
 }
-read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+set corner_codes {slow SS typical TT fast FF}
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    set code [dict get $corner_codes $corner]
+    foreach vt {LVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                       SIMPLE_%s_%s_nldm_211120.lib.gz} {
+            read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_[format $group $vt $code]
+        }
+    }
+    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
+    read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
+}
 
 # ---------------------------------------------------------------- cell choice
 # As in synthesis, but the SDFH scan flops are allowed, since every
@@ -28,6 +39,10 @@ set_dont_use {
     DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDFL* SDFHx4_* ICG*
     DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL
 }
+
+# The LVT delay cells are freed from the bar on weak cells for hold repair,
+# which needs about 30% fewer of them than of buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- parasitics
 # The kit's layer values, and the top two layers, which it leaves without
@@ -42,9 +57,10 @@ set_wire_rc -clock -layer M5
 set macro_keep_out 1.08
 
 # ---------------------------------------------------------------- constraints
-# Functional mode. A constraint that names nothing stops the stage.
-proc read_constraints {} {
-    with_output_to_variable messages { read_sdc constraints/rroi_func.sdc }
+# Functional mode up to placement; the flow's own variant from the clock
+# tree on. A constraint that names nothing stops the stage.
+proc read_constraints {{file constraints/rroi_func.sdc}} {
+    with_output_to_variable messages { read_sdc $file }
     puts -nonewline $messages
     if {[regexp {not found|does nothing} $messages]} {
         error "the constraints name objects that the design lacks"

@@ -82,3 +82,31 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset is an asynchronous input synchronized in its own domain by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_station.commit_req", "u_ring.u_commit.commit_ack", "u_ring.u_commit.cfg_applied", "u_ring.u_commit.error_sticky"]
+reason = "commit request and acknowledge of the four-phase handshake, and two independent status flags, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_station.held_width_m1*", "u_ring.u_station.held_height_m1*", "u_ring.u_station.base_low*", "u_ring.u_station.base_high*", "u_ring.u_station.held_groups_m1*"]
+reason = "held map registers, stable and write-protected while the commit request is high, copied by the core under its synchronized request"
+
+# ---------------------------------------------------------------- power
+# Bumps on a 50 um pitch over the L, VDD and VSS alternating, each landing on
+# an M9 strap of its own net; the three sites over the notch are not used.
+[power]
+sources.VDD = [["M9", 25.80, 25.0], ["M9", 25.80, 125.0], ["M9", 75.80, 75.0], ["M9", 125.80, 25.0], ["M9", 175.80, 75.0], ["M9", 225.80, 25.0]]
+sources.VSS = [["M9", 22.60, 75.0], ["M9", 72.60, 25.0], ["M9", 72.60, 125.0], ["M9", 122.60, 75.0], ["M9", 172.60, 25.0], ["M9", 222.60, 75.0]]
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_araddr[9]", "axi_araddr[10]"]
+reason = "every fetch is one 64-beat INCR burst of 32-byte beats to a 2 KiB aligned tile, normal non-cacheable bufferable and unprivileged"
+
+[[allow]]
+what   = "unread_input"
+names  = ["roi_data[73]", "roi_data[74]", "roi_data[75]", "roi_data[76]", "roi_data[77]", "roi_data[78]", "roi_data[79]", "roi_data[96]", "roi_data[97]", "roi_data[98]", "roi_data[99]", "roi_data[100]", "roi_data[101]", "roi_data[102]", "roi_data[103]", "roi_data[104]", "roi_data[105]", "roi_data[106]", "roi_data[107]", "roi_data[108]", "roi_data[109]", "roi_data[110]", "roi_data[111]", "roi_data[112]", "roi_data[113]", "roi_data[114]", "roi_data[115]", "roi_data[116]", "roi_data[117]", "roi_data[118]", "roi_data[119]", "roi_data[120]", "roi_data[121]", "roi_data[122]", "roi_data[123]", "roi_data[124]", "roi_data[125]", "roi_data[126]", "roi_data[127]"]
+reason = "reserved descriptor fields, which the specification ignores"
