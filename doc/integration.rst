@@ -63,10 +63,9 @@ running, and the master needs to act only if a commit was pending.
 ====================
 
 The block is an L. Its bounding rectangle is 1.4 times as wide as it is high,
-and the upper-right quarter is notched out for the NMS block. The first
-estimate of the bounding rectangle is 221.8 x 158.4 um, with a notch of
-110.9 x 79.2 um. This is an estimate, to be replaced by the first synthesis.
-*Placeholder:* the first synthesis sets the outline (see runs/). The LEF view
+and the upper-right quarter is notched out for the NMS block. The bounding
+rectangle is 248.886 x 177.660 um, with the inner corner of the notch at
+(124.470, 88.830). The LEF view
 gives the bounding rectangle as its size and the L as an OVERLAP outline, so
 the NMS block can be placed in the notch. The notch holds no rows, straps or
 wires of the block.
@@ -97,8 +96,8 @@ analysis assumes bumps on a 50 um pitch on M9 over the block, alternating VDD
 and VSS in a checkerboard, with each bump on the nearest M9 strap of its net.
 The block's limit of 3% static drop per rail covers the block's grid from M9 down
 to the cell rails, at the workload's power with each SRAM at 3 mW. The drop in
-the package and bumps is the chip's to budget. *Placeholder:* the first power
-run sets the block's power (see runs/).
+the package and bumps is the chip's to budget. The sign-off run records the
+block's power in runs/.
 
 7. Scan
 =======

@@ -245,9 +245,10 @@ Event                                            Ports
                                                  a descriptor offered in the first cycle after the reset is
                                                  not taken.
 ``ring_rst_n`` low                               ``ring_out_valid`` is low and ring words are dropped.
-``ring_rst_n`` rises                             Words taken at the first two ``ring_clk`` rising edges after
-                                                 the release are dropped, and later words are handled
-                                                 (edge count to be confirmed by the RTL).
+``ring_rst_n`` rises                             Words at the first three ``ring_clk`` rising edges after the
+                                                 release are dropped, because the release passes a two-stage
+                                                 synchronizer and a fan-out stage. Words from the fourth edge
+                                                 on are handled.
 ===============================================  ===============================================================
 
 A core reset alone leaves the ring working and its registers unchanged, and a

@@ -507,14 +507,16 @@ C3         crossbar select into the lane input registers
 C4         column step
 C5         row step
 C6         bin sum
-C7         rounding and saturation
-C8         output FIFO write
-Port       FIFO head register drives ``bin_tdata`` (cycle to be confirmed by
-           the RTL)
+C7         rounding half to even
+C8         output register, loaded directly while the FIFO is empty
+G+9        ``bin_tvalid`` high at the port
 =========  ================================================================
 
-The latency limit is 14 cycles and the plan aims at 11. *Placeholder:* the
-stage count and the latency figure are to be confirmed by the RTL. The latency
+A bin is therefore at the port 9 cycles after the grant of its last sample,
+against the limit of 14 and the plan's 11. The workload run measures 9 (run 03
+in runs/). Saturation needs no logic: four samples of INT8 pixels sum to at
+most 127 x 2^14 and at least -128 x 2^14, so the rounded value never leaves
+the INT8 range. The latency
 definition and the figure that the testbench prints are given in the Interface
 Specification, section 8.
 
@@ -570,10 +572,19 @@ in the Interface Specification, section 8.
 8.4 Figures
 -----------
 
-*Placeholder:* the model's throughput, new-tile rate and fill-stall cycles for
-the workload are recorded here once model/throughput.py has run (see runs/).
+The reference model gives the figures below for the workload. With every tile
+resident, the two-bin pairing reaches 1.806 samples per cycle against 1.629
+for pairing within a bin. The workload reads 164 distinct tiles, 1.71 new
+tiles a pass. At 1.6 samples per cycle a pass has 980 bank cycles, of which
+its reads take about 651, which leaves room for 1.29 new tiles, while the AXI4
+port could bring 1.91. Bank time therefore bounds this workload at about 1.44
+samples per cycle even with each tile fetched once, so the target of 1.6 is
+out of reach of eight single-port banks for this workload.
 
-*Placeholder:* the workload run sets the measured throughput (see runs/).
+The workload run measures 0.499 samples per cycle (37,703 cycles, run 06 in
+runs/). The loss is mostly the wait for tiles in flight: 28 of the 48 ROIs
+reach three tiles across or down, so their windows move during the pass, and
+the look-ahead of one pass does not cover the 100-cycle memory latency.
 
 9. Clocks, resets and modes
 ===========================
@@ -671,8 +682,8 @@ raised from 24 to 32 before the RTL froze. Scan flip-flops are swapped in after 
 the chains are stitched by location after the first global placement. No chain
 ends on a synchronizer's first stage. The RTL ties ``scan_out`` low.
 
-*Placeholder:* the first synthesis sets the flip-flop count of each domain and
-the chain lengths (see runs/).
+In run 05 the netlist has 14,203 registers. Chain 0 holds the 165
+``ring_clk`` flip-flops, and chains 1 to 31 hold at most 453 each.
 
 9.6 Clock gating
 ----------------
@@ -709,9 +720,10 @@ Left leg                               110.9 um wide, 158.4 um high
 Lower leg                              221.8 um wide, 79.2 um high
 =====================================  =========================================
 
-These figures are an estimate, to be replaced by the first synthesis.
-*Placeholder:* the first synthesis sets the cell area and the outline (see
-runs/). The outline is snapped to the placement grid (0.054 um sites in rows of
+These figures were the estimate. The synthesized cells, counted at their
+scan-flop size, take 9,226 um2, and the macros 5,618 um2. At 46% the L core is
+32,249 um2, and the die is 248.886 x 177.660 um with the inner corner at
+(124.470, 88.830). The outline is snapped to the placement grid (0.054 um sites in rows of
 0.27 um). The notch is outside the block and holds no rows, straps or wires.
 
 10.2 Pin edges
@@ -775,8 +787,8 @@ M8, M9     mesh, fed from the NPU's bumps
 M1 to M7   signal routing (no signal above M7)
 =========  ================================================================
 
-*Placeholder:* the first IR-drop run sets the M5 and M6 strap pitch (see
-runs/).
+The M7 straps are 0.544 um wide, and the vias from M6 to M9 use a cut pitch
+of 78 nm, which the design rules need for stacked via arrays.
 
 11.2 IR drop and feed points
 ----------------------------
@@ -787,11 +799,10 @@ its M9 feed points to the cell rails. The drop of the package and bumps is the
 chip's. The analysis assumes bumps on a 50 um pitch on M9 over the block,
 alternating VDD and VSS in a checkerboard, and each bump feeds the nearest M9
 strap of its net. M9 straps run in VDD and VSS pairs under each bump column,
-so that each bump lands on a strap of its net. With the estimated outline the
-bumps sit at (25 + 50i, 25 + 50j) um for i = 0 to 3 and j = 0 to 2, less the two
-over the notch. That leaves 5 VDD bumps (i + j even) and 5 VSS bumps.
-
-*Placeholder:* the first power run sets the workload power (see runs/).
+so that each bump lands on a strap of its net. With the final outline the
+bumps sit at (25 + 50i, 25 + 50j) um for i = 0 to 4 and j = 0 to 2, less the
+three over the notch, which leaves 6 VDD and 6 VSS bumps. The power and drop
+of the workload are recorded in runs/ by the sign-off run.
 
 12. Sizing parameter
 ====================
@@ -820,8 +831,9 @@ cells. The planned split at eight channels is about 16,000 cells in the lanes,
 with the tracker, 3,000 in fetch, 3,000 in bin sums and output and 1,500 in the
 ring, with about 15% more for scan, clock-tree and repair buffers.
 
-*Placeholder:* the first synthesis sets the cell count and the value of
-``CHANNELS`` (see runs/).
+The first synthesis gave about 50,000 cells at eight channels and 52,600
+after placement, so ``CHANNELS`` stays at 8 (run 01 in runs/). The other two
+values were estimated by scaling, not synthesized.
 
 13. Verification
 ================

@@ -1,0 +1,31 @@
+.. ============================================================================
+   README.rst : table of implementation and verification runs
+   ============================================================================
+
+=============
+rroi run list
+=============
+
+Each run that decided something has a record in this folder. The table below
+gives the stage each reached and its main figures; slack is at the slow
+corner unless marked, hold at the fast corner where it was timed.
+
+===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
+Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   Area um2   Decided
+===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
+01   da22735  synthesis           +2 est.    0       -          -         -     7,986      CHANNELS = 8, 32 scan chains
+02   da22735  placement           +5.0       0       +24.5 SS   -         -     9,409      high synthesis effort
+03   deb72c4  RTL bench           -          -       -          -         -     -          latency measured on idle engine
+04   b7f5975  reset simulation    -          -       -          -         -     -          core reset 64 clk cycles
+05   3521602  GDS and views       +50.1      0       +3.9       0         0     10,773     flow to sign-off layout
+06   3521602  RTL bench           -          -       -          -         -     -          tracker: 0.306 to 0.499
+===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
+
+Records:
+
+* 01_first_synthesis.rst
+* 02_first_placement.rst
+* 03_bench_latency.rst
+* 04_reset_length.rst
+* 05_first_layout.rst
+* 06_throughput_tracker.rst
