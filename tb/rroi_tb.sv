@@ -797,6 +797,7 @@ module rroi_tb;
 
     // reach past the 2x2 window, tile boundaries, oversize
     send_roi(make_roi(23.41, 40.0, 17.0, 10.0, 0), map);
+    send_roi(make_roi(21.9375, 16.0, 20.0, 20.0, 0), map);
     send_roi(make_roi(32.0, 48.0, 14.0, 14.0, 0), map);
     send_roi(make_roi(47.99, 63.99, 9.0, 9.0, 5), map);
     send_roi(make_roi(64.0, 64.0, 31.9, 31.9, 0), map);
@@ -821,6 +822,7 @@ module rroi_tb;
                         random_range(0, 511)), map);
     send_roi(make_roi(50.0, 35.0, 120.0, 90.0, 0), map);
     send_roi(make_roi(50.0, 35.0, 110.0, 100.0, 21), map);
+    send_roi(make_roi(6.0, 20.0, 14.0, 14.0, 0), map);
   endtask
 
   task automatic test_edges();
