@@ -138,7 +138,7 @@ section 13. The status of each cover is given by the latest runs in runs/.
      - Serious
      - The window moves during a pass (section 4.4), and such ROIs are pooled.
        The rule that the reach must fit a 2x2-tile window is withdrawn.
-     - ``test=angles`` (ROI near a tile boundary)
+     - ``test=angles`` (this exact ROI and other boundary ROIs)
    * - S2
      - A map commit had no defined order against ROIs already accepted.
      - Serious
@@ -165,7 +165,7 @@ section 13. The status of each cover is given by the latest runs in runs/.
      - Serious
      - A sample outside the map reads zero as a whole. Single-pixel masks
        apply only to an inside sample's missing neighbour (section 2.5).
-     - ``test=edges`` (uniform map)
+     - ``test=edges`` (this exact ROI on the uniform map)
    * - S5
      - A ring reset during a commit could change the configuration while the
        core copies it.
@@ -176,4 +176,38 @@ section 13. The status of each cover is given by the latest runs in runs/.
        reset's minimum length covers the other domain's synchronizer
        (sections 9.2 and 9.3, Interface Specification, section 6).
      - ``test=reset_ring`` (each cycle of the handshake), ``test=reset_both``,
-       ``test=ring`` (writes while pending)
+       ``test=ring`` (writes while pending), and the four-state reset
+       simulation ``make check-xprop``, which found that a 32-cycle core reset
+       was too short when both resets start together (run 04)
+
+2. Weaknesses found later
+=========================
+
+The weaknesses below were found by the model, the runs or the mutant draws
+after the plan was fixed. They stay open, and the README lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - ID
+     - Weakness
+     - Status
+   * - W1
+     - The sustained workload holds 28 ROIs of 48 whose reach spans three
+       tiles across or down, although the requirements say that upstream
+       level assignment keeps every footprint inside a 2x2-tile window. Their
+       windows move during a pass, which costs tile refetches.
+     - The workload was fixed before the first throughput run and is kept as
+       it is. The engine pools such ROIs correctly (``test=angles``).
+   * - W2
+     - Bank time bounds the workload at about 1.44 samples per cycle even with
+       every tile fetched once (section 8.4), below the target of 1.6.
+     - Open. The measured figure is 0.499 (run 06). Reaching 1.6 needs more
+       bank bandwidth than eight single-port 256x64 banks give.
+   * - W3
+     - Five of thirty drawn mutants survive the bench. Three change only speed
+       or power, one needs a read within cycles of a tile's last write, and
+       one a pair of quads one row bit apart in a bank word.
+     - Open, listed in signoff/pending.
+
