@@ -787,8 +787,11 @@ M8, M9     mesh, fed from the NPU's bumps
 M1 to M7   signal routing (no signal above M7)
 =========  ================================================================
 
-The M7 straps are 0.544 um wide, and the vias from M6 to M9 use a cut pitch
-of 78 nm, which the design rules need for stacked via arrays.
+M5 and M6 straps are 0.12 and 0.288 um wide on a 10.8 um pitch. M7 straps
+0.544 um wide lie under the M9 straps, M8 straps 2.0 um wide (the kit's
+widest) stand every 10.8 um, and M9 runs in VDD and VSS pairs of 2.0 um straps
+every 12.5 um, a quarter of the bump pitch. The vias from M6 to M9 use a cut pitch of 78 nm,
+which the design rules need for stacked via arrays.
 
 11.2 IR drop and feed points
 ----------------------------
@@ -799,9 +802,12 @@ its M9 feed points to the cell rails. The drop of the package and bumps is the
 chip's. The analysis assumes bumps on a 50 um pitch on M9 over the block,
 alternating VDD and VSS in a checkerboard, and each bump feeds the nearest M9
 strap of its net. M9 straps run in VDD and VSS pairs under each bump column,
-so that each bump lands on a strap of its net. With the final outline the
-bumps sit at (25 + 50i, 25 + 50j) um for i = 0 to 4 and j = 0 to 2, less the
-three over the notch, which leaves 6 VDD and 6 VSS bumps. The power and drop
+so that each bump lands on a strap of its net. The bump grid is aligned to
+the block with its columns at x = 25 + 50i um (i = 0 to 4) and its rows at
+y = 13.8 + 50j um (j = 0 to 3), so that four rows cover the block's height.
+The sites over the notch are not used, which leaves 7 VDD and 7 VSS bumps.
+Each bump is a 16 um pad on its M9 strap and is fed at five points 3 um
+apart along the strap. The power and drop
 of the workload are recorded in runs/ by the sign-off run.
 
 12. Sizing parameter

@@ -26,20 +26,25 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.000 -pitch 10.8 -offset 4.6
 
 # The NPU's bumps stand on a 50 um grid from (25, 25) um, VDD and VSS in a
 # checkerboard, so each bump column holds bumps of both nets. M9 runs in
-# VDD and VSS pairs every half bump pitch, one pair centred under each
-# column and one midway, so that every bump lands on a strap of its net.
+# VDD and VSS pairs every quarter bump pitch, one pair centred under each
+# column, so that every bump lands on a strap of its net. The first static
+# drop run, with pairs every half pitch and M8 every 21.6 um, read 13% on
+# VDD, most of it under the bumps, so the mesh layers, which carry no
+# signals, were doubled in density. That left 9% at the block's top-left
+# corner, 60 um along the straps from the nearest VDD bump, so the M8 and
+# M9 straps take the kit's widest, 2.0 um.
 set bump_pitch  50.0
 set bump_first  25.0
-set mesh_width  1.600
+set mesh_width  2.000
 set pair_gap    1.600
 set core_left   [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set pair_offset [expr {$bump_first - $mesh_width - $pair_gap / 2 - $core_left}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_gap \
-    -pitch [expr {$bump_pitch / 2}] -offset $pair_offset
+    -pitch [expr {$bump_pitch / 4}] -offset $pair_offset
 
 # M6 reaches the mesh through M7 straps centred under the M9 ones. A stack
 # straight from M6 to M9 would leave M7 pads as wide as the M9 strap, over
@@ -48,7 +53,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_gap \
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
     -spacing [expr {$mesh_width + $pair_gap - $m7_width}] \
-    -pitch [expr {$bump_pitch / 2}] -offset [expr {$pair_offset + ($mesh_width - $m7_width) / 2}]
+    -pitch [expr {$bump_pitch / 4}] -offset [expr {$pair_offset + ($mesh_width - $m7_width) / 2}]
 
 # The default via arrays from M6 up stand closer than the kit's cut
 # spacing: V6 cuts of 32 nm need 45 nm between them, so a pitch of 78 nm,

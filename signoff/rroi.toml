@@ -94,11 +94,14 @@ from   = ["u_ring.u_station.held_width_m1*", "u_ring.u_station.held_height_m1*",
 reason = "held map registers, stable and write-protected while the commit request is high, copied by the core under its synchronized request"
 
 # ---------------------------------------------------------------- power
-# Bumps on a 50 um pitch over the L, VDD and VSS alternating, each landing on
-# an M9 strap of its own net; the three sites over the notch are not used.
+# Bumps on a 50 um pitch, VDD and VSS alternating, placed so that the grid's
+# four rows cover the block's height (y = 13.8 + 50j) and its columns fall on
+# the M9 strap pairs (x = 25 + 50i); the sites over the notch are not used.
+# Each bump is a 16 um pad on its M9 strap, fed at five points 3 um apart
+# along the strap's centre line.
 [power]
-sources.VDD = [["M9", 25.80, 25.0], ["M9", 25.80, 125.0], ["M9", 75.80, 75.0], ["M9", 125.80, 25.0], ["M9", 175.80, 75.0], ["M9", 225.80, 25.0]]
-sources.VSS = [["M9", 22.60, 75.0], ["M9", 72.60, 25.0], ["M9", 72.60, 125.0], ["M9", 122.60, 75.0], ["M9", 172.60, 25.0], ["M9", 222.60, 75.0]]
+sources.VDD = [["M9", 26.80, 7.80], ["M9", 26.80, 10.80], ["M9", 26.80, 13.80], ["M9", 26.80, 16.80], ["M9", 26.80, 19.80], ["M9", 26.80, 107.80], ["M9", 26.80, 110.80], ["M9", 26.80, 113.80], ["M9", 26.80, 116.80], ["M9", 26.80, 119.80], ["M9", 76.80, 57.80], ["M9", 76.80, 60.80], ["M9", 76.80, 63.80], ["M9", 76.80, 66.80], ["M9", 76.80, 69.80], ["M9", 76.80, 157.80], ["M9", 76.80, 160.80], ["M9", 76.80, 163.80], ["M9", 76.80, 166.80], ["M9", 76.80, 169.80], ["M9", 126.80, 7.80], ["M9", 126.80, 10.80], ["M9", 126.80, 13.80], ["M9", 126.80, 16.80], ["M9", 126.80, 19.80], ["M9", 176.80, 57.80], ["M9", 176.80, 60.80], ["M9", 176.80, 63.80], ["M9", 176.80, 66.80], ["M9", 176.80, 69.80], ["M9", 226.80, 7.80], ["M9", 226.80, 10.80], ["M9", 226.80, 13.80], ["M9", 226.80, 16.80], ["M9", 226.80, 19.80]]
+sources.VSS = [["M9", 23.20, 57.80], ["M9", 23.20, 60.80], ["M9", 23.20, 63.80], ["M9", 23.20, 66.80], ["M9", 23.20, 69.80], ["M9", 23.20, 157.80], ["M9", 23.20, 160.80], ["M9", 23.20, 163.80], ["M9", 23.20, 166.80], ["M9", 23.20, 169.80], ["M9", 73.20, 7.80], ["M9", 73.20, 10.80], ["M9", 73.20, 13.80], ["M9", 73.20, 16.80], ["M9", 73.20, 19.80], ["M9", 73.20, 107.80], ["M9", 73.20, 110.80], ["M9", 73.20, 113.80], ["M9", 73.20, 116.80], ["M9", 73.20, 119.80], ["M9", 123.20, 57.80], ["M9", 123.20, 60.80], ["M9", 123.20, 63.80], ["M9", 123.20, 66.80], ["M9", 123.20, 69.80], ["M9", 173.20, 7.80], ["M9", 173.20, 10.80], ["M9", 173.20, 13.80], ["M9", 173.20, 16.80], ["M9", 173.20, 19.80], ["M9", 223.20, 57.80], ["M9", 223.20, 60.80], ["M9", 223.20, 63.80], ["M9", 223.20, 66.80], ["M9", 223.20, 69.80]]
 
 # ---------------------------------------------------------------- structure
 [[allow]]
