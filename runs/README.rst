@@ -19,6 +19,8 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 04   b7f5975  reset simulation    -          -       -          -         -     -          core reset 64 clk cycles
 05   3521602  GDS and views       +50.1      0       +3.9       0         0     10,773     flow to sign-off layout
 06   3521602  RTL bench           -          -       -          -         -     -          tracker: 0.306 to 0.499
+07   940a18e  whole sign-off      +50.1      0       +3.9       0         0     10,773     IR drop 13.1%, grid redone
+08   8382689  whole sign-off      +45.3      0       +6.4       0         0     10,754     IR drop 8.4%, still open
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -29,3 +31,8 @@ Records:
 * 04_reset_length.rst
 * 05_first_layout.rst
 * 06_throughput_tracker.rst
+* 07_first_signoff.rst
+* 08_second_signoff.rst
+
+runs/signoff.csv holds the main figures of run 08, written by the sign-off's
+``--record``, against which later runs are held.
