@@ -1,138 +1,439 @@
 #!/usr/bin/env python3
 # ============================================================================
-# throughput.py : cycle estimate of the sorted-ROI workload
+# throughput.py : cycle model of the queue, grant loop, tracker and fetch
 # ============================================================================
 
+import argparse
 import sys
 from collections import deque
+from dataclasses import dataclass, replace
 
 import rroi_model as model
 import workload
 
-SLOTS             = 8
-BANKS             = 8
-BEATS             = 64
-WRITES_PER_TILE   = 256
-MEMORY_LATENCY    = 100
-FILL_DEPTH        = 2
-URGENT_WAIT       = 8
-FILL_READY_DELAY  = 2
-WINDOW_DELAY      = 1
-FRONT_DELAY       = 6
-BACK_DELAY        = 11
-TARGET            = 1.6
-SAMPLES_PER_PASS  = 4 * model.BINS
+SLOTS          = 8
+BANKS          = 8
+ENTRIES        = 12
+BATCH          = 4
+PATIENCE       = 8
+BEATS          = 64
+FILL_DEPTH     = 4
+URGENT_AGE     = 8
+MEMORY_LATENCY = 100
+ADDRESS_STAGES = 5
+SETUP_FIRST    = 8
+SETUP_INTERVAL = 2
+OUTPUT_DELAY   = 9
+LAST_BIN       = model.BINS - 1
+SAMPLES        = 4 * model.BINS
+TARGET         = 1.6
+WRITES_A_TILE  = 256
+
+
+# ---------------------------------------------------------------- policy
+
+@dataclass(frozen=True)
+class Policy:
+    name:         str  = "rtl"
+    batch_limit:  int  = BATCH
+    group_ahead:  bool = False
+    batch_ahead:  bool = False
+    commit:       str  = "start"
+    queued_last:  bool = False
+    one_later:    bool = False
+    later_guard:  bool = False
+    fill_depth:   int  = FILL_DEPTH
+
+
+RTL = Policy()
+
+# Candidate tracker and queue changes, alone and together. Every variant
+# that fetches beyond the next pass commits the next batch and guards the
+# room of the current reach and the next pass.
+AHEAD = dict(commit="last_group", later_guard=True)
+
+VARIANTS = (
+    RTL,
+    Policy("group", group_ahead=True, **AHEAD),
+    Policy("batch", batch_ahead=True, **AHEAD),
+    Policy("queue", queued_last=True),
+    Policy("batch 6", batch_limit=6),
+    Policy("grp+bat", group_ahead=True, batch_ahead=True, one_later=True, **AHEAD),
+    Policy("both wins", group_ahead=True, batch_ahead=True, **AHEAD),
+    Policy("gb+queue", group_ahead=True, batch_ahead=True, one_later=True, queued_last=True, **AHEAD),
+    Policy("gb, 6", group_ahead=True, batch_ahead=True, one_later=True, batch_limit=6, **AHEAD),
+    Policy("fill 2", fill_depth=2),
+    Policy("gb, fill 2", group_ahead=True, batch_ahead=True, one_later=True, fill_depth=2, **AHEAD),
+)
+
+RECOMMENDED = VARIANTS[5]
 
 
 # ---------------------------------------------------------------- quads
 
 class Quad:
-    __slots__ = ("bin", "index", "anchor", "tiles", "reads")
+    __slots__ = ("in_map", "tile_x", "tile_y", "spill_x", "spill_y", "uses", "reads", "tiles")
 
-    def __init__(self, sample, group):
-        self.bin    = sample.bin
-        self.index  = sample.index
-        self.anchor = (sample.x >> 4, sample.y >> 4)
-        self.reads  = []
+    def __init__(self, sample, width, height):
+        self.in_map  = sample.inside
+        self.tile_x  = sample.x >> 4
+        self.tile_y  = sample.y >> 4
+        self.spill_x = (sample.x & 15) == 15 and sample.x + 1 < width
+        self.spill_y = (sample.y & 15) == 15 and sample.y + 1 < height
 
-        # word within the slot; the tile stands for the slot
+        # bank and word of each pixel read; word bits 4:2 of x and 4:1 of y
+        self.reads = []
+        self.uses  = 0
+        tiles = set()
         for x, y in model.sample_pixels(sample):
             bank = model.pixel_bank(x, y)
-            tile = (group, x >> 4, y >> 4)
-            self.reads.append((bank, tile, model.pixel_word(0, x, y)))
+            self.reads.append((bank, (x >> 2) & 7, (y >> 1) & 15))
+            self.uses |= 1 << bank
+            tiles.add((x >> 4, y >> 4))
+        self.tiles = tuple(sorted(tiles))
 
-        self.tiles = {tile for _, tile, _ in self.reads}
+    def fits(self, origin_x, origin_y):
+        if not self.in_map:
+            return True
+        fit_x = self.tile_x == origin_x or (self.tile_x == origin_x + 1 and not self.spill_x)
+        fit_y = self.tile_y == origin_y or (self.tile_y == origin_y + 1 and not self.spill_y)
+        return fit_x and fit_y
 
 
 def conflict(first, second):
-    for bank, tile, word in first.reads:
-        for other_bank, other_tile, other_word in second.reads:
-            if bank == other_bank and (tile != other_tile or word != other_word):
+    if not first.uses & second.uses:
+        return False
+    for bank, word_x, word_y in first.reads:
+        for other_bank, other_x, other_y in second.reads:
+            if bank == other_bank and (word_x != other_x or word_y != other_y):
                 return True
     return False
 
 
-def bank_words(quads):
-    return {(bank, tile, word) for quad in quads for bank, tile, word in quad.reads}
+class Plan:
+    def __init__(self, roi, width, height):
+        steps = model.setup(roi)
+        corners = [model.sample_point(steps, i, j) for i in (0, 13) for j in (0, 13)]
+
+        self.wx = min(x for x, _ in corners) >> 20
+        self.wy = min(y for _, y in corners) >> 20
+        last_x = (max(x for x, _ in corners) + 65536) >> 20
+        last_y = (max(y for _, y in corners) + 65536) >> 20
+        self.span_x = min(3, last_x - self.wx)
+        self.span_y = min(3, last_y - self.wy)
+        self.key = model.window_key((self.wx, self.wy))
+
+        self.quads = [Quad(sample, width, height) for sample in model.pass_samples(roi, width, height)]
+        self.conflicts = {}
+
+    def conflict(self, first, second):
+        pair = (first, second) if first < second else (second, first)
+        known = self.conflicts.get(pair)
+        if known is None:
+            known = conflict(self.quads[first], self.quads[second])
+            self.conflicts[pair] = known
+        return known
+
+    def need(self, origin_x, origin_y):
+        # quadrants that some quad of the pass reaches from this origin
+        mask = 0
+        for dy in (0, 1):
+            for dx in (0, 1):
+                if self.wx <= origin_x + dx <= self.wx + (self.span_x if self.span_x < 3 else 99) \
+                        and self.wy <= origin_y + dy <= self.wy + (self.span_y if self.span_y < 3 else 99):
+                    mask |= 1 << (2 * dy + dx)
+        return mask
 
 
-def pass_quads(roi, group):
-    samples = model.pass_samples(roi, workload.MAP_WIDTH, workload.MAP_HEIGHT)
-    return [Quad(sample, group) for sample in samples]
-
-
-# ---------------------------------------------------------------- pairing rules
-
-def window_partner(quads, granted, window, first, usable):
-    bins = sorted({quads[n].bin for n in window})
-    last_open = None
-    if len(bins) == 2:
-        open_quads = [n for n in window if quads[n].bin == bins[1] and not granted[n]]
-        last_open = open_quads[-1]
-
-    for n in window:
-        if n <= first or granted[n] or n == last_open:
-            continue
-        if usable(n) and not conflict(quads[first], quads[n]):
-            return n
-    return None
-
-
-def bin_pairs(quads):
-    pairs = {}
-    for start in range(0, len(quads), 4):
-        members = quads[start:start + 4]
-
-        # rows, columns, diagonals; with none free of conflict, a row pair splits
-        choice = ((0, 1), (2, 3))
-        for pairing in (((0, 1), (2, 3)), ((0, 2), (1, 3)), ((0, 3), (1, 2))):
-            if not any(conflict(members[a], members[b]) for a, b in pairing):
-                choice = pairing
-                break
-        for a, b in choice:
-            pairs[start + a] = start + b
-            pairs[start + b] = start + a
-    return pairs
+def ones(value):
+    return bin(value).count("1")
 
 
 # ---------------------------------------------------------------- engine
 
 class Engine:
-    def __init__(self, rois, passes, rule, all_resident=False):
-        self.rois         = rois
-        self.passes       = passes
-        self.rule         = rule
-        self.all_resident = all_resident
+    def __init__(self, case, policy=RTL, trace=False):
+        self.case    = case
+        self.policy  = policy
+        self.trace   = trace
+        self.plans   = [Plan(roi, case.width, case.height) for roi in case.rois]
+        self.tiles_x = model.tiles_across(case.width)
+        self.tiles_y = model.tiles_across(case.height)
+        self.groups  = case.groups
+        self.passes  = len(self.plans) * case.groups
 
-        self.tiles_x = model.tiles_across(workload.MAP_WIDTH)
-        self.tiles_y = model.tiles_across(workload.MAP_HEIGHT)
+        # queue entries: ROI index, arrival number, batch and done flags, pass count
+        self.entry_roi     = [None] * ENTRIES
+        self.entry_arrival = [0] * ENTRIES
+        self.entry_batch   = [False] * ENTRIES
+        self.entry_done    = [False] * ENTRIES
+        self.entry_passed  = [0] * ENTRIES
+        self.arrivals      = 0
+        self.choice_due    = None
+        self.choice_result = None
+        self.last_known    = False
+        self.last_window   = (0, 0)
+        self.last_key      = 0
+        self.group         = 0
+        self.next_valid    = False
+        self.next_wide_x   = False
+        self.next_wide_y   = False
+        self.pass_valid    = False
+        self.pass_roi      = None
+        self.pass_group    = 0
+        self.batch_sizes   = []
+        self.ahead_due     = None
+        self.ahead_result  = None
+        self.committed     = None
 
-        # slot tag, state, last use, writes done, ready time
-        self.slot_tag    = [None] * SLOTS
-        self.slot_state  = ["free"] * SLOTS
-        self.slot_used   = [-1] * SLOTS
-        self.slot_writes = [0] * SLOTS
-        self.slot_ready  = [0] * SLOTS
+        # sampler
+        self.running       = False
+        self.walk_active   = False
+        self.walk_bin      = 0
+        self.point_valid   = False
+        self.point_bin     = 0
+        self.stage_valid   = False
+        self.stage_bin     = 0
+        self.first_bin     = 0
+        self.second_bin    = 0
+        self.pending       = [False] * 8
+        self.run_roi       = None
+        self.run_group     = 0
+        self.request_valid = False
+        self.request       = (0, 0, 0)
+        self.recompute     = False
+        self.window_match  = False
 
-        self.bursts  = deque()
-        self.buffers = [deque() for _ in range(BANKS)]
+        # tracker
+        self.slot_state    = ["free"] * SLOTS
+        self.slot_tag      = [None] * SLOTS
+        self.recency       = list(range(SLOTS))
+        self.current       = None
+        self.ahead         = None
+        self.inputs_moved  = True
+        self.wanted_any    = False
+        self.wanted_tile   = None
+        self.wanted_pinned = 0
+        self.wanted_window = 0
+        self.wanted_kept   = 0
+        self.wanted_current = False
+        self.wanted_level  = 0
+        self.wanted_protected = [0, 0]
+        self.wanted_queued = 0
+        self.level_fetches = [0, 0, 0, 0]
+        self.slot_level    = [0] * SLOTS
+        self.ahead_room    = False
+        self.later_room    = False
+        self.settling      = True
+        self.fetch_valid   = False
+        self.fetch_slot    = 0
+        self.fetch_tile    = None
+        self.win_valid     = False
+        self.win           = (0, 0, 0)
+        self.win_slot      = [0] * 4
+        self.win_ready     = [False] * 4
 
+        # fetch: address stages, read address slice, bursts, read slice, buffers
+        self.stages        = [None] * ADDRESS_STAGES
+        self.address       = None
+        self.bursts        = deque()
+        self.rready        = False
+        self.beat          = None
+        self.beat_count    = [0] * SLOTS
+        self.buffers       = [deque() for _ in range(BANKS)]
+        self.age           = [0] * BANKS
+        self.urgent        = [False] * BANKS
+        self.received      = 0
+        self.fill_done     = None
+
+        # figures
+        self.now           = 1
+        self.handed        = 0
         self.fetches       = 0
-        self.reads         = 0
+        self.fetched       = set()
+        self.moves         = 0
         self.writes        = 0
-        self.window_moves  = 0
-        self.counts        = {"pair": 0, "single": 0, "window": 0, "tile": 0, "fill": 0}
+        self.beats         = 0
+        self.last_grant    = 0
+        self.counts        = dict.fromkeys(("pair", "single", "single_conflict", "between", "sampler",
+                                            "window", "tile", "fill", "output"), 0)
 
-    # tiles
+    # ------------------------------------------------------------ queue
 
-    def in_map(self, tile):
-        _, tx, ty = tile
-        return 0 <= tx < self.tiles_x and 0 <= ty < self.tiles_y
+    def entry_window(self, index):
+        plan = self.plans[self.entry_roi[index]]
+        return plan.wx, plan.wy
 
-    def window_tiles(self, window):
-        group, ox, oy = window
-        tiles = [(group, ox + dx, oy + dy) for dy in (0, 1) for dx in (0, 1)]
-        return [tile for tile in tiles if self.in_map(tile)]
+    def choose(self, excluded=(), last_window=None, last_key=None):
+        candidates = [n for n in range(ENTRIES) if self.entry_roi[n] is not None and n not in excluded]
+        if last_window is None:
+            last_known, last_window, last_key = self.last_known, self.last_window, self.last_key
+        else:
+            last_known = True
+
+        def rank(n):
+            if self.entry_passed[n] >= PATIENCE:
+                return (0,)
+            plan = self.plans[self.entry_roi[n]]
+            same = last_known and (plan.wx, plan.wy) == last_window
+            return (1, not same, plan.key < last_key, plan.key)
+
+        least = min(rank(n) for n in candidates)
+        leader = min((n for n in candidates if rank(n) == least), key=lambda n: self.entry_arrival[n])
+        window = self.entry_window(leader)
+        plan = self.plans[self.entry_roi[leader]]
+        return window, plan.key
+
+    def members(self, window):
+        same = sorted((n for n in range(ENTRIES)
+                       if self.entry_roi[n] is not None and self.entry_window(n) == window),
+                      key=lambda n: self.entry_arrival[n])
+        return same[:self.policy.batch_limit]
+
+    def queue_step(self, pass_ready):
+        now = self.now
+        valid = [roi is not None for roi in self.entry_roi]
+        batch_running = any(self.entry_batch)
+
+        # batch choice: five registered stages, decided on the entries at its start
+        choice_start = not batch_running and self.choice_due is None and any(valid)
+        batch_start = self.choice_due == now
+
+        if batch_start:
+            members, window, key = self.choice_result
+            members = [n for n in members if self.entry_roi[n] is not None]
+            pending = [n in members for n in range(ENTRIES)]
+            group_now = 0
+        else:
+            pending = [self.entry_batch[n] and not self.entry_done[n] for n in range(ENTRIES)]
+            group_now = self.group
+
+        load = any(pending) and (not self.pass_valid or pass_ready)
+        pick = None
+        if any(pending):
+            pick = min((n for n in range(ENTRIES) if pending[n]), key=lambda n: self.entry_arrival[n])
+        group_end = load and not any(pending[n] for n in range(ENTRIES) if n != pick)
+        last_group = group_now == self.groups - 1
+        leaving = pick if load and last_group else None
+
+        # setup hands over the next ROI into the lowest free entry
+        write = None
+        if not all(valid) and self.arrivals < len(self.plans) \
+                and now >= SETUP_FIRST + SETUP_INTERVAL * self.arrivals:
+            write = valid.index(False)
+
+        # register updates
+        if choice_start:
+            self.choice_due = now + 5
+            if self.committed is not None:
+                window, key = self.committed
+                self.committed = None
+            else:
+                window, key = self.choose()
+            self.choice_result = (self.members(window), window, key)
+
+        # next batch committed while the current one runs: its window is
+        # fetched ahead, so later ROIs of the current window wait for it
+        if self.policy.batch_ahead:
+            if self.ahead_due == now:
+                self.committed = self.ahead_result
+                self.ahead_due = None
+            others = [n for n in range(ENTRIES) if valid[n] and not self.entry_batch[n]]
+            due = self.policy.commit == "start" or self.group == self.groups - 1
+            if batch_running and due and others and self.committed is None and self.ahead_due is None \
+                    and not batch_start:
+                self.ahead_due = now + 5
+                self.ahead_result = self.choose(excluded=[n for n in range(ENTRIES) if self.entry_batch[n]],
+                                                last_window=self.last_window, last_key=self.last_key)
+        if batch_start:
+            self.choice_due = None
+            members = self.choice_result[0]
+            self.batch_sizes.append(len(members))
+            for n in range(ENTRIES):
+                if valid[n] and n not in members and self.entry_passed[n] < PATIENCE:
+                    self.entry_passed[n] += 1
+            self.last_known = True
+            self.last_window = self.choice_result[1]
+            self.last_key = self.choice_result[2]
+            batch_base = [n in members for n in range(ENTRIES)]
+            done_base = [False] * ENTRIES
+        else:
+            batch_base = self.entry_batch
+            done_base = self.entry_done
+
+        batch_next = [batch_base[n] and n != leaving for n in range(ENTRIES)]
+        if group_end:
+            done_next = [False] * ENTRIES
+        else:
+            done_next = [done_base[n] or (load and n == pick) for n in range(ENTRIES)]
+
+        if load:
+            self.pass_valid = True
+            self.pass_roi = self.entry_roi[pick]
+            self.pass_group = group_now
+            self.handed += 1
+        elif pass_ready:
+            self.pass_valid = False
+
+        if group_end:
+            self.group = 0 if last_group else group_now + 1
+        else:
+            self.group = group_now
+
+        waiting = [n for n in range(ENTRIES) if batch_next[n] and not done_next[n]]
+        self.next_valid = bool(waiting)
+        self.next_wide_x = any(self.plans[self.entry_roi[n]].span_x for n in waiting)
+        self.next_wide_y = any(self.plans[self.entry_roi[n]].span_y for n in waiting)
+
+        if leaving is not None:
+            self.entry_roi[leaving] = None
+        if write is not None:
+            self.entry_roi[write] = self.arrivals
+            self.entry_arrival[write] = self.arrivals
+            self.entry_passed[write] = 0
+            self.arrivals += 1
+
+        self.entry_batch = batch_next
+        self.entry_done = done_next
+
+    def need_of(self, entries):
+        wide_x = any(self.plans[self.entry_roi[n]].span_x for n in entries)
+        wide_y = any(self.plans[self.entry_roi[n]].span_y for n in entries)
+        return 1 | (2 if wide_x else 0) | (4 if wide_y else 0) | (8 if wide_x and wide_y else 0)
+
+    def next_window(self):
+        # look-ahead of the next pass: the batch window and the group register
+        need = 1 | (2 if self.next_wide_x else 0) | (4 if self.next_wide_y else 0) \
+            | (8 if self.next_wide_x and self.next_wide_y else 0)
+        return self.next_valid, self.last_window[0], self.last_window[1], self.group, need
+
+    def later_windows(self):
+        # next group of the running batch, then the committed next batch
+        levels = []
+        batch = [n for n in range(ENTRIES) if self.entry_batch[n]]
+        wide = any(max(self.plans[self.entry_roi[n]].span_x, self.plans[self.entry_roi[n]].span_y) > 1
+                   for n in batch)
+        if self.policy.later_guard and wide:
+            return [(False, 0, 0, 0, 0), (False, 0, 0, 0, 0)]
+        if self.policy.group_ahead and batch and self.group + 1 < self.groups:
+            levels.append((True, self.last_window[0], self.last_window[1], self.group + 1, self.need_of(batch)))
+        else:
+            levels.append((False, 0, 0, 0, 0))
+        if self.policy.batch_ahead and self.committed is not None:
+            window = self.committed[0]
+            levels.append((True, window[0], window[1], 0, self.need_of(self.members(window))))
+        else:
+            levels.append((False, 0, 0, 0, 0))
+
+        # one window beyond the next pass: the next group, else the next batch
+        if self.policy.one_later:
+            levels = [levels[0] if levels[0][0] else levels[1], (False, 0, 0, 0, 0)]
+        return levels
+
+    # ------------------------------------------------------------ tracker
+
+    def in_map(self, tile_x, tile_y):
+        return 0 <= tile_x < self.tiles_x and 0 <= tile_y < self.tiles_y
 
     def slot_of(self, tile):
         for slot in range(SLOTS):
@@ -140,274 +441,549 @@ class Engine:
                 return slot
         return None
 
-    def resident(self, tile, now):
-        if self.all_resident:
-            return True
-        slot = self.slot_of(tile)
-        return slot is not None and self.slot_state[slot] == "ready" and self.slot_ready[slot] <= now
-
-    def pass_window(self, index):
-        roi_index, group = self.passes[index]
-        wx, wy = model.window_origin(self.rois[roi_index])
-        return (group, wx, wy)
-
-    # tracker
-
-    def track(self, now, requested, next_window):
-        if self.all_resident:
-            return
-        current = self.window_tiles(requested)
-        following = self.window_tiles(next_window) if next_window else []
-        pinned = set(current) | set(following)
-
-        missing = [tile for tile in current + following if self.slot_of(tile) is None]
-        if not missing:
-            return
-
-        victims = [slot for slot in range(SLOTS)
-                   if self.slot_state[slot] != "filling"
-                   and (self.slot_state[slot] == "free" or self.slot_tag[slot] not in pinned)]
-        if not victims:
-            return
-
-        victim = min(victims, key=lambda slot: (self.slot_state[slot] != "free", self.slot_used[slot]))
-        self.slot_tag[victim]    = missing[0]
-        self.slot_state[victim]  = "filling"
-        self.slot_writes[victim] = 0
-        self.fetches += 1
-
-        start = now + 1 + MEMORY_LATENCY
-        if self.bursts:
-            start = max(start, self.bursts[-1][1] + BEATS)
-        self.bursts.append([victim, start, 0])
-
-    # read data
-
-    def deliver(self, now, rready):
-        if not self.bursts:
-            return
-        burst = self.bursts[0]
-        slot, start, beat = burst
-        if now < start + beat:
-            return
-        # memory holds the beat while rready is low
-        if not rready:
-            burst[1] += 1
-            for later in list(self.bursts)[1:]:
-                later[1] = max(later[1], burst[1] + BEATS)
-            return
-
-        row = beat >> 2
-        for m in range(4):
-            bank = model.pixel_bank(4 * (beat & 3) + m, row)
-            self.buffers[bank].append((slot, now))
-
-        burst[2] += 1
-        if burst[2] == BEATS:
-            self.bursts.popleft()
-
-    # grant loop
-
-    def run(self):
-        now = FRONT_DELAY
-        index = 0
-        quads = pass_quads(self.rois[self.passes[0][0]], self.passes[0][1])
-        pairs = bin_pairs(quads) if self.rule == "bin" else None
-        granted = [False] * len(quads)
-        oldest = 0
-        requested = self.pass_window(0)
-        presented = None
-        presented_at = now + WINDOW_DELAY
-
-        while True:
-            reserved = set()
-            for bank, buffer in enumerate(self.buffers):
-                if buffer and (len(buffer) >= FILL_DEPTH or now - buffer[0][1] >= URGENT_WAIT):
-                    reserved.add(bank)
-
-            rready = all(len(buffer) < FILL_DEPTH for buffer in self.buffers)
-
-            if presented != requested and now >= presented_at:
-                presented = requested
-
-            chosen = []
-            if presented != requested:
-                self.counts["window"] += 1
-            else:
-                chosen = self.grant(quads, granted, oldest, pairs, presented, reserved, now)
-                if chosen is None:
-                    self.window_moves += 1
-                    group = presented[0]
-                    requested = (group,) + quads[oldest].anchor
-                    presented_at = now + WINDOW_DELAY
-                    self.counts["window"] += 1
-                    chosen = []
-
-            read_banks = set()
-            for n in chosen:
-                granted[n] = True
-                for bank, tile, _ in quads[n].reads:
-                    read_banks.add(bank)
-                    if not self.all_resident:
-                        self.slot_used[self.slot_of(tile)] = now
-            self.reads += len(bank_words([quads[n] for n in chosen]))
-
-            for bank, buffer in enumerate(self.buffers):
-                if buffer and (bank in reserved or bank not in read_banks):
-                    slot, _ = buffer.popleft()
-                    self.slot_writes[slot] += 1
-                    self.writes += 1
-                    if self.slot_writes[slot] == WRITES_PER_TILE:
-                        self.slot_state[slot] = "ready"
-                        self.slot_ready[slot] = now + FILL_READY_DELAY
-
-            self.deliver(now, rready)
-
-            while oldest < len(quads) and granted[oldest]:
-                oldest += 1
-
-            next_window = self.pass_window(index + 1) if index + 1 < len(self.passes) else None
-            self.track(now, requested, next_window)
-
-            if oldest == len(quads):
-                index += 1
-                if index == len(self.passes):
-                    return now + 1 + BACK_DELAY
-                quads = pass_quads(self.rois[self.passes[index][0]], self.passes[index][1])
-                pairs = bin_pairs(quads) if self.rule == "bin" else None
-                granted = [False] * len(quads)
-                oldest = 0
-                requested = self.pass_window(index)
-                presented_at = now + 1 + WINDOW_DELAY
-
-            now += 1
-
-    def inside_window(self, quad, presented):
-        if self.all_resident:
-            return True
-        _, ox, oy = presented
-        return all(ox <= tx <= ox + 1 and oy <= ty <= oy + 1 for _, tx, ty in quad.tiles)
-
-    def usable(self, quad, presented, reserved, now):
-        if not self.inside_window(quad, presented):
-            return False
-        if not all(self.resident(tile, now) for tile in quad.tiles):
-            return False
-        return not any(bank in reserved for bank, _, _ in quad.reads)
-
-    def grant(self, quads, granted, oldest, pairs, presented, reserved, now):
-        first = quads[oldest]
-        if not self.inside_window(first, presented):
-            return None
-
-        if not all(self.resident(tile, now) for tile in first.tiles):
-            self.counts["tile"] += 1
-            return []
-        if any(bank in reserved for bank, _, _ in first.reads):
-            self.counts["fill"] += 1
-            return []
-
-        def usable(n):
-            return self.usable(quads[n], presented, reserved, now)
-
-        if self.rule == "window":
-            bin_start = 4 * first.bin
-            window = [n for n in range(bin_start, min(bin_start + 8, len(quads)))]
-            partner = window_partner(quads, granted, window, oldest, usable)
+    def tracker_tiles(self):
+        # tiles 0 to 3 of the requested window, 4 to 7 of the next pass
+        tiles = []
+        current = self.current
+        if current is not None and current[0]:
+            _, x, y, group, reach_x, reach_y, span_x, span_y = current
+            for quadrant in range(4):
+                dx = quadrant & 1
+                dy = quadrant >> 1
+                column = span_x == 3 or x + dx - reach_x <= span_x
+                row = span_y == 3 or y + dy - reach_y <= span_y
+                tiles.append(((group, x + dx, y + dy), column and row))
         else:
-            partner = pairs[oldest]
-            if granted[partner] or partner < oldest or not usable(partner) \
-                    or conflict(first, quads[partner]):
-                partner = None
+            tiles += [(None, False)] * 4
 
-        if partner is None:
-            self.counts["single"] += 1
-            return [oldest]
-        self.counts["pair"] += 1
-        return [oldest, partner]
+        for level in (self.ahead or [(False, 0, 0, 0, 0)] * 3):
+            valid, x, y, group, need = level
+            for quadrant in range(4):
+                if valid:
+                    tiles.append(((group, x + (quadrant & 1), y + (quadrant >> 1)), bool(need >> quadrant & 1)))
+                else:
+                    tiles.append((None, False))
+        return tiles
+
+    def tracker_step(self, fetch_ready):
+        tiles = self.tracker_tiles()
+
+        match = []
+        missing = []
+        for tile, wanted in tiles:
+            inside = tile is not None and self.in_map(tile[1], tile[2])
+            slot = self.slot_of(tile) if inside else None
+            match.append(slot)
+            missing.append(wanted and inside and slot is None)
+
+        # slots of the current reach, kept from look-ahead fetches
+        kept = 0
+        current = self.current
+        if current is not None and current[0]:
+            _, x, y, group, reach_x, reach_y, span_x, span_y = current
+            for slot in range(SLOTS):
+                if self.slot_state[slot] == "free":
+                    continue
+                tag_group, tag_x, tag_y = self.slot_tag[slot]
+                column = tag_x >= reach_x and (span_x == 3 or tag_x - reach_x <= span_x)
+                row = tag_y >= reach_y and (span_y == 3 or tag_y - reach_y <= span_y)
+                if tag_group == group and column and row:
+                    kept |= 1 << slot
+
+        # tiles 0 to 3 are the requested window, 4 to 7 the next pass, 8 to 11
+        # the next group and 12 to 15 the next batch, fetched in that order
+        fetchable = [missing[n] and (n < 4 or self.ahead_room) and (n < 8 or self.later_room)
+                     for n in range(len(tiles))]
+        chosen = fetchable.index(True) if any(fetchable) else None
+
+        pinned_window = 0
+        pinned = 0
+        protected = [0, 0]
+        for n, (tile, wanted) in enumerate(tiles):
+            if wanted and match[n] is not None:
+                if n < 8:
+                    pinned |= 1 << match[n]
+                else:
+                    protected[(n >> 2) - 2] |= 1 << match[n]
+                if n < 4:
+                    pinned_window |= 1 << match[n]
+
+        # victim from the registered choice and the live slot states
+        occupied = sum(1 << slot for slot in range(SLOTS) if self.slot_state[slot] != "free")
+        ready = sum(1 << slot for slot in range(SLOTS) if self.slot_state[slot] == "ready")
+        free = ~occupied & 0xFF
+        spare = ready & ~self.wanted_pinned & ~self.wanted_kept
+        ahead_only = ready & ~self.wanted_window & ~self.wanted_kept
+        replaceable = free | spare | (ready & ~self.wanted_window if self.wanted_current else 0)
+        group_tiles, batch_tiles = self.wanted_protected
+        unneeded = spare & ~group_tiles & ~batch_tiles
+
+        # a fetch may take the tiles of later levels only, the latest first
+        if self.wanted_level == 0:
+            classes = [unneeded, spare & ~group_tiles, spare, ahead_only, replaceable]
+        elif self.wanted_level == 1:
+            classes = [unneeded, spare & ~group_tiles, spare]
+        elif self.wanted_level == 2:
+            classes = [unneeded, spare & ~group_tiles]
+        else:
+            classes = [unneeded]
+        candidates = next((mask for mask in classes if mask), 0)
+
+        victim = None
+        if free:
+            victim = (free & -free).bit_length() - 1
+        elif candidates:
+            later = candidates & ~self.wanted_queued
+            if later:
+                candidates = later
+            victim = next(slot for slot in self.recency if candidates >> slot & 1)
+
+        launch = self.wanted_any and not self.settling and not self.inputs_moved \
+            and not self.fetch_valid and (free | candidates) != 0
+
+        # window entries for the grant loop
+        win_slot = [0] * 4
+        win_ready = [False] * 4
+        for quadrant in range(4):
+            tile = tiles[quadrant][0]
+            inside = tile is not None and self.in_map(tile[1], tile[2])
+            slot = match[quadrant]
+            if slot is not None:
+                win_slot[quadrant] = slot
+            win_ready[quadrant] = not inside or (slot is not None and self.slot_state[slot] == "ready")
+
+        # room for the next pass
+        span_x = current[6] if current is not None else 0
+        span_y = current[7] if current is not None else 0
+        reach_tiles = (span_x + 1) * (span_y + 1)
+        covered = ones(self.wanted_kept) + ones(free | (ready & ~self.wanted_pinned & ~self.wanted_kept))
+
+        # register updates
+        fetch_fire = self.fetch_valid and fetch_ready
+        request = None
+        if fetch_fire:
+            request = (self.fetch_slot, self.fetch_tile)
+
+        if launch:
+            self.fetch_valid = True
+            self.fetch_slot = victim
+            self.fetch_tile = self.wanted_tile
+            self.slot_state[victim] = "filling"
+            self.slot_tag[victim] = self.wanted_tile
+            self.fetches += 1
+            self.fetched.add(self.wanted_tile)
+            self.level_fetches[self.wanted_level] += 1
+            self.slot_level[victim] = self.wanted_level
+            if self.trace:
+                print("TR %d fetch g%d %d,%d slot %d" % (self.now, self.wanted_tile[0], self.wanted_tile[1],
+                                                           self.wanted_tile[2], victim))
+        elif fetch_fire:
+            self.fetch_valid = False
+
+        if self.fill_done is not None:
+            self.slot_state[self.fill_done] = "ready"
+
+        touched = [slot for slot in self.recency if self.wanted_pinned >> slot & 1]
+        self.recency = [slot for slot in self.recency if not self.wanted_pinned >> slot & 1] + touched
+
+        self.settling = launch
+        self.ahead_room = covered > reach_tiles
+
+        # Later windows leave room for the whole reach of the current pass
+        # and the tiles the next pass still lacks, so a filling slot is never
+        # the only place left for either.
+        if self.policy.later_guard:
+            narrow = span_x <= 1 and span_y <= 1
+            lacking = reach_tiles - ones(self.wanted_kept) + sum(missing[4:8])
+            self.later_room = narrow and ones(free | (ready & ~self.wanted_pinned & ~self.wanted_kept)) > lacking
+        else:
+            self.later_room = True
+        self.wanted_any = any(fetchable)
+        self.wanted_tile = tiles[chosen][0] if chosen is not None else None
+        self.wanted_pinned = pinned
+        self.wanted_window = pinned_window
+        self.wanted_kept = kept
+        self.wanted_current = any(missing[:4])
+        self.wanted_level = chosen >> 2 if chosen is not None else 0
+        self.wanted_protected = protected
+        self.wanted_queued = self.queued_tiles() if self.policy.queued_last else 0
+
+        self.win_valid = current is not None and current[0]
+        self.win = (current[1], current[2], current[3]) if current is not None else (0, 0, 0)
+        self.win_slot = win_slot
+        self.win_ready = win_ready
+        return request
+
+    def queued_tiles(self):
+        # slots whose tile some queued ROI still needs
+        mask = 0
+        for slot in range(SLOTS):
+            if self.slot_state[slot] == "free":
+                continue
+            group, tile_x, tile_y = self.slot_tag[slot]
+            for n in range(ENTRIES):
+                if self.entry_roi[n] is None:
+                    continue
+                if self.entry_batch[n] and group < self.group:
+                    continue
+                plan = self.plans[self.entry_roi[n]]
+                if plan.wx <= tile_x <= plan.wx + 1 and plan.wy <= tile_y <= plan.wy + 1:
+                    mask |= 1 << slot
+                    break
+        return mask
+
+    def tracker_inputs(self):
+        # registered copies of the sampler's request and the queue's look-ahead
+        plan = self.plans[self.run_roi] if self.run_roi is not None else None
+        if plan is not None:
+            current = (self.request_valid, self.request[0], self.request[1], self.request[2],
+                       plan.wx, plan.wy, plan.span_x, plan.span_y)
+        else:
+            current = (False, 0, 0, 0, 0, 0, 0, 0)
+        ahead = (self.next_window(),) + tuple(self.later_windows())
+        return current, ahead
+
+    # ------------------------------------------------------------ grant loop
+
+    def position_quad(self, position):
+        bin_index = self.first_bin if position < 4 else self.second_bin
+        return 4 * bin_index + (position & 3)
+
+    def eligible(self, plan, index, reserved):
+        quad = plan.quads[index]
+        origin_x, origin_y, _ = self.request
+        if not quad.fits(origin_x, origin_y):
+            return False
+        for tile_x, tile_y in quad.tiles:
+            if not self.win_ready[2 * (tile_y - origin_y) + (tile_x - origin_x)]:
+                return False
+        return not quad.uses & reserved
+
+    def grant(self, reserved):
+        # arbiter: oldest quad A and a partner B of the two-bin window
+        pending_first = [p for p in range(4) if self.pending[p]]
+        if not self.window_match or not pending_first:
+            return False, [], False, 0, False
+
+        plan = self.plans[self.run_roi]
+        oldest = pending_first[0]
+        first = self.position_quad(oldest)
+        if not self.eligible(plan, first, reserved):
+            return False, [], False, 0, False
+
+        # a partner never takes the last open quad of the younger bin
+        open_second = sum(self.pending[4:])
+        partner = None
+        blocked = False
+        for position in range(oldest + 1, 8):
+            if not self.pending[position]:
+                continue
+            if position >= 4 and open_second == 1:
+                continue
+            index = self.position_quad(position)
+            if not self.eligible(plan, index, reserved):
+                continue
+            if plan.conflict(first, index):
+                blocked = True
+                continue
+            partner = position
+            break
+
+        taken = [oldest] if partner is None else [oldest, partner]
+        shift = len(pending_first) == 1 or (len(pending_first) == 2 and partner is not None and partner < 4)
+        uses = plan.quads[first].uses
+        if partner is not None:
+            uses |= plan.quads[self.position_quad(partner)].uses
+        return True, taken, shift, uses, blocked
+
+    def stall_cause(self, reserved):
+        if not self.running:
+            return "between"
+        if not any(self.pending[:4]):
+            return "sampler"
+        if not self.window_match or self.recompute or self.misfit():
+            return "window"
+        plan = self.plans[self.run_roi]
+        oldest = next(p for p in range(4) if self.pending[p])
+        quad = plan.quads[self.position_quad(oldest)]
+        origin_x, origin_y, _ = self.request
+        for tile_x, tile_y in quad.tiles:
+            if not self.win_ready[2 * (tile_y - origin_y) + (tile_x - origin_x)]:
+                return "tile"
+        return "fill"
+
+    def misfit(self):
+        pending_first = [p for p in range(4) if self.pending[p]]
+        if not pending_first:
+            return None
+        quad = self.plans[self.run_roi].quads[self.position_quad(pending_first[0])]
+        if quad.fits(self.request[0], self.request[1]):
+            return None
+        return quad
+
+    def moved_origin(self, quad):
+        def axis(tile, spill, origin):
+            last = tile + int(spill)
+            if tile < origin:
+                return tile
+            if last > origin + 1:
+                return last - 1
+            return origin
+        return (axis(quad.tile_x, quad.spill_x, self.request[0]),
+                axis(quad.tile_y, quad.spill_y, self.request[1]))
+
+    # ------------------------------------------------------------ fetch
+
+    def fetch_step(self, request, fill_pop):
+        # address pipeline: five stages, then the read address slice
+        advance = not (self.stages[-1] is not None and self.address is not None)
+        address_fire = self.address is not None
+        load_address = self.stages[-1] is not None and self.address is None
+
+        # read data: the memory answers 100 cycles after the address, in order
+        beat_take = False
+        if self.rready and self.bursts and self.bursts[0][1] <= self.now:
+            beat_take = True
+
+        # pushes of the beat registered last cycle
+        push = [False] * BANKS
+        beat = self.beat
+        if beat is not None:
+            slot, number = beat
+            row_bit = (number >> 2) & 1
+            for bank in range(BANKS):
+                push[bank] = ((bank >> 1) & 1) == row_bit
+
+        counts = [len(buffer) for buffer in self.buffers]
+        depth = self.policy.fill_depth
+        room = all(counts[bank] + int(push[bank]) + int(self.rready) < depth for bank in range(BANKS))
+
+        # slots whose last beat is in and whose writes have all left the buffers
+        buffered = 0
+        for buffer in self.buffers:
+            for slot in buffer:
+                buffered |= 1 << slot
+        finished = self.received & ~buffered
+        done = (finished & -finished).bit_length() - 1 if finished else None
+
+        # register updates: buffers
+        for bank in range(BANKS):
+            head_valid = counts[bank] > 0
+            pop = fill_pop >> bank & 1 and head_valid
+            count_pushed = counts[bank] + int(push[bank])
+            if pop:
+                self.urgent[bank] = push[bank] and counts[bank] == depth
+            else:
+                self.urgent[bank] = count_pushed == depth or (head_valid and self.age[bank] >= URGENT_AGE - 1)
+            if pop or not head_valid:
+                self.age[bank] = 0
+            elif self.age[bank] != URGENT_AGE:
+                self.age[bank] += 1
+            if pop:
+                self.buffers[bank].popleft()
+                self.writes += 1
+            if push[bank]:
+                self.buffers[bank].append(beat[0])
+
+        if done is not None:
+            self.received &= ~(1 << done)
+        if beat is not None and beat[1] == BEATS - 1:
+            self.received |= 1 << beat[0]
+        self.fill_done = done
+
+        self.beat = None
+        if beat_take:
+            burst = self.bursts[0]
+            slot = burst[0]
+            self.beat = (slot, self.beat_count[slot])
+            self.beat_count[slot] = (self.beat_count[slot] + 1) % BEATS
+            self.beats += 1
+            burst[2] += 1
+            burst[1] = self.now + 1
+            if burst[2] == BEATS:
+                self.bursts.popleft()
+                if self.bursts:
+                    self.bursts[0][1] = max(self.bursts[0][1], self.now + 1)
+        self.rready = room
+
+        if address_fire:
+            self.bursts.append([self.address, self.now + MEMORY_LATENCY, 0])
+            self.address = None
+        if load_address:
+            self.address = self.stages[-1]
+        if advance:
+            self.stages = [request[0] if request is not None else None] + self.stages[:-1]
+        return advance
+
+    # ------------------------------------------------------------ cycle
+
+    def run(self, limit=2000000):
+        while self.now < limit:
+            # sampler and queue hand-off
+            pass_done = self.running and not self.walk_active and not self.point_valid \
+                and not self.stage_valid and not any(self.pending)
+            start = self.pass_valid and not self.running
+            pass_roi = self.pass_roi
+            pass_group = self.pass_group
+
+            # grant, with urgent fills holding their banks
+            reserved = 0
+            fill_valid = 0
+            for bank in range(BANKS):
+                if self.buffers[bank]:
+                    fill_valid |= 1 << bank
+                    if self.urgent[bank]:
+                        reserved |= 1 << bank
+            granted, taken, grant_shift, read_banks, blocked = self.grant(reserved)
+            fill_pop = fill_valid & ~read_banks
+
+            if granted:
+                self.last_grant = self.now
+                if len(taken) == 2:
+                    self.counts["pair"] += 1
+                else:
+                    self.counts["single"] += 1
+                    self.counts["single_conflict"] += int(blocked)
+            else:
+                self.counts[self.stall_cause(reserved)] += 1
+
+            # sampler terms
+            empty_shift = not any(self.pending[:4]) and (any(self.pending[4:]) or self.stage_valid)
+            shift = grant_shift or empty_shift
+            stage_load = self.point_valid and (shift or not self.stage_valid)
+            walk_load = self.walk_active and (not self.point_valid or stage_load)
+            misfit = self.misfit() if self.running and not self.recompute else None
+            move = misfit is not None
+            request_load = start or move
+            window_match = self.request_valid and not request_load and not pass_done and self.win_valid \
+                and self.win == self.request
+
+            # registered inputs of the tracker, and the address stage's ready
+            current, ahead = self.tracker_inputs()
+            fetch_ready = not (self.stages[-1] is not None and self.address is not None)
+
+            # units
+            self.queue_step(pass_done)
+            request = self.tracker_step(fetch_ready)
+            self.inputs_moved = current != self.current or ahead != self.ahead
+            self.current = current
+            self.ahead = ahead
+            self.fetch_step(request, fill_pop)
+
+            # sampler registers
+            if start:
+                self.run_roi = pass_roi
+                self.run_group = pass_group
+            self.running = start or (self.running and not pass_done)
+
+            walk_bin = self.walk_bin
+            if start:
+                self.walk_active = True
+                self.walk_bin = 0
+            elif walk_load:
+                self.walk_bin += 1
+                if walk_bin == LAST_BIN:
+                    self.walk_active = False
+
+            point_bin = self.point_bin
+            if walk_load:
+                self.point_bin = walk_bin
+            self.point_valid = walk_load or (self.point_valid and not stage_load)
+
+            for position in taken:
+                self.pending[position] = False
+            if shift:
+                self.pending = self.pending[4:] + [self.stage_valid] * 4
+                self.first_bin = self.second_bin
+                self.second_bin = self.stage_bin
+            if stage_load:
+                self.stage_bin = point_bin
+            self.stage_valid = stage_load or (self.stage_valid and not shift)
+
+            if start:
+                plan = self.plans[pass_roi]
+                self.request = (plan.wx, plan.wy, pass_group)
+            elif move:
+                self.moves += 1
+                self.request = self.moved_origin(misfit) + (self.request[2],)
+            self.request_valid = start or (self.request_valid and not pass_done)
+            self.recompute = move
+            self.window_match = window_match
+
+            self.now += 1
+            if self.handed == self.passes and not self.pass_valid and not self.running:
+                break
+
+        return self.last_grant + OUTPUT_DELAY - 1
 
 
 # ---------------------------------------------------------------- report
 
-def estimate(rois, passes, rule, all_resident=False):
-    engine = Engine(rois, passes, rule, all_resident)
+def estimate(case, policy=RTL, trace=False):
+    engine = Engine(case, policy, trace)
     cycles = engine.run()
-    samples = SAMPLES_PER_PASS * len(passes)
-
+    counts = engine.counts
+    sizes = engine.batch_sizes
     return {
-        "samples_per_cycle": samples / cycles,
-        "cycles":            cycles,
-        "fetches":           engine.fetches,
-        "tiles_per_pass":    engine.fetches / len(passes),
-        "stalls":            engine.counts["window"] + engine.counts["tile"] + engine.counts["fill"],
-        "window":            engine.counts["window"],
-        "tile":              engine.counts["tile"],
-        "fill":              engine.counts["fill"],
-        "single":            engine.counts["single"],
-        "pair":              engine.counts["pair"],
-        "moves":             engine.window_moves,
-        "reads_per_pass":    engine.reads / len(passes),
-        "writes":            engine.writes,
+        "case":           case.name,
+        "policy":         policy.name,
+        "rate":           SAMPLES * engine.passes / cycles,
+        "cycles":         cycles,
+        "passes":         engine.passes,
+        "fetches":        engine.fetches,
+        "distinct":       len(engine.fetched),
+        "tiles_per_pass": engine.fetches / engine.passes,
+        "moves":          engine.moves,
+        "batches":        len(sizes),
+        "batch_size":     sum(sizes) / len(sizes),
+        "two":            counts["pair"],
+        "conflict":       counts["single_conflict"],
+        "one_other":      counts["single"] - counts["single_conflict"],
+        "pass_change":    counts["between"] + counts["sampler"],
+        "window":         counts["window"],
+        "tile":           counts["tile"],
+        "fill":           counts["fill"],
+        "output":         counts["output"],
     }
 
 
-def compulsory_tiles(rois, passes):
-    tiles = set()
-    for roi_index, group in passes:
-        for quad in pass_quads(rois[roi_index], group):
-            tiles |= quad.tiles
-    return len(tiles)
+COLUMNS = (("samp/cyc", "rate", "%8.3f"), ("cycles", "cycles", "%7d"), ("fetches", "fetches", "%7d"),
+           ("t/pass", "tiles_per_pass", "%6.2f"), ("batches", "batches", "%7d"), ("b.size", "batch_size", "%6.2f"),
+           ("moves", "moves", "%5d"), ("two", "two", "%6d"), ("confl", "conflict", "%6d"),
+           ("one", "one_other", "%5d"), ("pass", "pass_change", "%5d"), ("window", "window", "%6d"),
+           ("tile", "tile", "%6d"), ("fill", "fill", "%5d"), ("output", "output", "%6d"))
+
+
+def print_table(rows):
+    print("%-10s %-9s " % ("policy", "case") + " ".join("%*s" % (len(form % 0), title)
+                                                     for title, _, form in COLUMNS))
+    for row in rows:
+        print("%-10s %-9s " % (row["policy"], row["case"]) + " ".join(form % row[key] for _, key, form in COLUMNS))
+
+
+def print_legend():
+    print()
+    print("Cycles from the first ROI accepted to the last bin at the port, bin_tready high.")
+    print("two, confl, one: cycles granting two samples, one because the partner conflicts,")
+    print("one for another reason. pass: cycles between passes and filling the sampler's")
+    print("window. window: window moves. tile: oldest quad waits for a tile. fill: an urgent")
+    print("fill holds a bank of the oldest quad. output: output FIFO almost full.")
+    print("t/pass: tile fetches a pass. b.size: ROIs a batch. moves: window moves.")
 
 
 def main():
-    rois = workload.generate()
-    passes = workload.pass_order(rois)
-    rules = (("window", "two-bin window"), ("bin", "per-bin pairing"))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--case", choices=sorted(workload.CASES), action="append")
+    parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--variants", action="store_true")
+    arguments = parser.parse_args()
 
-    # engine runs
-    rows = []
-    for rule, title in rules:
-        rows.append((title, estimate(rois, passes, rule)))
-    for rule, title in rules:
-        rows.append((title + ", resident", estimate(rois, passes, rule, all_resident=True)))
-
-    print("Workload: %d ROIs, %d passes, map %dx%d, memory latency %d cycles, fill buffer depth %d"
-          % (len(rois), len(passes), workload.MAP_WIDTH, workload.MAP_HEIGHT, MEMORY_LATENCY, FILL_DEPTH))
-    print()
-    print("%-27s %8s %7s %7s %7s %7s %7s %7s %7s %7s"
-          % ("pairing", "samp/cyc", "cycles", "fetches", "t/pass", "stall", "window", "tile", "fill", "single"))
-    for title, r in rows:
-        print("%-27s %8.3f %7d %7d %7.2f %7d %7d %7d %7d %7d"
-              % (title, r["samples_per_cycle"], r["cycles"], r["fetches"], r["tiles_per_pass"],
-                 r["stalls"], r["window"], r["tile"], r["fill"], r["single"]))
-
-    # budgets
-    cycles_per_pass = SAMPLES_PER_PASS / TARGET
-    bank_slots = cycles_per_pass * BANKS
-    compulsory = compulsory_tiles(rois, passes)
-
-    print()
-    print("Budgets per pass at %.1f samples per cycle: %.1f cycles, %d bank slots"
-          % (TARGET, cycles_per_pass, bank_slots))
-    print("%-27s %10s %10s %10s %10s %10s %10s"
-          % ("pairing", "reads", "fill slots", "bank t/p", "axi t/p", "needed t/p", "bank bound"))
-    for title, r in rows[:2]:
-        left = bank_slots - r["reads_per_pass"]
-        needed = compulsory / len(passes)
-        bound = BANKS * SAMPLES_PER_PASS / (r["reads_per_pass"] + needed * WRITES_PER_TILE)
-        print("%-27s %10.1f %10.1f %10.2f %10.2f %10.2f %10.3f"
-              % (title, r["reads_per_pass"], left, left / WRITES_PER_TILE,
-                 cycles_per_pass / BEATS, needed, bound))
-    print()
-    print("Distinct tiles read by the workload: %d (%.2f per pass)" % (compulsory, compulsory / len(passes)))
-    print("Window moves: %d (two-bin window), %d (per-bin pairing)" % (rows[0][1]["moves"], rows[1][1]["moves"]))
-    print()
-    print("stall: cycles of a running pass without a grant, split into window (window")
-    print("change), tile (tile not ready) and fill (bank held by an urgent fill write).")
-    print("single: cycles with one grant. resident: every tile present, no fetch.")
-    print("bank t/p: new tiles per pass that the bank slots left over can write.")
-    print("bank bound: samples per cycle if every bank slot served the reads and the")
-    print("fill writes of the tiles the workload needs, each tile fetched once.")
+    names = arguments.case or ["workload", "reach"]
+    cases = [workload.CASES[name]() for name in names]
+    policies = VARIANTS if arguments.variants else (RTL,)
+    rows = [estimate(case, policy, arguments.trace) for policy in policies for case in cases]
+    print_table(rows)
+    print_legend()
     return 0
 
 
