@@ -24,7 +24,7 @@ global-route: $(LAYOUT_DIR)/5_1_global_route.odb
 
 route: $(LAYOUT_DIR)/5_3_fill.odb
 
-final: $(FINAL_REPORTS)
+final: $(FINAL_REPORTS) $(HOLD_REPORT)
 
 gds: $(FINAL_GDS)
 

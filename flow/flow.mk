@@ -88,6 +88,13 @@ $(REPORT_DIR)/6_2_%.rpt: $(call stamps,flow/report_final.tcl $(LAYOUT_COMMON) $(
 	FINAL_DIR=$(FINAL_DIR) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(LAYOUT_RUN) flow/report_final.tcl > $(LAYOUT_DIR)/6_2_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_2_$*.log; exit 1; }
 
+# Hold delay cells of the routed netlist by path class.
+HOLD_REPORT = $(REPORT_DIR)/6_5_hold_classes.rpt
+CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+$(HOLD_REPORT): $(call stamps,scripts/hold_classes.py $(FINAL_NETLIST))
+	python3 scripts/hold_classes.py $(FINAL_NETLIST) $(CELL_LEFS) > $@
+	@cat $@
+
 # ---------------------------------------------------------------- GDS and picture
 # KLayout merges the routed DEF with the kit's cell layouts. The kit has no
 # layout for the SRAM, which stays an empty cell that sign-off reads as a

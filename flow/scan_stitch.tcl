@@ -94,19 +94,61 @@ proc first_stage {inst} {
 # each chain is one short stretch of the walk.
 set micron [$block getDbUnitsPerMicron]
 set band   [expr {round(10.8 * $micron)}]
-proc walk {insts} {
+proc walk {keyed_items} {
     global band
     set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
+    foreach {x y item} $keyed_items {
         set row [expr {$y / $band}]
         set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $y $inst]
+        lappend keyed [list $row $along $y $item]
     }
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
     return [lmap entry $keyed { lindex $entry 3 }]
+}
+
+# The clock gate, or the clock port, that drives a flip-flop's clock pin.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
+# Gated clocks leave the tree 20 to 30 ps apart, so a scan link between two
+# gates fails hold by about that much and takes a delay cell, while a link
+# under one gate does not. The walk therefore visits the gates in order of
+# their centres and the flip-flops of each gate before the next.
+proc walk_by_gate {insts} {
+    set members [dict create]
+    foreach inst $insts {
+        dict lappend members [clock_gate $inst] $inst
+    }
+    set centres {}
+    dict for {gate group} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend centres [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $gate
+    }
+    set ordered {}
+    foreach gate [walk $centres] {
+        set keyed {}
+        foreach inst [dict get $members $gate] {
+            lappend keyed {*}[$inst getLocation] $inst
+        }
+        lappend ordered {*}[walk $keyed]
+    }
+    return $ordered
 }
 
 set ring_flops {}
@@ -132,8 +174,8 @@ if {[llength $ring_flops] > $longest || $per_chain > $longest} {
           [llength $core_flops] on clk in $core_chains chains"
 }
 
-set chains [list [walk $ring_flops]]
-set ordered [walk $core_flops]
+set chains [list [walk_by_gate $ring_flops]]
+set ordered [walk_by_gate $core_flops]
 for {set chain 1} {$chain < $chain_count} {incr chain} {
     set first [expr {($chain - 1) * $per_chain}]
     lappend chains [lrange $ordered $first [expr {$first + $per_chain - 1}]]
