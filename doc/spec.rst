@@ -817,32 +817,46 @@ Layers     Use
 =========  ================================================================
 M1, M2     standard-cell rails
 M5, M6     straps, M5 crossing the SRAMs' M4 supply pins
-M8, M9     mesh, fed from the NPU's bumps
+M8, M9     mesh, M9 straps as the supply pins
 M1 to M7   signal routing (no signal above M7)
 =========  ================================================================
 
 M5 and M6 straps are 0.12 and 0.288 um wide on a 10.8 um pitch. M7 straps
 0.544 um wide lie under the M9 straps, M8 straps 2.0 um wide (the kit's
 widest) stand every 10.8 um, and M9 runs in VDD and VSS pairs of 2.0 um straps
-every 12.5 um, a quarter of the bump pitch. The vias from M6 to M9 use a cut pitch of 78 nm,
+every 12.5 um, the first pair about 5 um from the west edge. The vias from M6 to M9 use a cut pitch of 78 nm,
 which the design rules need for stacked via arrays.
 
 11.2 IR drop and feed points
 ----------------------------
 
 Static IR drop is at most 3% of the supply on each rail, at the workload's
-power with each SRAM taken at 3 mW. The limit covers the block's grid from
-its M9 feed points to the cell rails. The drop of the package and bumps is the
-chip's. The analysis assumes bumps on a 50 um pitch on M9 over the block,
-alternating VDD and VSS in a checkerboard, and each bump feeds the nearest M9
-strap of its net. M9 straps run in VDD and VSS pairs under each bump column,
-so that each bump lands on a strap of its net. The bump grid is aligned to
-the block with its columns at x = 25 + 50i um (i = 0 to 4) and its rows at
-y = 13.8 + 50j um (j = 0 to 3), so that four rows cover the block's height.
-The sites over the notch are not used, which leaves 7 VDD and 7 VSS bumps.
-Each bump is a 16 um pad on its M9 strap and is fed at five points 3 um
-apart along the strap. The power and drop
-of the workload are recorded in runs/ by the sign-off run.
+power with each SRAM taken at 3 mW. It is counted from the points where the
+NPU lands on the block's M9 pins down to the cell rails.
+
+The NPU feeds the block from its redistribution straps on the kit's Pad
+layer. They run east to west over the block, VDD and VSS alternating, each
+10 um wide, with the positions below in block coordinates. A V9 array stands
+at every crossing of a Pad strap with an M9 strap of the same net, which
+gives a landing every 12.5 um along each Pad strap.
+
+=======  ==========================  ================================
+Net      Pad strap centres (um)      Straps over the block
+=======  ==========================  ================================
+VDD      y = 12.5 + 50j              4 (j = 0 to 3)
+VSS      y = 37.5 + 50j              3 (j = 0 to 2)
+=======  ==========================  ================================
+
+The analysis feeds the grid at these landings only, at five points 2 um
+apart along each M9 strap inside the Pad strap, and never along a whole
+strap. The Pad straps over the notch belong to the NMS block. The drop in
+the Pad straps and the bumps above them is the NPU's share. The power and
+drop of the workload are recorded in runs/ by the sign-off run.
+
+The analysis was first fed from an assumed 50 um bump checkerboard with
+seven bumps of each net on the block's M9 straps (runs 07 and 08). That
+counted the NPU's spreading from the bumps across M9 inside the block's
+share, and was replaced by the Pad-strap landings above.
 
 12. Sizing parameter
 ====================

@@ -19,8 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
 # Rails on M1 and M2 along the rows, straps on M5 and M6 every 10.8 um,
-# straps on M7 under those of M9, and the mesh on M8 and M9 that the NPU's
-# bumps feed, which is the block's pins.
+# straps on M7 under those of M9, and the mesh on M8 and M9. The M9 straps
+# are the block's pins.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -28,23 +28,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 2.000 -pitch 10.8 -offset 4.6
 
-# The NPU's bumps stand on a 50 um grid from (25, 25) um, VDD and VSS in a
-# checkerboard, so each bump column holds bumps of both nets. M9 runs in
-# VDD and VSS pairs every quarter bump pitch, one pair centred under each
-# column, so that every bump lands on a strap of its net. The first static
-# drop run, with pairs every half pitch and M8 every 21.6 um, read 13% on
-# VDD, most of it under the bumps, so the mesh layers, which carry no
-# signals, were doubled in density. That left 9% at the block's top-left
-# corner, 60 um along the straps from the nearest VDD bump, so the M8 and
-# M9 straps take the kit's widest, 2.0 um.
-set bump_pitch  50.0
-set bump_first  25.0
+# The NPU's Pad-layer straps run east to west, each net every 50 um, and
+# land on every M9 strap of their net that they cross. M9 runs in VDD and
+# VSS pairs every 12.5 um, so that each Pad strap lands every 12.5 um along
+# its length. The first pair stands about 5 um from the west edge: with
+# it at 25 um, bank 0 and the rows above it in the west corner were fed
+# only sideways along M8, and read 6.7% of drop on VDD. The mesh layers
+# carry no signals, so M8 and M9 take the kit's widest strap, 2.0 um.
+set pair_pitch  12.5
+set pair_first  6.25
 set mesh_width  2.000
 set pair_gap    1.600
 set core_left   [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set pair_offset [expr {$bump_first - $mesh_width - $pair_gap / 2 - $core_left}]
+set pair_offset [expr {$pair_first - $mesh_width - $pair_gap / 2 - $core_left}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_gap \
-    -pitch [expr {$bump_pitch / 4}] -offset $pair_offset
+    -pitch $pair_pitch -offset $pair_offset
 
 # M6 reaches the mesh through M7 straps centred under the M9 ones. A stack
 # straight from M6 to M9 would leave M7 pads as wide as the M9 strap, over
@@ -53,7 +51,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_gap \
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
     -spacing [expr {$mesh_width + $pair_gap - $m7_width}] \
-    -pitch [expr {$bump_pitch / 4}] -offset [expr {$pair_offset + ($mesh_width - $m7_width) / 2}]
+    -pitch $pair_pitch -offset [expr {$pair_offset + ($mesh_width - $m7_width) / 2}]
 
 # The default via arrays from M6 up stand closer than the kit's cut
 # spacing: V6 cuts of 32 nm need 45 nm between them, so a pitch of 78 nm,

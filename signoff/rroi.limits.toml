@@ -85,3 +85,9 @@ min    = 1.6
 [[goal]]
 figure = "bench_max_bin_latency_cycles"
 max    = 14
+
+# Outline at RTL freeze: the L core at 46% starting utilization within a
+# bounding rectangle of 248.886 x 177.660 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 44220

@@ -94,14 +94,15 @@ from   = ["u_ring.u_station.held_width_m1*", "u_ring.u_station.held_height_m1*",
 reason = "held map registers, stable and write-protected while the commit request is high, copied by the core under its synchronized request"
 
 # ---------------------------------------------------------------- power
-# Bumps on a 50 um pitch, VDD and VSS alternating, placed so that the grid's
-# four rows cover the block's height (y = 13.8 + 50j) and its columns fall on
-# the M9 strap pairs (x = 25 + 50i); the sites over the notch are not used.
-# Each bump is a 16 um pad on its M9 strap, fed at five points 3 um apart
-# along the strap's centre line.
+# The NPU's Pad-layer straps cross the block east to west, 10 um wide, VDD
+# centred at y = 12.5 + 50j and VSS at y = 37.5 + 50j, and land through a V9
+# array on each M9 strap of their net. The analysis feeds the grid at those
+# landings only, five points along each M9 strap inside the Pad strap.
+# The two source lines are printed by scripts/pad_landings.py from the
+# routed DEF.
 [power]
-sources.VDD = [["M9", 26.80, 7.80], ["M9", 26.80, 10.80], ["M9", 26.80, 13.80], ["M9", 26.80, 16.80], ["M9", 26.80, 19.80], ["M9", 26.80, 107.80], ["M9", 26.80, 110.80], ["M9", 26.80, 113.80], ["M9", 26.80, 116.80], ["M9", 26.80, 119.80], ["M9", 76.80, 57.80], ["M9", 76.80, 60.80], ["M9", 76.80, 63.80], ["M9", 76.80, 66.80], ["M9", 76.80, 69.80], ["M9", 76.80, 157.80], ["M9", 76.80, 160.80], ["M9", 76.80, 163.80], ["M9", 76.80, 166.80], ["M9", 76.80, 169.80], ["M9", 126.80, 7.80], ["M9", 126.80, 10.80], ["M9", 126.80, 13.80], ["M9", 126.80, 16.80], ["M9", 126.80, 19.80], ["M9", 176.80, 57.80], ["M9", 176.80, 60.80], ["M9", 176.80, 63.80], ["M9", 176.80, 66.80], ["M9", 176.80, 69.80], ["M9", 226.80, 7.80], ["M9", 226.80, 10.80], ["M9", 226.80, 13.80], ["M9", 226.80, 16.80], ["M9", 226.80, 19.80]]
-sources.VSS = [["M9", 23.20, 57.80], ["M9", 23.20, 60.80], ["M9", 23.20, 63.80], ["M9", 23.20, 66.80], ["M9", 23.20, 69.80], ["M9", 23.20, 157.80], ["M9", 23.20, 160.80], ["M9", 23.20, 163.80], ["M9", 23.20, 166.80], ["M9", 23.20, 169.80], ["M9", 73.20, 7.80], ["M9", 73.20, 10.80], ["M9", 73.20, 13.80], ["M9", 73.20, 16.80], ["M9", 73.20, 19.80], ["M9", 73.20, 107.80], ["M9", 73.20, 110.80], ["M9", 73.20, 113.80], ["M9", 73.20, 116.80], ["M9", 73.20, 119.80], ["M9", 123.20, 57.80], ["M9", 123.20, 60.80], ["M9", 123.20, 63.80], ["M9", 123.20, 66.80], ["M9", 123.20, 69.80], ["M9", 173.20, 7.80], ["M9", 173.20, 10.80], ["M9", 173.20, 13.80], ["M9", 173.20, 16.80], ["M9", 173.20, 19.80], ["M9", 223.20, 57.80], ["M9", 223.20, 60.80], ["M9", 223.20, 63.80], ["M9", 223.20, 66.80], ["M9", 223.20, 69.80]]
+sources.VDD = [["M9", 7.05, 8.50], ["M9", 7.05, 10.50], ["M9", 7.05, 12.50], ["M9", 7.05, 14.50], ["M9", 7.05, 16.50], ["M9", 19.55, 8.50], ["M9", 19.55, 10.50], ["M9", 19.55, 12.50], ["M9", 19.55, 14.50], ["M9", 19.55, 16.50], ["M9", 32.05, 8.50], ["M9", 32.05, 10.50], ["M9", 32.05, 12.50], ["M9", 32.05, 14.50], ["M9", 32.05, 16.50], ["M9", 44.55, 8.50], ["M9", 44.55, 10.50], ["M9", 44.55, 12.50], ["M9", 44.55, 14.50], ["M9", 44.55, 16.50], ["M9", 57.05, 8.50], ["M9", 57.05, 10.50], ["M9", 57.05, 12.50], ["M9", 57.05, 14.50], ["M9", 57.05, 16.50], ["M9", 69.55, 8.50], ["M9", 69.55, 10.50], ["M9", 69.55, 12.50], ["M9", 69.55, 14.50], ["M9", 69.55, 16.50], ["M9", 82.05, 8.50], ["M9", 82.05, 10.50], ["M9", 82.05, 12.50], ["M9", 82.05, 14.50], ["M9", 82.05, 16.50], ["M9", 94.55, 8.50], ["M9", 94.55, 10.50], ["M9", 94.55, 12.50], ["M9", 94.55, 14.50], ["M9", 94.55, 16.50], ["M9", 107.05, 8.50], ["M9", 107.05, 10.50], ["M9", 107.05, 12.50], ["M9", 107.05, 14.50], ["M9", 107.05, 16.50], ["M9", 119.55, 8.50], ["M9", 119.55, 10.50], ["M9", 119.55, 12.50], ["M9", 119.55, 14.50], ["M9", 119.55, 16.50], ["M9", 132.05, 8.50], ["M9", 132.05, 10.50], ["M9", 132.05, 12.50], ["M9", 132.05, 14.50], ["M9", 132.05, 16.50], ["M9", 144.55, 8.50], ["M9", 144.55, 10.50], ["M9", 144.55, 12.50], ["M9", 144.55, 14.50], ["M9", 144.55, 16.50], ["M9", 157.05, 8.50], ["M9", 157.05, 10.50], ["M9", 157.05, 12.50], ["M9", 157.05, 14.50], ["M9", 157.05, 16.50], ["M9", 169.55, 8.50], ["M9", 169.55, 10.50], ["M9", 169.55, 12.50], ["M9", 169.55, 14.50], ["M9", 169.55, 16.50], ["M9", 182.05, 8.50], ["M9", 182.05, 10.50], ["M9", 182.05, 12.50], ["M9", 182.05, 14.50], ["M9", 182.05, 16.50], ["M9", 194.55, 8.50], ["M9", 194.55, 10.50], ["M9", 194.55, 12.50], ["M9", 194.55, 14.50], ["M9", 194.55, 16.50], ["M9", 207.05, 8.50], ["M9", 207.05, 10.50], ["M9", 207.05, 12.50], ["M9", 207.05, 14.50], ["M9", 207.05, 16.50], ["M9", 219.55, 8.50], ["M9", 219.55, 10.50], ["M9", 219.55, 12.50], ["M9", 219.55, 14.50], ["M9", 219.55, 16.50], ["M9", 232.05, 8.50], ["M9", 232.05, 10.50], ["M9", 232.05, 12.50], ["M9", 232.05, 14.50], ["M9", 232.05, 16.50], ["M9", 244.55, 8.50], ["M9", 244.55, 10.50], ["M9", 244.55, 12.50], ["M9", 244.55, 14.50], ["M9", 244.55, 16.50], ["M9", 7.05, 58.50], ["M9", 7.05, 60.50], ["M9", 7.05, 62.50], ["M9", 7.05, 64.50], ["M9", 7.05, 66.50], ["M9", 19.55, 58.50], ["M9", 19.55, 60.50], ["M9", 19.55, 62.50], ["M9", 19.55, 64.50], ["M9", 19.55, 66.50], ["M9", 32.05, 58.50], ["M9", 32.05, 60.50], ["M9", 32.05, 62.50], ["M9", 32.05, 64.50], ["M9", 32.05, 66.50], ["M9", 44.55, 58.50], ["M9", 44.55, 60.50], ["M9", 44.55, 62.50], ["M9", 44.55, 64.50], ["M9", 44.55, 66.50], ["M9", 57.05, 58.50], ["M9", 57.05, 60.50], ["M9", 57.05, 62.50], ["M9", 57.05, 64.50], ["M9", 57.05, 66.50], ["M9", 69.55, 58.50], ["M9", 69.55, 60.50], ["M9", 69.55, 62.50], ["M9", 69.55, 64.50], ["M9", 69.55, 66.50], ["M9", 82.05, 58.50], ["M9", 82.05, 60.50], ["M9", 82.05, 62.50], ["M9", 82.05, 64.50], ["M9", 82.05, 66.50], ["M9", 94.55, 58.50], ["M9", 94.55, 60.50], ["M9", 94.55, 62.50], ["M9", 94.55, 64.50], ["M9", 94.55, 66.50], ["M9", 107.05, 58.50], ["M9", 107.05, 60.50], ["M9", 107.05, 62.50], ["M9", 107.05, 64.50], ["M9", 107.05, 66.50], ["M9", 119.55, 58.50], ["M9", 119.55, 60.50], ["M9", 119.55, 62.50], ["M9", 119.55, 64.50], ["M9", 119.55, 66.50], ["M9", 132.05, 58.50], ["M9", 132.05, 60.50], ["M9", 132.05, 62.50], ["M9", 132.05, 64.50], ["M9", 132.05, 66.50], ["M9", 144.55, 58.50], ["M9", 144.55, 60.50], ["M9", 144.55, 62.50], ["M9", 144.55, 64.50], ["M9", 144.55, 66.50], ["M9", 157.05, 58.50], ["M9", 157.05, 60.50], ["M9", 157.05, 62.50], ["M9", 157.05, 64.50], ["M9", 157.05, 66.50], ["M9", 169.55, 58.50], ["M9", 169.55, 60.50], ["M9", 169.55, 62.50], ["M9", 169.55, 64.50], ["M9", 169.55, 66.50], ["M9", 182.05, 58.50], ["M9", 182.05, 60.50], ["M9", 182.05, 62.50], ["M9", 182.05, 64.50], ["M9", 182.05, 66.50], ["M9", 194.55, 58.50], ["M9", 194.55, 60.50], ["M9", 194.55, 62.50], ["M9", 194.55, 64.50], ["M9", 194.55, 66.50], ["M9", 207.05, 58.50], ["M9", 207.05, 60.50], ["M9", 207.05, 62.50], ["M9", 207.05, 64.50], ["M9", 207.05, 66.50], ["M9", 219.55, 58.50], ["M9", 219.55, 60.50], ["M9", 219.55, 62.50], ["M9", 219.55, 64.50], ["M9", 219.55, 66.50], ["M9", 232.05, 58.50], ["M9", 232.05, 60.50], ["M9", 232.05, 62.50], ["M9", 232.05, 64.50], ["M9", 232.05, 66.50], ["M9", 244.55, 58.50], ["M9", 244.55, 60.50], ["M9", 244.55, 62.50], ["M9", 244.55, 64.50], ["M9", 244.55, 66.50], ["M9", 7.05, 108.50], ["M9", 7.05, 110.50], ["M9", 7.05, 112.50], ["M9", 7.05, 114.50], ["M9", 7.05, 116.50], ["M9", 19.55, 108.50], ["M9", 19.55, 110.50], ["M9", 19.55, 112.50], ["M9", 19.55, 114.50], ["M9", 19.55, 116.50], ["M9", 32.05, 108.50], ["M9", 32.05, 110.50], ["M9", 32.05, 112.50], ["M9", 32.05, 114.50], ["M9", 32.05, 116.50], ["M9", 44.55, 108.50], ["M9", 44.55, 110.50], ["M9", 44.55, 112.50], ["M9", 44.55, 114.50], ["M9", 44.55, 116.50], ["M9", 57.05, 108.50], ["M9", 57.05, 110.50], ["M9", 57.05, 112.50], ["M9", 57.05, 114.50], ["M9", 57.05, 116.50], ["M9", 69.55, 108.50], ["M9", 69.55, 110.50], ["M9", 69.55, 112.50], ["M9", 69.55, 114.50], ["M9", 69.55, 116.50], ["M9", 82.05, 108.50], ["M9", 82.05, 110.50], ["M9", 82.05, 112.50], ["M9", 82.05, 114.50], ["M9", 82.05, 116.50], ["M9", 94.55, 108.50], ["M9", 94.55, 110.50], ["M9", 94.55, 112.50], ["M9", 94.55, 114.50], ["M9", 94.55, 116.50], ["M9", 107.05, 108.50], ["M9", 107.05, 110.50], ["M9", 107.05, 112.50], ["M9", 107.05, 114.50], ["M9", 107.05, 116.50], ["M9", 119.55, 108.50], ["M9", 119.55, 110.50], ["M9", 119.55, 112.50], ["M9", 119.55, 114.50], ["M9", 119.55, 116.50], ["M9", 7.05, 158.50], ["M9", 7.05, 160.50], ["M9", 7.05, 162.50], ["M9", 7.05, 164.50], ["M9", 7.05, 166.50], ["M9", 19.55, 158.50], ["M9", 19.55, 160.50], ["M9", 19.55, 162.50], ["M9", 19.55, 164.50], ["M9", 19.55, 166.50], ["M9", 32.05, 158.50], ["M9", 32.05, 160.50], ["M9", 32.05, 162.50], ["M9", 32.05, 164.50], ["M9", 32.05, 166.50], ["M9", 44.55, 158.50], ["M9", 44.55, 160.50], ["M9", 44.55, 162.50], ["M9", 44.55, 164.50], ["M9", 44.55, 166.50], ["M9", 57.05, 158.50], ["M9", 57.05, 160.50], ["M9", 57.05, 162.50], ["M9", 57.05, 164.50], ["M9", 57.05, 166.50], ["M9", 69.55, 158.50], ["M9", 69.55, 160.50], ["M9", 69.55, 162.50], ["M9", 69.55, 164.50], ["M9", 69.55, 166.50], ["M9", 82.05, 158.50], ["M9", 82.05, 160.50], ["M9", 82.05, 162.50], ["M9", 82.05, 164.50], ["M9", 82.05, 166.50], ["M9", 94.55, 158.50], ["M9", 94.55, 160.50], ["M9", 94.55, 162.50], ["M9", 94.55, 164.50], ["M9", 94.55, 166.50], ["M9", 107.05, 158.50], ["M9", 107.05, 160.50], ["M9", 107.05, 162.50], ["M9", 107.05, 164.50], ["M9", 107.05, 166.50], ["M9", 119.55, 158.50], ["M9", 119.55, 160.50], ["M9", 119.55, 162.50], ["M9", 119.55, 164.50], ["M9", 119.55, 166.50]]
+sources.VSS = [["M9", 3.45, 33.50], ["M9", 3.45, 35.50], ["M9", 3.45, 37.50], ["M9", 3.45, 39.50], ["M9", 3.45, 41.50], ["M9", 15.95, 33.50], ["M9", 15.95, 35.50], ["M9", 15.95, 37.50], ["M9", 15.95, 39.50], ["M9", 15.95, 41.50], ["M9", 28.45, 33.50], ["M9", 28.45, 35.50], ["M9", 28.45, 37.50], ["M9", 28.45, 39.50], ["M9", 28.45, 41.50], ["M9", 40.95, 33.50], ["M9", 40.95, 35.50], ["M9", 40.95, 37.50], ["M9", 40.95, 39.50], ["M9", 40.95, 41.50], ["M9", 53.45, 33.50], ["M9", 53.45, 35.50], ["M9", 53.45, 37.50], ["M9", 53.45, 39.50], ["M9", 53.45, 41.50], ["M9", 65.95, 33.50], ["M9", 65.95, 35.50], ["M9", 65.95, 37.50], ["M9", 65.95, 39.50], ["M9", 65.95, 41.50], ["M9", 78.45, 33.50], ["M9", 78.45, 35.50], ["M9", 78.45, 37.50], ["M9", 78.45, 39.50], ["M9", 78.45, 41.50], ["M9", 90.95, 33.50], ["M9", 90.95, 35.50], ["M9", 90.95, 37.50], ["M9", 90.95, 39.50], ["M9", 90.95, 41.50], ["M9", 103.45, 33.50], ["M9", 103.45, 35.50], ["M9", 103.45, 37.50], ["M9", 103.45, 39.50], ["M9", 103.45, 41.50], ["M9", 115.95, 33.50], ["M9", 115.95, 35.50], ["M9", 115.95, 37.50], ["M9", 115.95, 39.50], ["M9", 115.95, 41.50], ["M9", 128.45, 33.50], ["M9", 128.45, 35.50], ["M9", 128.45, 37.50], ["M9", 128.45, 39.50], ["M9", 128.45, 41.50], ["M9", 140.95, 33.50], ["M9", 140.95, 35.50], ["M9", 140.95, 37.50], ["M9", 140.95, 39.50], ["M9", 140.95, 41.50], ["M9", 153.45, 33.50], ["M9", 153.45, 35.50], ["M9", 153.45, 37.50], ["M9", 153.45, 39.50], ["M9", 153.45, 41.50], ["M9", 165.95, 33.50], ["M9", 165.95, 35.50], ["M9", 165.95, 37.50], ["M9", 165.95, 39.50], ["M9", 165.95, 41.50], ["M9", 178.45, 33.50], ["M9", 178.45, 35.50], ["M9", 178.45, 37.50], ["M9", 178.45, 39.50], ["M9", 178.45, 41.50], ["M9", 190.95, 33.50], ["M9", 190.95, 35.50], ["M9", 190.95, 37.50], ["M9", 190.95, 39.50], ["M9", 190.95, 41.50], ["M9", 203.45, 33.50], ["M9", 203.45, 35.50], ["M9", 203.45, 37.50], ["M9", 203.45, 39.50], ["M9", 203.45, 41.50], ["M9", 215.95, 33.50], ["M9", 215.95, 35.50], ["M9", 215.95, 37.50], ["M9", 215.95, 39.50], ["M9", 215.95, 41.50], ["M9", 228.45, 33.50], ["M9", 228.45, 35.50], ["M9", 228.45, 37.50], ["M9", 228.45, 39.50], ["M9", 228.45, 41.50], ["M9", 240.95, 33.50], ["M9", 240.95, 35.50], ["M9", 240.95, 37.50], ["M9", 240.95, 39.50], ["M9", 240.95, 41.50], ["M9", 3.45, 83.50], ["M9", 3.45, 85.50], ["M9", 3.45, 87.50], ["M9", 3.45, 89.50], ["M9", 3.45, 91.50], ["M9", 15.95, 83.50], ["M9", 15.95, 85.50], ["M9", 15.95, 87.50], ["M9", 15.95, 89.50], ["M9", 15.95, 91.50], ["M9", 28.45, 83.50], ["M9", 28.45, 85.50], ["M9", 28.45, 87.50], ["M9", 28.45, 89.50], ["M9", 28.45, 91.50], ["M9", 40.95, 83.50], ["M9", 40.95, 85.50], ["M9", 40.95, 87.50], ["M9", 40.95, 89.50], ["M9", 40.95, 91.50], ["M9", 53.45, 83.50], ["M9", 53.45, 85.50], ["M9", 53.45, 87.50], ["M9", 53.45, 89.50], ["M9", 53.45, 91.50], ["M9", 65.95, 83.50], ["M9", 65.95, 85.50], ["M9", 65.95, 87.50], ["M9", 65.95, 89.50], ["M9", 65.95, 91.50], ["M9", 78.45, 83.50], ["M9", 78.45, 85.50], ["M9", 78.45, 87.50], ["M9", 78.45, 89.50], ["M9", 78.45, 91.50], ["M9", 90.95, 83.50], ["M9", 90.95, 85.50], ["M9", 90.95, 87.50], ["M9", 90.95, 89.50], ["M9", 90.95, 91.50], ["M9", 103.45, 83.50], ["M9", 103.45, 85.50], ["M9", 103.45, 87.50], ["M9", 103.45, 89.50], ["M9", 103.45, 91.50], ["M9", 115.95, 83.50], ["M9", 115.95, 85.50], ["M9", 115.95, 87.50], ["M9", 115.95, 89.50], ["M9", 115.95, 91.50], ["M9", 128.45, 83.50], ["M9", 128.45, 85.50], ["M9", 128.45, 87.50], ["M9", 140.95, 83.50], ["M9", 140.95, 85.50], ["M9", 140.95, 87.50], ["M9", 153.45, 83.50], ["M9", 153.45, 85.50], ["M9", 153.45, 87.50], ["M9", 165.95, 83.50], ["M9", 165.95, 85.50], ["M9", 165.95, 87.50], ["M9", 178.45, 83.50], ["M9", 178.45, 85.50], ["M9", 178.45, 87.50], ["M9", 190.95, 83.50], ["M9", 190.95, 85.50], ["M9", 190.95, 87.50], ["M9", 203.45, 83.50], ["M9", 203.45, 85.50], ["M9", 203.45, 87.50], ["M9", 215.95, 83.50], ["M9", 215.95, 85.50], ["M9", 215.95, 87.50], ["M9", 228.45, 83.50], ["M9", 228.45, 85.50], ["M9", 228.45, 87.50], ["M9", 240.95, 83.50], ["M9", 240.95, 85.50], ["M9", 240.95, 87.50], ["M9", 3.45, 133.50], ["M9", 3.45, 135.50], ["M9", 3.45, 137.50], ["M9", 3.45, 139.50], ["M9", 3.45, 141.50], ["M9", 15.95, 133.50], ["M9", 15.95, 135.50], ["M9", 15.95, 137.50], ["M9", 15.95, 139.50], ["M9", 15.95, 141.50], ["M9", 28.45, 133.50], ["M9", 28.45, 135.50], ["M9", 28.45, 137.50], ["M9", 28.45, 139.50], ["M9", 28.45, 141.50], ["M9", 40.95, 133.50], ["M9", 40.95, 135.50], ["M9", 40.95, 137.50], ["M9", 40.95, 139.50], ["M9", 40.95, 141.50], ["M9", 53.45, 133.50], ["M9", 53.45, 135.50], ["M9", 53.45, 137.50], ["M9", 53.45, 139.50], ["M9", 53.45, 141.50], ["M9", 65.95, 133.50], ["M9", 65.95, 135.50], ["M9", 65.95, 137.50], ["M9", 65.95, 139.50], ["M9", 65.95, 141.50], ["M9", 78.45, 133.50], ["M9", 78.45, 135.50], ["M9", 78.45, 137.50], ["M9", 78.45, 139.50], ["M9", 78.45, 141.50], ["M9", 90.95, 133.50], ["M9", 90.95, 135.50], ["M9", 90.95, 137.50], ["M9", 90.95, 139.50], ["M9", 90.95, 141.50], ["M9", 103.45, 133.50], ["M9", 103.45, 135.50], ["M9", 103.45, 137.50], ["M9", 103.45, 139.50], ["M9", 103.45, 141.50], ["M9", 115.95, 133.50], ["M9", 115.95, 135.50], ["M9", 115.95, 137.50], ["M9", 115.95, 139.50], ["M9", 115.95, 141.50]]
 
 # ---------------------------------------------------------------- structure
 [[allow]]
