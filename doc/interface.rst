@@ -56,8 +56,9 @@ Port                  Dir   Width  Clock         External   Function
 
 Scan bit 0 belongs to the ``ring_clk`` chain and bits 1 to 31 to ``clk``
 chains. Their delays apply in the shift mode, where both clocks run at 10 ns.
-Each path from ``rst_n`` or ``ring_rst_n`` to its synchronizer is bounded to
-1.0 ns.
+In the functional mode the scan ports are held to 380 ps, and ``scan_out``
+follows the last flip-flop of each chain and carries no meaning. Each path
+from ``rst_n`` or ``ring_rst_n`` to its synchronizer is bounded to 1.0 ns.
 
 2. ROI descriptor
 =================
@@ -107,7 +108,10 @@ buffer can take another beat.
 A response other than OKAY on any beat marks the whole tile as errored. Its
 pixels read as zero, each bin that uses one of them carries the error flag,
 and STATUS bit 2 is set (Specification, section 5.4). The burst is still taken
-to its last beat.
+to its last beat. The block counts the beats of each ID itself and ends a
+burst after beat 63. A burst whose ``axi_rlast`` disagrees with that count
+(high before beat 63 or low on beat 63) is taken as errored in the same way.
+The slave must not return a beat for an ID that has no burst outstanding.
 
 ``rst_n`` is the reset of this interface. The slave and the interconnect port
 must be reset with it, so that no beat of a burst requested before the reset
@@ -300,6 +304,9 @@ Two fill writes, one bank                  in buffer order
 Read of a tile still filling               not granted until all 64 beats are written into the banks
 Two passes needing one tile                one fetch, and both read the same slot
 Read data of different IDs                 free order, each beat steered by ``axi_rid``
+Two read-address requests                  one at a time on the address channel, in the tracker's fetch order,
+                                           up to eight outstanding, one for each ID
+``axi_rlast`` against the beat count       the count wins, and a disagreeing burst is errored (section 3)
 Two bins completing                        in index order, at most one a cycle
 Bins of different passes                   all bins of one pass leave before the next pass's
 Commit against ROI traffic                 intake stops, accepted ROIs and fetches finish, then the map is
@@ -309,6 +316,8 @@ Commit against ROI traffic                 intake stops, accepted ROIs and fetch
 Held-register write, commit pending        ignored
 ``COMMIT`` write, commit pending           no effect
 Ring read, commit pending                  returns the held value, which cannot change
+Ring words to one register                 applied in ring order, so a read request after a write returns the
+                                           written value, unless the write was ignored
 ``rst_n`` against transfers                no port of the core accepts a transfer while the core is in reset
                                            (section 7). Descriptors, bursts and bins in flight are lost
 ``ring_rst_n`` against ring words          words are dropped and ``ring_out_valid`` is low

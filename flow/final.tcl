@@ -17,3 +17,12 @@ write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $final/rroi.v
 # The kit has one set of extraction rules, which serves every corner.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $final/rroi.spef
+
+# The hand-off carries a file for each timing corner. Both come from the
+# rules' one model today, and a kit with a model for each corner changes
+# only the index.
+foreach {code model} {ss 0 ff 0} {
+    define_process_corner -ext_model_index $model $code
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $final/rroi_$code.spef
+}

@@ -120,21 +120,27 @@ picture-run: $(FINAL_DEF)
 	    || { tail -20 $(LAYOUT_DIR)/6_4_picture.log; exit 1; }
 
 # ---------------------------------------------------------------- hand-off views
-# Each Liberty view comes from a session with its corner alone loaded and
-# the constraints without port drivers; the LEF comes with the slow one.
-# Each mode's constraints are written flat in a session of their own.
-VIEWS_DIR = build/views
-VIEWS     = $(addprefix $(VIEWS_DIR)/,rroi.gds rroi.lef rroi_ss.lib rroi_ff.lib rroi.v rroi.spef rroi_func.sdc rroi_shift.sdc)
+# Each Liberty view comes from a session with its corner alone loaded, its
+# own corner's parasitics and the constraints without port drivers; the LEF
+# comes with the slow one. Each mode's constraints are written flat in a
+# session of their own.
+VIEWS_DIR   = build/views
+VIEW_CODES  = ss ff
+FINAL_SPEFS = $(addprefix $(FINAL_DIR)/rroi_,$(addsuffix .spef,$(VIEW_CODES)))
+VIEWS       = $(addprefix $(VIEWS_DIR)/,rroi.gds rroi.lef rroi.v rroi_func.sdc rroi_shift.sdc \
+                  $(addprefix rroi_,$(addsuffix .lib,$(VIEW_CODES))) $(addprefix rroi_,$(addsuffix .spef,$(VIEW_CODES))))
 
-$(VIEWS_DIR)/rroi_ss.lib $(VIEWS_DIR)/rroi.lef &: $(call stamps,flow/views.tcl $(LAYOUT_COMMON) $(VIEWS_SDC) $(FINAL_SPEF))
+$(FINAL_SPEFS): $(FINAL_DIR)/rroi.odb
+
+$(VIEWS_DIR)/rroi_ss.lib $(VIEWS_DIR)/rroi.lef &: $(call stamps,flow/views.tcl $(LAYOUT_COMMON) $(VIEWS_SDC) $(FINAL_DIR)/rroi_ss.spef)
 	@mkdir -p $(VIEWS_DIR)
 	FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_slow.log; exit 1; }
-$(VIEWS_DIR)/rroi_ff.lib: $(call stamps,flow/views.tcl $(LAYOUT_COMMON) $(VIEWS_SDC) $(FINAL_SPEF))
+$(VIEWS_DIR)/rroi_ff.lib: $(call stamps,flow/views.tcl $(LAYOUT_COMMON) $(VIEWS_SDC) $(FINAL_DIR)/rroi_ff.spef)
 	@mkdir -p $(VIEWS_DIR)
 	FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_fast.log; exit 1; }
-$(VIEWS_DIR)/rroi_%.sdc: $(call stamps,flow/views_sdc.tcl $(LAYOUT_COMMON) $(FINAL_SPEF))
+$(VIEWS_DIR)/rroi_%.sdc: $(call stamps,flow/views_sdc.tcl $(LAYOUT_COMMON) $(FINAL_DIR)/rroi_ss.spef)
 	@mkdir -p $(VIEWS_DIR)
 	FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(LAYOUT_RUN) flow/views_sdc.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
@@ -144,6 +150,15 @@ $(VIEWS_DIR)/rroi.gds: $(FINAL_GDS)
 $(VIEWS_DIR)/rroi.v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
-$(VIEWS_DIR)/rroi.spef: $(FINAL_SPEF)
+$(VIEWS_DIR)/rroi_%.spef: $(FINAL_DIR)/rroi_%.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# ---------------------------------------------------------------- views read back
+# The hand-off views read once as the integrator reads them (tools/views.mk).
+# The test top is generated from the block's port list.
+VIEW_TOP     = tests/cases/rroi_view_top.v
+VIEW_TOP_SDC = tests/cases/rroi_view_top.sdc
+
+view-top:
+	python3 scripts/view_top.py rtl/rroi.v $(VIEW_TOP)

@@ -19,6 +19,10 @@ config = options.lefdef_config
 config.lef_files = lefs.split()
 config.read_lef_with_def = False
 
+# The DEF's placement blockage over the notch would come in on a layer that
+# the kit's map does not name, so blockages are left out.
+config.produce_placement_blockages = False
+
 # Every cell of the DEF comes in empty and takes its layout from the kit's
 # files below; the SRAM, which has none, stays an empty cell.
 config.macro_resolution_mode = 2
