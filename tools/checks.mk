@@ -141,7 +141,7 @@ check-targets-bad:
 	    --reports $(SIGNOFF_REPORTS) --bench-logs $(BENCH_LOGS)
 
 # ---------------------------------------------------------------- all checks
-OWN_CHECKS = check-scan check-xprop check-vt check-clocks check-targets
+OWN_CHECKS = check-scan check-xprop check-vt check-clocks check-targets read-views
 
 # target list, title
 define summary

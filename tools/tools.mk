@@ -58,3 +58,6 @@ $(EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck.yaml $(SYNTH_NETLIST))
 equivalence-run: $(EQ_DIR)/job.yaml $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/rroi.v
 	cd $(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
+
+# ---------------------------------------------------------------- hand-off views
+include tools/views.mk
