@@ -38,7 +38,7 @@ stops at its read with ``FAIL read_liberty .../rroi_ss.lib: STA-0164`` and
 -------
 
 The abstract stated the L by an obstruction on an OVERLAP layer, which the
-kit's technology LEF does not define. OpenROAD and laypnr both report
+kit's technology LEF does not define. OpenROAD and the layout tool both report
 ``[WARNING ODB-0176] error: undefined layer (OVERLAP) referenced`` on reading
 it, and the read-back fails on that line. Its other obstructions were the
 writer's own merged shapes: 27,571 rectangles, 10,517 of them on implant
@@ -57,7 +57,7 @@ sits on an edge of the L.
 ==================================  =========================  ==========================
 Abstract                            Before                     After
 ==================================  =========================  ==========================
-read by OpenROAD and laypnr         ODB-0176 error             clean
+read by OpenROAD and layout tool    ODB-0176 error             clean
 obstruction rectangles              27,571 on 14 layers        1,250 on M1 to M9
 cover of the L, M1 to M8            merged shapes only         100.0%
 cover of the L, M9 (with pins)      merged shapes only         98.8%
