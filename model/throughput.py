@@ -6,7 +6,7 @@
 import argparse
 import sys
 from collections import deque
-from dataclasses import dataclass, replace
+from dataclasses import dataclass
 
 import rroi_model as model
 import workload
@@ -38,11 +38,11 @@ class Policy:
     batch_limit:  int  = BATCH
     group_ahead:  bool = False
     batch_ahead:  bool = False
-    commit:       str  = "start"
     queued_last:  bool = False
     one_later:    bool = False
     later_guard:  bool = False
     fill_depth:   int  = FILL_DEPTH
+    resident:     bool = False
 
 
 RTL = Policy()
@@ -50,20 +50,18 @@ RTL = Policy()
 # Candidate tracker and queue changes, alone and together. Every variant
 # that fetches beyond the next pass commits the next batch and guards the
 # room of the current reach and the next pass.
-AHEAD = dict(commit="last_group", later_guard=True)
-
 VARIANTS = (
     RTL,
-    Policy("group", group_ahead=True, **AHEAD),
-    Policy("batch", batch_ahead=True, **AHEAD),
-    Policy("queue", queued_last=True),
-    Policy("batch 6", batch_limit=6),
-    Policy("grp+bat", group_ahead=True, batch_ahead=True, one_later=True, **AHEAD),
-    Policy("both wins", group_ahead=True, batch_ahead=True, **AHEAD),
-    Policy("gb+queue", group_ahead=True, batch_ahead=True, one_later=True, queued_last=True, **AHEAD),
-    Policy("gb, 6", group_ahead=True, batch_ahead=True, one_later=True, batch_limit=6, **AHEAD),
-    Policy("fill 2", fill_depth=2),
-    Policy("gb, fill 2", group_ahead=True, batch_ahead=True, one_later=True, fill_depth=2, **AHEAD),
+    Policy("group", group_ahead=True, later_guard=True),
+    Policy("batch", batch_ahead=True, later_guard=True),
+    Policy("queued", queued_last=True),
+    Policy("batch6", batch_limit=6),
+    Policy("grp+bat", group_ahead=True, batch_ahead=True, one_later=True, later_guard=True),
+    Policy("two later", group_ahead=True, batch_ahead=True, later_guard=True),
+    Policy("gb+queued", group_ahead=True, batch_ahead=True, one_later=True, later_guard=True, queued_last=True),
+    Policy("gb,batch6", group_ahead=True, batch_ahead=True, one_later=True, later_guard=True, batch_limit=6),
+    Policy("fill2", fill_depth=2),
+    Policy("gb,fill2", group_ahead=True, batch_ahead=True, one_later=True, later_guard=True, fill_depth=2),
 )
 
 RECOMMENDED = VARIANTS[5]
@@ -134,16 +132,6 @@ class Plan:
             self.conflicts[pair] = known
         return known
 
-    def need(self, origin_x, origin_y):
-        # quadrants that some quad of the pass reaches from this origin
-        mask = 0
-        for dy in (0, 1):
-            for dx in (0, 1):
-                if self.wx <= origin_x + dx <= self.wx + (self.span_x if self.span_x < 3 else 99) \
-                        and self.wy <= origin_y + dy <= self.wy + (self.span_y if self.span_y < 3 else 99):
-                    mask |= 1 << (2 * dy + dx)
-        return mask
-
 
 def ones(value):
     return bin(value).count("1")
@@ -153,7 +141,6 @@ def ones(value):
 
 class Engine:
     def __init__(self, case, policy=RTL, trace=False):
-        self.case    = case
         self.policy  = policy
         self.trace   = trace
         self.plans   = [Plan(roi, case.width, case.height) for roi in case.rois]
@@ -198,7 +185,6 @@ class Engine:
         self.second_bin    = 0
         self.pending       = [False] * 8
         self.run_roi       = None
-        self.run_group     = 0
         self.request_valid = False
         self.request       = (0, 0, 0)
         self.recompute     = False
@@ -220,8 +206,6 @@ class Engine:
         self.wanted_level  = 0
         self.wanted_protected = [0, 0]
         self.wanted_queued = 0
-        self.level_fetches = [0, 0, 0, 0]
-        self.slot_level    = [0] * SLOTS
         self.ahead_room    = False
         self.later_room    = False
         self.settling      = True
@@ -230,7 +214,6 @@ class Engine:
         self.fetch_tile    = None
         self.win_valid     = False
         self.win           = (0, 0, 0)
-        self.win_slot      = [0] * 4
         self.win_ready     = [False] * 4
 
         # fetch: address stages, read address slice, bursts, read slice, buffers
@@ -252,8 +235,7 @@ class Engine:
         self.fetches       = 0
         self.fetched       = set()
         self.moves         = 0
-        self.writes        = 0
-        self.beats         = 0
+        self.reads         = 0
         self.last_grant    = 0
         self.counts        = dict.fromkeys(("pair", "single", "single_conflict", "between", "sampler",
                                             "window", "tile", "fill", "output"), 0)
@@ -326,7 +308,7 @@ class Engine:
         if choice_start:
             self.choice_due = now + 5
             if self.committed is not None:
-                window, key = self.committed
+                window, key, _ = self.committed
                 self.committed = None
             else:
                 window, key = self.choose()
@@ -336,10 +318,11 @@ class Engine:
         # fetched ahead, so later ROIs of the current window wait for it
         if self.policy.batch_ahead:
             if self.ahead_due == now:
-                self.committed = self.ahead_result
+                window, key = self.ahead_result
+                self.committed = (window, key, self.need_of(self.members(window)))
                 self.ahead_due = None
             others = [n for n in range(ENTRIES) if valid[n] and not self.entry_batch[n]]
-            due = self.policy.commit == "start" or self.group == self.groups - 1
+            due = self.group == self.groups - 1
             if batch_running and due and others and self.committed is None and self.ahead_due is None \
                     and not batch_start:
                 self.ahead_due = now + 5
@@ -420,8 +403,8 @@ class Engine:
         else:
             levels.append((False, 0, 0, 0, 0))
         if self.policy.batch_ahead and self.committed is not None:
-            window = self.committed[0]
-            levels.append((True, window[0], window[1], 0, self.need_of(self.members(window))))
+            window, _, need = self.committed
+            levels.append((True, window[0], window[1], 0, need))
         else:
             levels.append((False, 0, 0, 0, 0))
 
@@ -533,24 +516,22 @@ class Engine:
         if free:
             victim = (free & -free).bit_length() - 1
         elif candidates:
-            later = candidates & ~self.wanted_queued
-            if later:
-                candidates = later
+            unqueued = candidates & ~self.wanted_queued
+            if unqueued:
+                candidates = unqueued
             victim = next(slot for slot in self.recency if candidates >> slot & 1)
 
         launch = self.wanted_any and not self.settling and not self.inputs_moved \
-            and not self.fetch_valid and (free | candidates) != 0
+            and not self.fetch_valid and (free | candidates) != 0 and not self.policy.resident
 
         # window entries for the grant loop
-        win_slot = [0] * 4
         win_ready = [False] * 4
         for quadrant in range(4):
             tile = tiles[quadrant][0]
             inside = tile is not None and self.in_map(tile[1], tile[2])
             slot = match[quadrant]
-            if slot is not None:
-                win_slot[quadrant] = slot
-            win_ready[quadrant] = not inside or (slot is not None and self.slot_state[slot] == "ready")
+            win_ready[quadrant] = not inside or (slot is not None and self.slot_state[slot] == "ready") \
+                or self.policy.resident
 
         # room for the next pass
         span_x = current[6] if current is not None else 0
@@ -572,8 +553,6 @@ class Engine:
             self.slot_tag[victim] = self.wanted_tile
             self.fetches += 1
             self.fetched.add(self.wanted_tile)
-            self.level_fetches[self.wanted_level] += 1
-            self.slot_level[victim] = self.wanted_level
             if self.trace:
                 print("TR %d fetch g%d %d,%d slot %d" % (self.now, self.wanted_tile[0], self.wanted_tile[1],
                                                            self.wanted_tile[2], victim))
@@ -610,7 +589,6 @@ class Engine:
 
         self.win_valid = current is not None and current[0]
         self.win = (current[1], current[2], current[3]) if current is not None else (0, 0, 0)
-        self.win_slot = win_slot
         self.win_ready = win_ready
         return request
 
@@ -781,7 +759,6 @@ class Engine:
                 self.age[bank] += 1
             if pop:
                 self.buffers[bank].popleft()
-                self.writes += 1
             if push[bank]:
                 self.buffers[bank].append(beat[0])
 
@@ -797,7 +774,6 @@ class Engine:
             slot = burst[0]
             self.beat = (slot, self.beat_count[slot])
             self.beat_count[slot] = (self.beat_count[slot] + 1) % BEATS
-            self.beats += 1
             burst[2] += 1
             burst[1] = self.now + 1
             if burst[2] == BEATS:
@@ -839,6 +815,7 @@ class Engine:
 
             if granted:
                 self.last_grant = self.now
+                self.reads += ones(read_banks)
                 if len(taken) == 2:
                     self.counts["pair"] += 1
                 else:
@@ -873,7 +850,6 @@ class Engine:
             # sampler registers
             if start:
                 self.run_roi = pass_roi
-                self.run_group = pass_group
             self.running = start or (self.running and not pass_done)
 
             walk_bin = self.walk_bin
@@ -936,6 +912,7 @@ def estimate(case, policy=RTL, trace=False):
         "moves":          engine.moves,
         "batches":        len(sizes),
         "batch_size":     sum(sizes) / len(sizes),
+        "reads_per_pass": engine.reads / engine.passes,
         "two":            counts["pair"],
         "conflict":       counts["single_conflict"],
         "one_other":      counts["single"] - counts["single_conflict"],
@@ -971,11 +948,33 @@ def print_legend():
     print("t/pass: tile fetches a pass. b.size: ROIs a batch. moves: window moves.")
 
 
+def print_budgets(cases):
+    # bank time and read port at the target, per pass
+    cycles = SAMPLES / TARGET
+    print()
+    print("Budgets a pass at %.1f samples per cycle: %.1f cycles, %d bank cycles, %.2f tiles over AXI"
+          % (TARGET, cycles, BANKS * cycles, cycles / BEATS))
+    print("%-9s %9s %9s %9s %9s %9s %9s" % ("case", "reads", "left", "bank t/p", "distinct", "bound", "resident"))
+    for case in cases:
+        row = estimate(case)
+        resident = estimate(case, Policy("resident", resident=True))
+        left = BANKS * cycles - row["reads_per_pass"]
+        distinct = row["distinct"] / row["passes"]
+        bound = BANKS * SAMPLES / (row["reads_per_pass"] + distinct * WRITES_A_TILE)
+        print("%-9s %9.1f %9.1f %9.2f %9.2f %9.3f %9.3f"
+              % (case.name, row["reads_per_pass"], left, left / WRITES_A_TILE, distinct, bound, resident["rate"]))
+    print("reads: bank words read a pass. left: bank cycles left for fill writes. bank t/p: new")
+    print("tiles a pass that they can write. distinct: distinct tiles fetched, a pass. bound: samples")
+    print("per cycle if the bank cycles served the reads and each of those tiles once. resident:")
+    print("samples per cycle with every tile resident and the present grant loop.")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", choices=sorted(workload.CASES), action="append")
     parser.add_argument("--trace", action="store_true")
     parser.add_argument("--variants", action="store_true")
+    parser.add_argument("--budgets", action="store_true")
     arguments = parser.parse_args()
 
     names = arguments.case or ["workload", "reach"]
@@ -984,6 +983,8 @@ def main():
     rows = [estimate(case, policy, arguments.trace) for policy in policies for case in cases]
     print_table(rows)
     print_legend()
+    if arguments.budgets:
+        print_budgets(cases)
     return 0
 
 
