@@ -821,7 +821,9 @@ M8, M9     mesh, M9 straps as the supply pins
 M1 to M7   signal routing (no signal above M7)
 =========  ================================================================
 
-M5 and M6 straps are 0.12 and 0.288 um wide on a 10.8 um pitch. M7 straps
+M5 and M6 straps are 0.12 and 0.288 um wide on a 10.8 um pitch. Over each bank,
+M5 pairs of 0.216 um straps every 2.16 um take the bank's 56 M4 supply
+stripes a net up to M6. M7 straps
 0.544 um wide lie under the M9 straps, M8 straps 2.0 um wide (the kit's
 widest) stand every 10.8 um, and M9 runs in VDD and VSS pairs of 2.0 um straps
 every 12.5 um, the first pair about 5 um from the west edge. The vias from M6 to M9 use a cut pitch of 78 nm,

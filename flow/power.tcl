@@ -64,9 +64,14 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- SRAM grid
-# The banks have their supply on M4 stripes under the core grid's M5 straps.
+# The banks have their supply on 56 thin M4 stripes a net, 16.6 um long.
+# The core grid's M5 straps, 10.8 um apart, crossed each stripe only once
+# or twice, and the banks' pins read the block's worst drop. M5 pairs every
+# 2.16 um over each bank take the stripes to the core grid's M6 straps.
 define_pdn_grid -name banks -macro -cells fakeram_256x64 -halo $macro_keep_out
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
