@@ -369,22 +369,59 @@ its burst moves it to ready.
 The reach of a pass runs from the tile of the smallest corner sample's floor
 to the tile of one pixel past the largest corner sample's floor. The setup
 records its span on each axis (one, two, or three or more tiles), and the
-queue keeps it with the entry. Only two passes pin slots: the tiles of the
-window that the current pass has requested, and the tiles of the next pass's
-window, which the queue reports ahead. In both, only the quadrants that the
-reach covers are fetched and pinned, so the pinned tiles always fit in the
-eight slots. The tracker fetches the missing tiles of the current window first
-and then those of the next pass.
+queue keeps it with the entry.
 
-A miss of the requested window takes a free slot, else the least recently
-used ready slot that no pass pins and the current reach does not cover, else
-one that only the next pass pins, else one of the current reach. It never
-takes a slot of the requested window or a filling slot, so a burst ID is
-reused only after the last beat of its previous burst. Tiles of the next pass
-are fetched only into slots that neither pass pins and the current reach does
-not cover, and only while such slots outnumber the tiles of the current reach
-that are not yet held. A tile that two passes need is fetched once and read by
-both.
+The tracker serves the three windows below, in this order. In each window
+only the quadrants that the reach of its passes covers are fetched: for the
+requested window and the next pass the reach of that pass, and for the later
+window the reach of the batch's entries (section 6.2). The first two windows
+pin every resident tile of their 2x2 window, whether their own pass reaches
+it or not, so that a tile fetched for another ROI of the batch stays until
+that ROI's pass. Tiles outside the map need no slot and count as held.
+
+=====  ===================  ===========================================================  ======
+Order  Window               Source                                                       Pins
+=====  ===================  ===========================================================  ======
+1      requested window     the window that the current pass has requested               yes
+2      next pass            the window of the next pass, reported by the queue           yes
+3      later window         the running batch's window in its next group, or, in the     no
+                            batch's last group, the committed next batch's window in
+                            group 0 (section 6.2)
+=====  ===================  ===========================================================  ======
+
+For two channel groups, a batch of window W followed by a batch of window V
+therefore presents the windows below.
+
+==================  ============  ==================  ============
+Passes running      Requested     Next pass           Later window
+==================  ============  ==================  ============
+W in group 0        W, g0         W, g0 or W, g1      W, g1
+W in group 1        W, g1         W, g1 or V, g0      V, g0
+==================  ============  ==================  ============
+
+The missing tiles are fetched in window order, one request every two cycles.
+Each ready slot falls in one class, that of the first of the following that
+holds: pinned by the requested window, inside the current reach, pinned by
+the next pass, needed by the later window, needed by none. A miss of the
+requested window takes a free slot, else a slot needed by none, else one
+needed by the later window, else one pinned by the next pass, else one of the
+current reach. A miss of the next pass takes a free slot, else one needed by
+none, else one needed by the later window. A miss of the later window takes
+only a free slot or one needed by none. Within a class the least recently
+used slot is taken, and a slot counts as used in each cycle that the first
+two windows pin it. No miss takes a slot of the requested window or a
+filling slot, so a burst ID is reused only after the last beat of its
+previous burst.
+
+A slot is spare when it is free, or ready with no pin and outside the current
+reach. A tile is held when a slot holds it, ready or filling. Tiles of the
+next pass and of the later window are fetched only while the spare slots
+outnumber the tiles of the current reach that are not yet held. Tiles of the later window need two more conditions: the current pass
+and every ROI of the running batch reach at most two tiles on each axis, and
+the spare slots outnumber the tiles that the current reach and the next pass
+still lack. A filling slot is therefore never the only place left for the
+current or the next pass. A tile that two windows need is fetched once and
+read by both.
 
 5.3 Invalidation
 ----------------
@@ -458,24 +495,48 @@ wx and wy clamped to 0 to 63, as ``key = 64*wy + wx``.
 6.2 Batches
 -----------
 
-The queue hands out passes, one ROI in one channel group each. When no batch is
-running, it starts one from the entries whose window equals the last window
-handed out, up to 4 ROIs in arrival order. If there are none, it takes up to 4
-entries of one window with the smallest key at or after the last key, wrapping
-to the smallest key overall. A batch runs group by group, as (r0, g0),
-(r1, g0), and so on, then (r0, g1), so that each group's tiles are fetched once
-for the batch and the next group's tiles are prefetched during the current one.
-An entry leaves the queue after its last group.
+The queue hands out passes, one ROI in one channel group each. A batch is up
+to 4 entries of one window, taken in arrival order. It runs group by group,
+as (r0, g0), (r1, g0), and so on, then (r0, g1), so that each group's tiles
+are fetched once for the batch and the next group's tiles are fetched while
+the current group runs. An entry leaves the queue after its last group.
+
+A batch starts when its first pass is handed out. The next batch is chosen
+while the current one runs. Once the batch has started and every pass of its
+earlier groups has been handed out, the queue ranks the entries outside the
+batch and commits the window of the first. With one channel group this is
+the cycle after the batch starts. The ranking
+takes an entry passed over 8 times first (section 6.3), then an entry of the
+running batch's window, then the smallest key at or after the running
+batch's key, wrapping to the smallest key overall, with the oldest entry
+first among equals. Windows are compared by their signed origin, so that
+two origins with one clamped key are two windows. The committed window goes
+to the tile tracker as the later window and does not change. Its quadrants
+are those that the reach of its entries in the queue at the commit covers,
+the first four in arrival order. When the running batch's last pass has
+been handed out, the next batch takes up to 4 entries of the committed
+window in arrival order, including entries that arrived after the commit.
+An ROI of the running batch's window that arrives after the commit waits for
+the window's next visit, because the tiles of the committed window may
+already be filling. If no entry lay outside the batch when its last group
+began, the next batch is chosen by the same ranking once the batch ends.
+
+The later window sent to the tracker is the batch's window in the next group
+while the batch has one, else the window committed during this batch in
+group 0, else none. It is withheld while any ROI of the running batch
+reaches three or more tiles on an axis.
 
 6.3 Waiting bound and largest batch
 -----------------------------------
 
-Each entry counts the batches started without it. An entry passed over 8 times
-is taken as the next batch, alone or with the entries of its window, oldest
-first. Every entry older than a waiting entry has been passed over at least as
-often and goes first. At most 8 + 11 = 19 batches therefore start ahead of an
-accepted ROI. The largest batch is 4 ROIs, which is 4G passes for G channel
-groups. An ROI thus waits at most 76G passes before its batch starts.
+Each entry counts the batches started without it. An entry passed over 8
+times wins the next ranking, alone or with the entries of its window, oldest
+first. A count changes only when a batch starts, and the commit that follows
+sees it, so committing one batch ahead does not lengthen the wait. Every
+entry older than a waiting entry has been passed over at least as often and
+goes first. At most 8 + 11 = 19 batches therefore start ahead of an accepted
+ROI. The largest batch is 4 ROIs, which is 4G passes for G channel groups.
+An ROI thus waits at most 76G passes before its batch starts.
 
 7. Output and latency
 =====================
@@ -619,6 +680,13 @@ The cycles split as below. Two samples are granted in 24,375 cycles, one
 sample in 2,602 (2,441 of them where no partner is free of conflicts), and
 none in the rest: 4,478 cycles wait for tiles, 1,586 change passes, 254
 give the banks to urgent fills and 16 move the window.
+
+The RTL of run 08 gave exactly the predicted 1.541. The tracker then gained
+the later window and the committed next batch of sections 5.2 and 6.2, chosen
+in the model against the other candidates and predicted there at 1.637
+samples per cycle (31,370 cycles, 90 tile fetches of 76 distinct tiles, no
+ROI deferred to a later visit). The RTL of run 11 gives the same cycle count.
+The stress workload gives 0.488 samples per cycle (38,559 cycles) with it.
 
 9. Clocks, resets and modes
 ===========================

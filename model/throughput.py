@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import dataclasses
 import sys
 from collections import deque
 from dataclasses import dataclass
@@ -34,7 +35,7 @@ WRITES_A_TILE  = 256
 
 @dataclass(frozen=True)
 class Policy:
-    name:         str  = "rtl"
+    name:         str  = "rtl08"
     batch_limit:  int  = BATCH
     group_ahead:  bool = False
     batch_ahead:  bool = False
@@ -43,15 +44,18 @@ class Policy:
     later_guard:  bool = False
     fill_depth:   int  = FILL_DEPTH
     resident:     bool = False
+    three_windows: bool = False
 
 
-RTL = Policy()
+RTL08 = Policy()
+RTL11 = Policy("rtl11", three_windows=True)
+POLICIES = {"rtl08": RTL08, "rtl11": RTL11}
 
-# Candidate tracker and queue changes, alone and together. Every variant
-# that fetches beyond the next pass commits the next batch and guards the
-# room of the current reach and the next pass.
+# Candidate tracker and queue changes on the tracker of run 08, alone and
+# together. Every variant that fetches beyond the next pass commits the next
+# batch and guards the room of the current reach and the next pass.
 VARIANTS = (
-    RTL,
+    RTL08,
     Policy("group", group_ahead=True, later_guard=True),
     Policy("batch", batch_ahead=True, later_guard=True),
     Policy("queued", queued_last=True),
@@ -140,7 +144,7 @@ def ones(value):
 # ---------------------------------------------------------------- engine
 
 class Engine:
-    def __init__(self, case, policy=RTL, trace=False):
+    def __init__(self, case, policy=RTL08, trace=False):
         self.policy  = policy
         self.trace   = trace
         self.plans   = [Plan(roi, case.width, case.height) for roi in case.rois]
@@ -850,6 +854,9 @@ class Engine:
             # sampler registers
             if start:
                 self.run_roi = pass_roi
+                if self.trace:
+                    plan = self.plans[pass_roi]
+                    print("TR %d start roi %d g%d win %d,%d" % (self.now, pass_roi, pass_group, plan.wx, plan.wy))
             self.running = start or (self.running and not pass_done)
 
             walk_bin = self.walk_bin
@@ -881,7 +888,10 @@ class Engine:
                 self.request = (plan.wx, plan.wy, pass_group)
             elif move:
                 self.moves += 1
-                self.request = self.moved_origin(misfit) + (self.request[2],)
+                origin = self.moved_origin(misfit)
+                if self.trace:
+                    print("TR %d move to %d,%d" % (self.now, origin[0], origin[1]))
+                self.request = origin + (self.request[2],)
             self.request_valid = start or (self.request_valid and not pass_done)
             self.recompute = move
             self.window_match = window_match
@@ -893,16 +903,454 @@ class Engine:
         return self.last_grant + OUTPUT_DELAY - 1
 
 
+# ---------------------------------------------------------------- three windows
+
+def reach_mask(plan):
+    # window quadrants that the reach of one ROI covers
+    wide_x = plan.span_x > 0
+    wide_y = plan.span_y > 0
+    return 1 | (2 if wide_x else 0) | (4 if wide_y else 0) | (8 if wide_x and wide_y else 0)
+
+
+def reaches_three(plan):
+    return plan.span_x > 1 or plan.span_y > 1
+
+
+class Engine11(Engine):
+    # three tracker windows, and a next batch committed while a batch runs
+
+    def __init__(self, case, policy=RTL11, trace=False):
+        super().__init__(case, policy, trace)
+
+        # queue: choice pipeline, formed batch, commit, running batch
+        self.choice_start_at  = None
+        self.choice_commit    = False
+        self.choice_plan      = None
+        self.chosen_window    = (0, 0)
+        self.chosen_key       = 0
+        self.members_register = []
+        self.batch_formed     = False
+        self.commit_tried     = False
+        self.committed_valid  = False
+        self.committed_window = (0, 0)
+        self.committed_key    = 0
+        self.committed_need   = 0
+        self.batch_need       = 0
+        self.batch_wide       = False
+        self.next_register    = (False, 0, 0, 0, 1)
+
+        # tracker: later window stage and room registers
+        self.later_any        = False
+        self.later_needed     = 0
+        self.later_tile       = None
+        self.later_room       = False
+        self.reach_count      = 0
+        self.reach_narrow     = True
+        self.ahead_lack       = 0
+
+        # figures of deferred ROIs
+        self.commits          = 0
+        self.commit_open      = False
+        self.commit_window    = None
+        self.deferred         = []
+        self.launches         = []
+        self.batch_of         = {}
+        self.batch_members    = []
+        self.roi_end          = {}
+
+    # ------------------------------------------------------------ queue
+
+    def oldest(self, entries):
+        return min(entries, key=lambda n: self.entry_arrival[n]) if entries else None
+
+    def queue_step(self, pass_ready):
+        now = self.now
+        valid = [roi is not None for roi in self.entry_roi]
+        batch_running = any(self.entry_batch)
+        last_index = self.groups - 1
+
+        # One ranking pipeline forms a batch between batches and commits the
+        # next batch once in each batch's last group.
+        choice_idle = self.choice_start_at is None
+        outside = [n for n in range(ENTRIES) if valid[n] and not self.entry_batch[n]]
+        form_start = not batch_running and not self.batch_formed and choice_idle and any(valid)
+        commit_due = batch_running and self.group == last_index and not self.commit_tried and choice_idle
+        commit_start = commit_due and bool(outside)
+        step = now - self.choice_start_at if self.choice_start_at is not None else None
+        form_done = step == 5 and not self.choice_commit
+        commit_done = step == 5 and self.choice_commit
+
+        # a formed batch starts when its first pass is handed out
+        pass_free = not self.pass_valid or pass_ready
+        formed = self.batch_formed or form_done
+        batch_start = formed and pass_free
+
+        if batch_start:
+            members = list(self.members_register)
+            pending = [n in members for n in range(ENTRIES)]
+            group_now = 0
+        else:
+            members = []
+            pending = [self.entry_batch[n] and not self.entry_done[n] for n in range(ENTRIES)]
+            group_now = self.group
+
+        load = any(pending) and pass_free
+        pick = self.oldest([n for n in range(ENTRIES) if pending[n]])
+        group_end = load and not any(pending[n] for n in range(ENTRIES) if n != pick)
+        last_group = group_now == last_index
+        leaving = pick if load and last_group else None
+
+        if pass_ready and self.pass_valid and self.pass_group == last_index:
+            self.roi_end[self.pass_roi] = now
+
+        # setup hands over the next ROI into the lowest free entry
+        write = None
+        if not all(valid) and self.arrivals < len(self.plans) \
+                and now >= SETUP_FIRST + SETUP_INTERVAL * self.arrivals:
+            write = valid.index(False)
+
+        batch_base = [n in members for n in range(ENTRIES)] if batch_start else self.entry_batch
+        done_base = [False] * ENTRIES if batch_start else self.entry_done
+        batch_next = [batch_base[n] and n != leaving for n in range(ENTRIES)]
+        if group_end:
+            done_next = [False] * ENTRIES
+        else:
+            done_next = [done_base[n] or (load and n == pick) for n in range(ENTRIES)]
+        group_next = (0 if last_group else group_now + 1) if group_end else group_now
+
+        # next pass: a waiting pass of the batch, else the formed batch's first
+        waiting = [n for n in range(ENTRIES) if batch_next[n] and not done_next[n]]
+        upcoming = bool(waiting) or (formed and not batch_start)
+        # A left entry keeps its record, and its arrival number is its ROI.
+        following = self.oldest(waiting if waiting else self.members_register)
+        window = self.last_window if waiting and not batch_start else self.chosen_window
+        need = reach_mask(self.plans[self.entry_arrival[following]]) if following is not None else 1
+        next_register = (upcoming, window[0], window[1], group_next if waiting else 0, need)
+
+        # register updates: choice pipeline
+        if step == 3:
+            _, window, key = self.choice_plan
+            self.chosen_window = window
+            self.chosen_key = key
+        if step == 4:
+            self.members_register = self.choice_plan[0]
+        if step == 5:
+            self.choice_start_at = None
+
+        if form_start or commit_start:
+            candidates = outside if commit_start else [n for n in range(ENTRIES) if valid[n]]
+            if self.committed_valid and not commit_start:
+                window, key = self.committed_window, self.committed_key
+            else:
+                excluded = [n for n in range(ENTRIES) if n not in candidates]
+                window, key = self.choose(excluded=excluded)
+            same = sorted((n for n in candidates if self.entry_window(n) == window),
+                          key=lambda n: self.entry_arrival[n])
+            self.choice_plan = (same[:self.policy.batch_limit], window, key)
+            self.choice_start_at = now
+            self.choice_commit = commit_start
+            if commit_start:
+                self.commit_open = True
+                self.commit_window = window
+
+        if commit_done:
+            need = 0
+            for n in self.members_register:
+                need |= reach_mask(self.plans[self.entry_roi[n]])
+            self.committed_window = self.chosen_window
+            self.committed_key = self.chosen_key
+            self.committed_need = need
+            self.commits += 1
+            if self.trace:
+                print("TR %d commit win %d,%d need %x" % (now, self.chosen_window[0], self.chosen_window[1], need))
+        if form_start:
+            self.commit_open = False
+        if form_done and self.trace:
+            print("TR %d batch %s win %d,%d" % (now, ",".join(str(self.entry_roi[n]) for n in self.members_register),
+                                                self.chosen_window[0], self.chosen_window[1]))
+
+        if batch_start:
+            self.commit_tried = False
+            self.committed_valid = False
+        else:
+            self.commit_tried = self.commit_tried or commit_due
+            self.committed_valid = self.committed_valid or commit_done
+        self.batch_formed = formed and not pass_free
+
+        if batch_start:
+            self.batch_sizes.append(len(members))
+            self.batch_members.append([self.entry_roi[n] for n in members])
+            for n in members:
+                self.batch_of[self.entry_roi[n]] = len(self.batch_sizes) - 1
+            for n in range(ENTRIES):
+                if valid[n] and n not in members and self.entry_passed[n] < PATIENCE:
+                    self.entry_passed[n] += 1
+            self.last_known = True
+            self.last_window = self.chosen_window
+            self.last_key = self.chosen_key
+            need = 0
+            for n in members:
+                need |= reach_mask(self.plans[self.entry_roi[n]])
+            self.batch_need = need
+            self.batch_wide = any(reaches_three(self.plans[self.entry_roi[n]]) for n in members)
+
+        if load:
+            self.pass_valid = True
+            self.pass_roi = self.entry_roi[pick]
+            self.pass_group = group_now
+            self.handed += 1
+        elif pass_ready:
+            self.pass_valid = False
+
+        self.group = group_next
+        self.next_register = next_register
+
+        if leaving is not None:
+            self.entry_roi[leaving] = None
+        if write is not None:
+            plan = self.plans[self.arrivals]
+            if self.commit_open and (plan.wx, plan.wy) == self.last_window and self.commit_window != self.last_window:
+                resident = {self.slot_tag[slot] for slot in range(SLOTS) if self.slot_state[slot] != "free"}
+                self.deferred.append((self.arrivals, now, resident))
+            self.entry_roi[write] = self.arrivals
+            self.entry_arrival[write] = self.arrivals
+            self.entry_passed[write] = 0
+            self.arrivals += 1
+
+        self.entry_batch = batch_next
+        self.entry_done = done_next
+
+    # ------------------------------------------------------------ tracker
+
+    def tracker_inputs(self):
+        plan = self.plans[self.run_roi] if self.run_roi is not None else None
+        if plan is not None:
+            current = (self.request_valid, self.request[0], self.request[1], self.request[2],
+                       plan.wx, plan.wy, plan.span_x, plan.span_y)
+        else:
+            current = (False, 0, 0, 0, 0, 0, 0, 0)
+
+        # later window: the running batch in its next group, else the window
+        # committed during it, in group 0
+        further = self.pass_group != self.groups - 1
+        later_valid = self.pass_valid and not self.batch_wide and (further or self.committed_valid)
+        if further:
+            later = (later_valid, self.last_window[0], self.last_window[1], self.pass_group + 1, self.batch_need)
+        else:
+            later = (later_valid, self.committed_window[0], self.committed_window[1], 0, self.committed_need)
+        return current, (self.next_register, later)
+
+    def reach_holds(self, current, tile):
+        _, _, _, group, reach_x, reach_y, span_x, span_y = current
+        tag_group, tag_x, tag_y = tile
+        column = tag_x >= reach_x and (span_x == 3 or tag_x - reach_x <= span_x)
+        row = tag_y >= reach_y and (span_y == 3 or tag_y - reach_y <= span_y)
+        return tag_group == group and column and row
+
+    def inside_count(self, start, span, limit):
+        return sum(1 for tile in range(start, start + span + 1) if 0 <= tile < limit)
+
+    def tracker_step(self, fetch_ready):
+        current = self.current if self.current is not None else (False, 0, 0, 0, 0, 0, 0, 0)
+        following, later = self.ahead if self.ahead is not None else ((False, 0, 0, 0, 1), (False, 0, 0, 0, 0))
+
+        # tiles 0 to 3 of the requested window, 4 to 7 of the next pass and
+        # 8 to 11 of the later window, each with its window's valid and need
+        tiles = []
+        valid, x, y, group, reach_x, reach_y, span_x, span_y = current
+        for quadrant in range(4):
+            dx = quadrant & 1
+            dy = quadrant >> 1
+            column = span_x == 3 or x + dx - reach_x <= span_x
+            row = span_y == 3 or y + dy - reach_y <= span_y
+            tiles.append(((group, x + dx, y + dy), valid, valid and column and row))
+        for level_valid, level_x, level_y, level_group, need in (following, later):
+            for quadrant in range(4):
+                tile = (level_group, level_x + (quadrant & 1), level_y + (quadrant >> 1))
+                tiles.append((tile, level_valid, level_valid and bool(need >> quadrant & 1)))
+
+        match = []
+        missing = []
+        for tile, _, wanted in tiles:
+            inside = self.in_map(tile[1], tile[2])
+            slot = self.slot_of(tile) if inside else None
+            match.append(slot)
+            missing.append(wanted and inside and slot is None)
+
+        # slots held by the current reach
+        kept = 0
+        if valid:
+            for slot in range(SLOTS):
+                if self.slot_state[slot] != "free" and self.reach_holds(current, self.slot_tag[slot]):
+                    kept |= 1 << slot
+
+        # the first two windows pin every resident tile of their 2x2 window
+        pinned_window = 0
+        pinned = 0
+        needed_later = 0
+        for n in range(12):
+            if match[n] is None or not tiles[n][1]:
+                continue
+            if n < 4:
+                pinned_window |= 1 << match[n]
+            if n < 8:
+                pinned |= 1 << match[n]
+            elif tiles[n][2]:
+                needed_later |= 1 << match[n]
+
+        # choice of the first two windows; the later window has its own
+        fetchable = missing[:4] + [m and self.ahead_room for m in missing[4:8]]
+        chosen = fetchable.index(True) if any(fetchable) else None
+        later_missing = missing[8:12]
+        later_chosen = later_missing.index(True) if any(later_missing) else 0
+
+        # victim classes from the registered masks and the live slot states
+        occupied = sum(1 << slot for slot in range(SLOTS) if self.slot_state[slot] != "free")
+        ready = sum(1 << slot for slot in range(SLOTS) if self.slot_state[slot] == "ready")
+        free = ~occupied & 0xFF
+        use_later = not self.wanted_any and self.later_any
+        for_window = self.wanted_any and self.wanted_current
+        reach_class = ready & self.wanted_kept & ~self.wanted_window
+        ahead_class = ready & self.wanted_pinned & ~self.wanted_window & ~self.wanted_kept
+        later_class = ready & self.later_needed & ~self.wanted_pinned & ~self.wanted_kept
+        unneeded = ready & ~self.later_needed & ~self.wanted_pinned & ~self.wanted_kept
+        if unneeded:
+            candidates = unneeded
+        elif later_class and not use_later:
+            candidates = later_class
+        elif ahead_class and for_window:
+            candidates = ahead_class
+        else:
+            candidates = reach_class if for_window else 0
+
+        victim = None
+        if free:
+            victim = (free & -free).bit_length() - 1
+        elif candidates:
+            victim = next(slot for slot in self.recency if candidates >> slot & 1)
+
+        launch = (self.wanted_any or self.later_any) and not self.settling and not self.inputs_moved \
+            and not self.fetch_valid and (free | candidates) != 0 and not self.policy.resident
+        launch_tile = self.later_tile if use_later else self.wanted_tile
+        level = 2 if use_later else (0 if self.wanted_current else 1)
+
+        # window entries for the grant loop
+        win_ready = [False] * 4
+        for quadrant in range(4):
+            tile = tiles[quadrant][0]
+            inside = self.in_map(tile[1], tile[2])
+            slot = match[quadrant]
+            win_ready[quadrant] = not inside or (slot is not None and self.slot_state[slot] == "ready") \
+                or self.policy.resident
+
+        # room: spare slots against the tiles the current reach lacks, tiles
+        # outside the map counting as held, and for the later window also
+        # the next pass's lacking tiles outside the current reach
+        reach_count = 0
+        if valid:
+            reach_count = self.inside_count(reach_x, span_x, self.tiles_x) * self.inside_count(reach_y, span_y, self.tiles_y)
+        narrow = not valid or (span_x <= 1 and span_y <= 1)
+        ahead_lack = sum(1 for n in range(4, 8) if missing[n] and not (valid and self.reach_holds(current, tiles[n][0])))
+        spare = ones(free | (ready & ~self.wanted_pinned & ~self.wanted_kept))
+        covered = ones(self.wanted_kept) + spare
+
+        # register updates
+        fetch_fire = self.fetch_valid and fetch_ready
+        request = None
+        if fetch_fire:
+            request = (self.fetch_slot, self.fetch_tile)
+
+        if launch:
+            self.fetch_valid = True
+            self.fetch_slot = victim
+            self.fetch_tile = launch_tile
+            self.slot_state[victim] = "filling"
+            self.slot_tag[victim] = launch_tile
+            self.fetches += 1
+            self.fetched.add(launch_tile)
+            self.launches.append((self.now, launch_tile))
+            if self.trace:
+                print("TR %d fetch g%d %d,%d slot %d level %d" % (self.now, launch_tile[0], launch_tile[1],
+                                                                    launch_tile[2], victim, level))
+        elif fetch_fire:
+            self.fetch_valid = False
+
+        if self.fill_done is not None:
+            self.slot_state[self.fill_done] = "ready"
+
+        touched = [slot for slot in self.recency if self.wanted_pinned >> slot & 1]
+        self.recency = [slot for slot in self.recency if not self.wanted_pinned >> slot & 1] + touched
+
+        later_any = any(later_missing) and self.later_room
+        self.settling = launch
+        self.ahead_room = covered > self.reach_count
+        self.later_room = self.reach_narrow and covered > self.reach_count + self.ahead_lack
+        self.reach_count = reach_count
+        self.reach_narrow = narrow
+        self.ahead_lack = ahead_lack
+        self.later_any = later_any
+        self.later_needed = needed_later
+        self.later_tile = tiles[8 + later_chosen][0]
+        self.wanted_any = any(fetchable)
+        self.wanted_tile = tiles[chosen][0] if chosen is not None else None
+        self.wanted_pinned = pinned
+        self.wanted_window = pinned_window
+        self.wanted_kept = kept
+        self.wanted_current = any(missing[:4])
+
+        self.win_valid = valid
+        self.win = (x, y, group)
+        self.win_ready = win_ready
+        return request
+
+    # ------------------------------------------------------------ figures
+
+    def deferral_fetches(self):
+        # refetches of tiles that were resident when a deferred ROI arrived,
+        # made before its last pass ended and needed by no other member
+        deferred = {roi for roi, _, _ in self.deferred}
+        counted = set()
+        for roi, arrival, resident in self.deferred:
+            batch = self.batch_of.get(roi)
+            end = self.roi_end.get(roi, self.now)
+            plan = self.plans[roi]
+            own = self.reach_tiles(plan)
+            others = set()
+            for member in self.batch_members[batch] if batch is not None else ():
+                if member not in deferred:
+                    others |= self.reach_tiles(self.plans[member])
+            for cycle, tile in self.launches:
+                if arrival < cycle <= end and tile in own and tile in resident and tile not in others:
+                    counted.add((batch, tile))
+        return len(counted)
+
+    def reach_tiles(self, plan):
+        mask = reach_mask(plan)
+        tiles = set()
+        for group in range(self.groups):
+            for quadrant in range(4):
+                tile_x = plan.wx + (quadrant & 1)
+                tile_y = plan.wy + (quadrant >> 1)
+                if mask >> quadrant & 1 and self.in_map(tile_x, tile_y):
+                    tiles.add((group, tile_x, tile_y))
+        return tiles
+
+
 # ---------------------------------------------------------------- report
 
-def estimate(case, policy=RTL, trace=False):
-    engine = Engine(case, policy, trace)
+def estimate(case, policy=RTL11, trace=False):
+    engine = (Engine11 if policy.three_windows else Engine)(case, policy, trace)
     cycles = engine.run()
     counts = engine.counts
     sizes = engine.batch_sizes
+    three = policy.three_windows
     return {
         "case":           case.name,
         "policy":         policy.name,
+        "groups":         case.groups,
+        "commits":        engine.commits if three else None,
+        "deferred":       len(engine.deferred) if three else None,
+        "extra":          engine.deferral_fetches() if three else None,
         "rate":           SAMPLES * engine.passes / cycles,
         "cycles":         cycles,
         "passes":         engine.passes,
@@ -924,18 +1372,27 @@ def estimate(case, policy=RTL, trace=False):
     }
 
 
-COLUMNS = (("samp/cyc", "rate", "%8.3f"), ("cycles", "cycles", "%7d"), ("fetches", "fetches", "%7d"),
-           ("t/pass", "tiles_per_pass", "%6.2f"), ("batches", "batches", "%7d"), ("b.size", "batch_size", "%6.2f"),
-           ("moves", "moves", "%5d"), ("two", "two", "%6d"), ("confl", "conflict", "%6d"),
-           ("one", "one_other", "%5d"), ("pass", "pass_change", "%5d"), ("window", "window", "%6d"),
-           ("tile", "tile", "%6d"), ("fill", "fill", "%5d"), ("output", "output", "%6d"))
+COLUMNS = (("grp", "groups", "%3d"), ("samp/cyc", "rate", "%8.3f"), ("cycles", "cycles", "%7d"),
+           ("fetches", "fetches", "%7d"), ("dist", "distinct", "%4d"), ("t/pass", "tiles_per_pass", "%6.2f"),
+           ("batches", "batches", "%7d"), ("b.size", "batch_size", "%6.2f"), ("moves", "moves", "%5d"),
+           ("defer", "deferred", "%5d"), ("extra", "extra", "%5d"),
+           ("two", "two", "%6d"), ("confl", "conflict", "%6d"), ("one", "one_other", "%5d"),
+           ("pass", "pass_change", "%5d"), ("window", "window", "%6d"), ("tile", "tile", "%6d"),
+           ("fill", "fill", "%5d"), ("output", "output", "%6d"))
+
+
+def cell(form, value):
+    if value is None:
+        return "%*s" % (len(form % 0), "-")
+    return form % value
 
 
 def print_table(rows):
     print("%-10s %-9s " % ("policy", "case") + " ".join("%*s" % (len(form % 0), title)
                                                      for title, _, form in COLUMNS))
     for row in rows:
-        print("%-10s %-9s " % (row["policy"], row["case"]) + " ".join(form % row[key] for _, key, form in COLUMNS))
+        print("%-10s %-9s " % (row["policy"], row["case"]) + " ".join(cell(form, row[key])
+                                                                      for _, key, form in COLUMNS))
 
 
 def print_legend():
@@ -945,7 +1402,10 @@ def print_legend():
     print("one for another reason. pass: cycles between passes and filling the sampler's")
     print("window. window: window moves. tile: oldest quad waits for a tile. fill: an urgent")
     print("fill holds a bank of the oldest quad. output: output FIFO almost full.")
-    print("t/pass: tile fetches a pass. b.size: ROIs a batch. moves: window moves.")
+    print("dist: distinct tiles fetched. t/pass: tile fetches a pass. b.size: ROIs a batch.")
+    print("moves: window moves. defer: ROIs of the running window that arrived after the")
+    print("commit of the next batch. extra: fetches of tiles that were resident when such an")
+    print("ROI arrived, made again for it.")
 
 
 def print_budgets(cases):
@@ -972,6 +1432,8 @@ def print_budgets(cases):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", choices=sorted(workload.CASES), action="append")
+    parser.add_argument("--policy", choices=sorted(POLICIES), action="append")
+    parser.add_argument("--groups", type=int, action="append")
     parser.add_argument("--trace", action="store_true")
     parser.add_argument("--variants", action="store_true")
     parser.add_argument("--budgets", action="store_true")
@@ -979,7 +1441,12 @@ def main():
 
     names = arguments.case or ["workload", "reach"]
     cases = [workload.CASES[name]() for name in names]
-    policies = VARIANTS if arguments.variants else (RTL,)
+    if arguments.groups:
+        cases = [dataclasses.replace(case, groups=groups) for case in cases for groups in arguments.groups]
+    if arguments.variants:
+        policies = VARIANTS
+    else:
+        policies = [POLICIES[name] for name in arguments.policy or ["rtl11"]]
     rows = [estimate(case, policy, arguments.trace) for policy in policies for case in cases]
     print_table(rows)
     print_legend()

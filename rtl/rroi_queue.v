@@ -8,6 +8,7 @@ module rroi_queue (
     input  wire               scan_en,
 
     input  wire [7:0]         cfg_groups_m1,
+    input  wire               cfg_invalidate,
 
     input  wire               setup_valid,
     output wire               setup_ready,
@@ -38,10 +39,16 @@ module rroi_queue (
     output wire [3:0]         pass_span,
 
     output reg                next_valid,
-    output wire signed [7:0]  next_wx,
-    output wire signed [7:0]  next_wy,
-    output wire [7:0]         next_group,
-    output wire [3:0]         next_need,
+    output reg  signed [7:0]  next_wx,
+    output reg  signed [7:0]  next_wy,
+    output reg  [7:0]         next_group,
+    output reg  [3:0]         next_need,
+
+    output wire               later_valid,
+    output wire signed [7:0]  later_wx,
+    output wire signed [7:0]  later_wy,
+    output wire [7:0]         later_group,
+    output wire [3:0]         later_need,
 
     output wire               queue_empty
 );
@@ -97,6 +104,18 @@ module rroi_queue (
         end
     endfunction
 
+    // Window quadrants that a reach covers, from its spans
+    function [3:0] quadrants;
+        input [3:0] span;
+        reg         wide_x;
+        reg         wide_y;
+        begin
+            wide_x    = |span[1:0];
+            wide_y    = |span[3:2];
+            quadrants = {wide_x & wide_y, wide_y, wide_x, 1'b1};
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Entry state
     // ------------------------------------------------------------------------
@@ -107,6 +126,8 @@ module rroi_queue (
     reg  [3:0]         entry_passed [0:ENTRIES-1];
     wire [RECORD-1:0]  entry_record [0:ENTRIES-1];
     wire [11:0]        entry_key    [0:ENTRIES-1];
+    wire [3:0]         entry_need   [0:ENTRIES-1];
+    wire [ENTRIES-1:0] entry_wide;
 
     // Lowest free entry
     reg  [ENTRIES-1:0] free_pick;
@@ -149,6 +170,11 @@ module rroi_queue (
 
             assign entry_record[e] = record_q;
             assign entry_key[e]    = {tile_key(record_q[WINDOW_LOW + 8 +: 8]), tile_key(record_q[WINDOW_LOW +: 8])};
+
+            assign entry_need[e] = quadrants(record_q[SPAN_LOW +: 4]);
+
+            // A reach of three or more tiles on an axis
+            assign entry_wide[e] = record_q[SPAN_LOW + 1] | record_q[SPAN_LOW + 3];
         end
     endgenerate
 
@@ -184,18 +210,35 @@ module rroi_queue (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Batch choice, stage A: snapshot
+    // Choice control
     // ------------------------------------------------------------------------
 
-    // A choice runs only between batches, so no entry leaves or changes
-    // while it runs, and the ranks are read live from the entries.
+    // One ranking pipeline serves two purposes. Between batches it forms the
+    // next batch, from the committed window when there is one. In the
+    // running batch's last group it ranks the entries outside the batch and
+    // commits the window of the first, once per batch.
     reg  [4:0]         choice_step;
+    reg                choice_commit;
+    reg                choice_committed;
+    reg                batch_formed;
+    reg                commit_tried;
+    reg                committed_valid;
+    reg  [15:0]        committed_window;
+    reg  [11:0]        committed_key;
+    reg  [3:0]         committed_need;
     reg                last_known;
     reg  [15:0]        last_window;
     reg  [11:0]        last_key;
+    reg  [7:0]         group;
+    wire               batch_start;
+
     wire               batch_running = |entry_batch;
-    wire               choice_start  = ~batch_running & ~|choice_step & |entry_valid;
-    wire               batch_start   = choice_step[4];
+    wire               choice_idle   = ~|choice_step;
+    wire               form_start    = ~batch_running & ~batch_formed & choice_idle & |entry_valid;
+    wire               commit_due    = batch_running & (group == cfg_groups_m1) & ~commit_tried & choice_idle;
+    wire               commit_start  = commit_due & |(entry_valid & ~entry_batch);
+    wire               choice_start  = form_start | commit_start;
+    wire               commit_done   = choice_step[4] & choice_commit;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -205,6 +248,13 @@ module rroi_queue (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Choice, stage A: snapshot
+    // ------------------------------------------------------------------------
+
+    // No entry of the snapshot leaves or changes while the ranking runs, so
+    // the ranks are read live from the entries. Entries of the running batch
+    // are left out of a commit.
     wire choice_a_clk;
 
     rroi_clock_gate u_gate_choice_a (
@@ -217,7 +267,9 @@ module rroi_queue (
     reg  [ENTRIES-1:0] candidate;
 
     always @(posedge choice_a_clk) begin
-        candidate <= entry_valid;
+        candidate        <= entry_valid & ~(entry_batch & {ENTRIES{commit_start}});
+        choice_commit    <= commit_start;
+        choice_committed <= committed_valid & ~commit_start;
     end
 
     // Ranks, lowest first
@@ -239,7 +291,7 @@ module rroi_queue (
     end
 
     // ------------------------------------------------------------------------
-    // Batch choice, stages B and C: smallest rank
+    // Choice, stages B and C: smallest rank
     // ------------------------------------------------------------------------
 
     reg  [RANK-1:0] pair_min    [0:5];
@@ -298,7 +350,7 @@ module rroi_queue (
     end
 
     // ------------------------------------------------------------------------
-    // Batch choice, stage D: leading entry
+    // Choice, stage D: leading entry
     // ------------------------------------------------------------------------
 
     reg  [ENTRIES-1:0] at_least;
@@ -343,13 +395,15 @@ module rroi_queue (
     reg  [15:0] chosen_window;
     reg  [11:0] chosen_key;
 
+    // A batch formed after a commit takes the committed window and ignores
+    // the ranking, which then only sets the timing.
     always @(posedge choice_d_clk) begin
-        chosen_window <= leader_window;
-        chosen_key    <= leader_key;
+        chosen_window <= choice_committed ? committed_window : leader_window;
+        chosen_key    <= choice_committed ? committed_key : leader_key;
     end
 
     // ------------------------------------------------------------------------
-    // Batch choice, stage E: members
+    // Choice, stage E: members
     // ------------------------------------------------------------------------
 
     reg  [ENTRIES-1:0] same_window;
@@ -384,17 +438,92 @@ module rroi_queue (
         batch_members <= member;
     end
 
+    // Window quadrants that the members' reaches cover
+    reg [3:0] members_need;
+    reg       members_wide;
+
+    always @(*) begin
+        members_need = 4'd0;
+        members_wide = 1'b0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            members_need = members_need | ({4{batch_members[i]}} & entry_need[i]);
+            members_wide = members_wide | (batch_members[i] & entry_wide[i]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Commit of the next batch
+    // ------------------------------------------------------------------------
+
+    // The committed window stays until the batch formed from it starts, so
+    // it is offered as the later window through the running batch's last
+    // group.
+    always @(posedge clk) begin
+        if (rst) begin
+            commit_tried    <= 1'b0;
+            committed_valid <= 1'b0;
+        end else if (cfg_invalidate | batch_start) begin
+            commit_tried    <= 1'b0;
+            committed_valid <= 1'b0;
+        end else begin
+            commit_tried    <= commit_tried | commit_due;
+            committed_valid <= committed_valid | commit_done;
+        end
+    end
+
+    wire commit_clk;
+
+    // The window and need are reset because the tracker compares them
+    // while they are not valid.
+    rroi_clock_gate u_gate_commit (
+        .clk         (clk),
+        .enable      (commit_done | rst),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clk)
+    );
+
+    always @(posedge commit_clk) begin
+        if (rst) begin
+            committed_window <= 16'd0;
+            committed_need   <= 4'd0;
+        end else begin
+            committed_window <= chosen_window;
+            committed_need   <= members_need;
+        end
+    end
+
+    always @(posedge commit_clk) begin
+        committed_key <= chosen_key;
+    end
+
+    // ------------------------------------------------------------------------
+    // Batch start
+    // ------------------------------------------------------------------------
+
+    // The members are known from the last stage of the ranking on, and the
+    // batch starts when its first pass is handed out.
+    wire pass_free = ~pass_valid | pass_ready;
+    wire formed    = batch_formed;
+
+    assign batch_start = formed & pass_free;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            batch_formed <= 1'b0;
+        end else begin
+            batch_formed <= (formed & ~pass_free) | (choice_step[3] & ~choice_commit);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Pass hand-out
     // ------------------------------------------------------------------------
 
-    // Group by group, oldest member first
-    reg  [7:0] group;
-    reg        next_wide_x;
-    reg        next_wide_y;
-
-    wire [ENTRIES-1:0] pending   = batch_start ? batch_members : (entry_batch & ~entry_done);
-    wire [7:0]         group_now = batch_start ? 8'd0 : group;
+    // Group by group, oldest member first. A formed batch offers its first
+    // pass until the pass register is free, which keeps pass_ready out of
+    // the choice.
+    wire [ENTRIES-1:0] pending   = formed ? batch_members : (entry_batch & ~entry_done);
+    wire [7:0]         group_now = formed ? 8'd0 : group;
     wire [ENTRIES-1:0] pick;
 
     rroi_queue_oldest #(
@@ -405,19 +534,10 @@ module rroi_queue (
         .oldest (pick)
     );
 
-    wire               load       = |pending & (~pass_valid | pass_ready);
+    wire               load       = |pending & pass_free;
     wire               group_end  = load & ~|(pending & ~pick);
     wire               last_group = (group_now == cfg_groups_m1);
     wire [ENTRIES-1:0] leaving    = pick & {ENTRIES{load & last_group}};
-    wire [ENTRIES-1:0] wide_x;
-    wire [ENTRIES-1:0] wide_y;
-
-    generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : g_wide
-            assign wide_x[e] = |entry_record[e][SPAN_LOW +: 2];
-            assign wide_y[e] = |entry_record[e][SPAN_LOW + 2 +: 2];
-        end
-    endgenerate
 
     wire [ENTRIES-1:0] batch_base = batch_start ? batch_members : entry_batch;
     wire [ENTRIES-1:0] done_base  = batch_start ? {ENTRIES{1'b0}} : entry_done;
@@ -431,17 +551,11 @@ module rroi_queue (
             entry_batch <= {ENTRIES{1'b0}};
             entry_done  <= {ENTRIES{1'b0}};
             group       <= 8'd0;
-            next_valid  <= 1'b0;
-            next_wide_x <= 1'b0;
-            next_wide_y <= 1'b0;
         end else begin
             entry_valid <= (entry_valid & ~leaving) | entry_write;
             entry_batch <= batch_next;
             entry_done  <= done_next;
             group       <= group_next;
-            next_valid  <= |(batch_next & ~done_next);
-            next_wide_x <= |(batch_next & ~done_next & wide_x);
-            next_wide_y <= |(batch_next & ~done_next & wide_y);
         end
     end
 
@@ -456,18 +570,108 @@ module rroi_queue (
         end
     end
 
-    // Last window handed out
+    // Running batch
+    reg [3:0] batch_need;
+    reg       batch_wide;
+    reg [3:0] first_need;
+    reg [3:0] pick_need;
+
     always @(posedge clk) begin
         if (rst) begin
-            last_known  <= 1'b0;
-            last_window <= 16'd0;
-            last_key    <= 12'd0;
+            last_known <= 1'b0;
         end else if (batch_start) begin
-            last_known  <= 1'b1;
-            last_window <= chosen_window;
-            last_key    <= chosen_key;
+            last_known <= 1'b1;
         end
     end
+
+    wire batch_clk;
+
+    rroi_clock_gate u_gate_batch (
+        .clk         (clk),
+        .enable      (batch_start | rst),
+        .test_enable (scan_en),
+        .gated_clk   (batch_clk)
+    );
+
+    always @(posedge batch_clk) begin
+        if (rst) begin
+            last_window <= 16'd0;
+            last_key    <= 12'd0;
+            batch_need  <= 4'd0;
+        end else begin
+            last_window <= chosen_window;
+            last_key    <= chosen_key;
+            batch_need  <= members_need;
+        end
+    end
+
+    always @(posedge batch_clk) begin
+        batch_wide <= members_wide;
+        first_need <= pick_need;
+    end
+
+    // ------------------------------------------------------------------------
+    // Next pass
+    // ------------------------------------------------------------------------
+
+    // The pass handed out after the one in the pass register: a waiting pass
+    // of the running batch, else the first pass of a formed batch. Its need
+    // is found for both outcomes of the hand-out and selected by it.
+    wire [ENTRIES-1:0] waiting  = batch_next & ~done_next;
+    wire               upcoming = |waiting | (formed & ~batch_start);
+    wire [ENTRIES-1:0] rest     = pending & ~pick;
+    wire [ENTRIES-1:0] second;
+    reg  [3:0]         second_need;
+    wire [3:0]         load_need;
+
+    rroi_queue_oldest #(
+        .ENTRIES (ENTRIES)
+    ) u_oldest_second (
+        .member (rest),
+        .older  (older),
+        .oldest (second)
+    );
+
+    always @(*) begin
+        pick_need   = 4'd0;
+        second_need = 4'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            pick_need   = pick_need | ({4{pick[i]}} & entry_need[i]);
+            second_need = second_need | ({4{second[i]}} & entry_need[i]);
+        end
+    end
+
+    // After the last pass of a group the batch's first member comes again.
+    assign load_need = |rest ? second_need : (batch_start ? pick_need : first_need);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            next_valid <= 1'b0;
+        end else begin
+            next_valid <= upcoming;
+        end
+    end
+
+    always @(posedge clk) begin
+        next_wx    <= formed ? chosen_window[7:0] : last_window[7:0];
+        next_wy    <= formed ? chosen_window[15:8] : last_window[15:8];
+        next_group <= group_next;
+        next_need  <= load ? load_need : pick_need;
+    end
+
+    // ------------------------------------------------------------------------
+    // Later window
+    // ------------------------------------------------------------------------
+
+    // The running batch in its next group, else the window committed during
+    // it, in group 0. Withheld while the batch has a reach of three tiles.
+    wire further_group = (pass_group != cfg_groups_m1);
+
+    assign later_valid = pass_valid & ~batch_wide & (further_group | committed_valid);
+    assign later_wx    = further_group ? last_window[7:0] : committed_window[7:0];
+    assign later_wy    = further_group ? last_window[15:8] : committed_window[15:8];
+    assign later_group = further_group ? pass_group + 8'd1 : 8'd0;
+    assign later_need  = further_group ? batch_need : committed_need;
 
     // ------------------------------------------------------------------------
     // Pass register
@@ -486,7 +690,7 @@ module rroi_queue (
 
     rroi_clock_gate u_gate_pass (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load | rst),
         .test_enable (scan_en),
         .gated_clk   (pass_clk)
     );
@@ -495,7 +699,14 @@ module rroi_queue (
 
     always @(posedge pass_clk) begin
         pass_record <= pick_record;
-        pass_group  <= group_now;
+    end
+
+    always @(posedge pass_clk) begin
+        if (rst) begin
+            pass_group <= 8'd0;
+        end else begin
+            pass_group <= group_now;
+        end
     end
 
     always @(posedge clk) begin
@@ -518,15 +729,6 @@ module rroi_queue (
     assign pass_wx   = pass_record[WINDOW_LOW +: 8];
     assign pass_wy   = pass_record[WINDOW_LOW + 8 +: 8];
     assign pass_span = pass_record[SPAN_LOW +: 4];
-
-    // The look-ahead is the first pass not yet loaded. It shares the batch
-    // window, and the group register already holds its group.
-    assign next_wx    = last_window[7:0];
-    assign next_wy    = last_window[15:8];
-    assign next_group = group;
-
-    // Quadrants that some waiting pass of the batch reaches
-    assign next_need  = {next_wide_x & next_wide_y, next_wide_y, next_wide_x, 1'b1};
 
     assign queue_empty = ~|entry_valid & ~pass_valid;
 
