@@ -75,11 +75,14 @@ spread $roi_upright M4 $corner_x [expr {$corner_y + 2}] $corner_x [expr {$top - 
 spread $roi_level   M5 [expr {$corner_x + 2}] $corner_y [expr {$right - 2}] $corner_y -y
 
 # ---------------------------------------------------------------- AXI4 read master
-# On the south edge under the corner, where the tile fetch sits.
+# On the south edge under the corner, where the tile fetch sits. The row
+# ends at the inner corner: past it, the port wires shared the channel
+# west of bank 4 with the wires into the bank's lowest pins, and global
+# routing ran one M4 track over there.
 set axi [ports_in_order {axi_arvalid axi_arready axi_araddr[*] axi_arlen[*] axi_arsize[*]
                          axi_arburst[*] axi_arid[*] axi_arcache[*] axi_arprot[*]
                          axi_rvalid axi_rready axi_rdata[*] axi_rresp[*] axi_rlast axi_rid[*]}]
-spread $axi M5 [expr {$margin + 4}] 0 [expr {$corner_x + 8}] 0 +y
+spread $axi M5 [expr {$margin + 4}] 0 $corner_x 0 +y
 
 # ---------------------------------------------------------------- pooled bins
 # On the east edge of the lower leg, beside the output FIFO.
