@@ -66,13 +66,18 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/workload_map.hex",
       "tests/cases/workload_rois.hex",
-      "tests/cases/workload_bins.hex"
+      "tests/cases/workload_bins.hex",
+      "tests/cases/reach_map.hex",
+      "tests/cases/reach_rois.hex",
+      "tests/cases/reach_bins.hex"
     ],
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=reach",
       "+test=random +seed=1",
       "+test=angles",
       "+test=edges",
@@ -81,8 +86,7 @@
       "+test=errors",
       "+test=ring",
       "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_ring,reset_both",
       "+test=groups"
     ]
   },

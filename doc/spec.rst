@@ -965,30 +965,36 @@ values were estimated by scaling, not synthesized.
 A Python reference model (model/) is bit-exact for the pooled values and gives
 the throughput of the workload. The self-checking top-level testbench is written
 from this specification by an author other than the RTL's. Its runs are listed
-below by name.
+below by name. The sign-off takes at most 12 runs, so one run may name several
+tests, which follow each other after one power-up.
 
-========================  ==========================================================================
-Run                       Covers
-========================  ==========================================================================
-``test=workload``         sustained workload, throughput and latency figures, activity for power
-``test=random,seed=1``    random ROIs over every quadrant, all four map edges, outside samples,
-                          map sizes that are not multiples of 16
-``test=angles``           angle codes 0, 127, 128, 129, 255, 256, 383, 384 and 511, conflict ROIs
-                          at 22.5 and 45 degrees, reach past the first window, oversize ROIs
-``test=edges``            map 100 pixels wide, samples over each edge, outside samples, uniform map
-``test=backpressure``     random ``bin_tready``, full output FIFO, sampler stall
-``test=memory``           long and random memory latency, bursts interleaved by ID, short ROIs
-                          that retire while fills run
-``test=errors``           error responses, per-bin error flag, zero pixels, sticky status
-``test=ring``             register access, hop addressing, read responses, writes during a commit,
-                          one ROI on two maps at one base, commit while ROIs are queued
-``test=reset_core``       ``rst_n`` alone in mid-traffic at the minimum length, access right after,
-                          core reset during a fill
-``test=reset_ring``       ``ring_rst_n`` alone in mid-traffic and in each cycle of the handshake
-``test=reset_both``       both resets together at the minimum length, then traffic
-``test=groups``           four channel groups, three disjoint windows in a row, full queue,
-                          starvation bound
-========================  ==========================================================================
+================================  ==========================================================================
+Run                               Covers
+================================  ==========================================================================
+``test=workload``                 sustained workload, throughput and latency figures, activity for power
+``test=reach``                    stress workload of ROIs that reach past their window, its own figure
+``test=random,seed=1``            random ROIs over every quadrant, all four map edges, outside samples,
+                                  map sizes that are not multiples of 16
+``test=angles``                   angle codes 0, 127, 128, 129, 255, 256, 383, 384 and 511, conflict ROIs
+                                  at 22.5 and 45 degrees, reach past the first window, oversize ROIs,
+                                  the grant cycle of each bin of a resident 22.5-degree ROI
+``test=edges``                    map 100 pixels wide, samples over each edge, outside samples, uniform map,
+                                  quad pairs one row bit apart in a bank word
+``test=backpressure``             random ``bin_tready``, full output FIFO, sampler stall
+``test=memory``                   long and random memory latency, bursts interleaved by ID, short ROIs
+                                  that retire while fills run, free slots taken before any is replaced,
+                                  reads of a tile within cycles of its last fill write
+``test=errors``                   error responses, per-bin error flag, zero pixels, sticky status
+``test=ring``                     register access, hop addressing, read responses, writes during a commit,
+                                  one ROI on two maps at one base, commit while ROIs are queued
+``test=reset_core``               ``rst_n`` alone in mid-traffic at the minimum length, access right after,
+                                  core reset during a fill
+``test=reset_ring,reset_both``    ``ring_rst_n`` alone in mid-traffic and in each cycle of the handshake,
+                                  then both resets together at the minimum length, then traffic
+``test=groups``                   four channel groups, three disjoint windows in a row, full queue,
+                                  starvation bound, a late ROI of the running window after the next
+                                  batch's window starts to fill
+================================  ==========================================================================
 
 ``make model`` runs the Murphi models ``slot_messages`` and ``grant_pipeline``
 (section 5.5) outside CI, and each counterexample becomes a testbench case.

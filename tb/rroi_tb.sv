@@ -589,47 +589,48 @@ module rroi_tb;
   endfunction
 
   // ==========================================================================
-  // Test: workload
+  // Test: workload and reach cases
   // ==========================================================================
 
-  logic [127:0] workload_descriptors [0:63];
+  localparam int CASE_ROIS_MAXIMUM = 256;
 
-  task automatic test_workload();
-    int     count;
-    int     references;
-    int     map;
-    int     mismatches;
-    int     first_tag;
+  logic [127:0] case_descriptors [0:CASE_ROIS_MAXIMUM-1];
+  logic [31:0]  case_map         [0:2];
+
+  // Case files name the map, the ROIs in arrival order and their bins
+  task automatic read_case(string name, output int count, output int width, output int height, output int groups);
+    for (int index = 0; index < CASE_ROIS_MAXIMUM; index++)
+      case_descriptors[index] = '1;
+    for (int index = 0; index < 3; index++)
+      case_map[index] = '1;
+    $readmemh({"tests/cases/", name, "_map.hex"}, case_map);
+    $readmemh({"tests/cases/", name, "_rois.hex"}, case_descriptors);
+
+    if (case_map[0] == '1 || case_map[1] == '1 || case_map[2] == '1)
+      fatal($sformatf("%s map file holds fewer than three values", name));
+    width  = int'(case_map[0]);
+    height = int'(case_map[1]);
+    groups = int'(case_map[2]);
+    if (width < 1 || width > 1024 || height < 1 || height > 1024 || groups < 1 || groups > 256)
+      fatal($sformatf("%s map file gives %0d x %0d pixels and %0d groups", name, width, height, groups));
+
+    count = 0;
+    while (count < CASE_ROIS_MAXIMUM && case_descriptors[count] != '1)
+      count++;
+    for (int index = count; index < CASE_ROIS_MAXIMUM; index++)
+      if (case_descriptors[index] != '1)
+        fatal($sformatf("%s ROI file has a gap before line %0d", name, index));
+    if (count == 0)
+      fatal($sformatf("%s ROI file holds no ROI", name));
+    note($sformatf("%s case: %0d ROIs on a %0d x %0d map with %0d groups", name, count, width, height, groups));
+  endtask
+
+  // Idle engine, tiles resident: bins leave D_FRONT + 2b + 1 cycles after acceptance
+  task automatic measure_latency(int map);
     longint latency;
     longint worst;
-    longint span;
-    real    rate;
     roi_t   roi;
 
-    for (int index = 0; index < 64; index++)
-      workload_descriptors[index] = '1;
-    $readmemh("tests/cases/workload_rois.hex", workload_descriptors);
-    count = 0;
-    for (int index = 0; index < 64; index++)
-      if (workload_descriptors[index] != '1)
-        count++;
-    if (count != 48)
-      fail($sformatf("workload file holds %0d ROIs, expected 48", count));
-
-    u_memory.configure(100, 100, 0, 100, 0);
-    u_scoreboard.set_ready(100);
-    setup_map(200, 120, 2, 40'h3A_0004_0000, PATTERN_STANDARD, map);
-
-    // reference bins against the bench's own arithmetic
-    u_scoreboard.load_reference("tests/cases/workload_bins.hex", references);
-    if (references != count * 2 * BINS)
-      fail($sformatf("reference file holds %0d bins, expected %0d", references, count * 2 * BINS));
-    mismatches = 0;
-    for (int index = 0; index < count; index++)
-      mismatches += u_scoreboard.compare_reference(roi_from_descriptor(workload_descriptors[index]), map);
-    note($sformatf("%0d reference bins read, %0d differ from the bench arithmetic", references, mismatches));
-
-    // latency on resident tiles
     roi     = make_roi(40.0, 40.0, 14.0, 14.0, 0);
     roi.tag = 16'hFFF0;
     send_roi(roi, map);
@@ -660,18 +661,50 @@ module rroi_tb;
       if (u_scoreboard.probe_cycles[bin] - u_scoreboard.probe_cycles[bin - 1] != 2)
         fail($sformatf("uncontended bin %0d left %0d cycles after bin %0d, expected 2",
                        bin, u_scoreboard.probe_cycles[bin] - u_scoreboard.probe_cycles[bin - 1], bin - 1));
+  endtask
 
-    // sustained workload from empty slots
-    commit_and_wait(400, "workload commit");
-    first_tag = int'(roi_from_descriptor(workload_descriptors[0]).tag);
+  task automatic run_case(string name, string prefix, bit latency);
+    int     count;
+    int     width;
+    int     height;
+    int     groups;
+    int     references;
+    int     map;
+    int     mismatches;
+    int     first_tag;
+    longint span;
+    real    rate;
+
+    read_case(name, count, width, height, groups);
+    u_memory.configure(100, 100, 0, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(width, height, groups, 40'h3A_0004_0000, PATTERN_STANDARD, map);
+
+    // reference bins against the bench's own arithmetic
+    u_scoreboard.load_reference({"tests/cases/", name, "_bins.hex"}, references);
+    if (references != count * groups * BINS)
+      fail($sformatf("%s bin file holds %0d bins, expected %0d", name, references, count * groups * BINS));
+    mismatches = 0;
     for (int index = 0; index < count; index++)
-      send_descriptor(workload_descriptors[index], map);
-    drain(200000, "workload");
+      mismatches += u_scoreboard.compare_reference(roi_from_descriptor(case_descriptors[index]), map);
+    note($sformatf("%0d reference bins read, %0d differ from the bench arithmetic", references, mismatches));
+
+    if (latency)
+      measure_latency(map);
+
+    // sustained run from empty slots
+    commit_and_wait(400, {name, " commit"});
+    first_tag = int'(roi_from_descriptor(case_descriptors[0]).tag);
+    for (int index = 0; index < count; index++)
+      send_descriptor(case_descriptors[index], map);
+    drain(20000 + 2000 * longint'(count) * groups, name);
+    if (u_scoreboard.reference_left() != 0)
+      fail($sformatf("%s: %0d reference bins never transferred", name, u_scoreboard.reference_left()));
 
     span = u_scoreboard.last_transfer_cycle - accept_cycle[first_tag];
-    rate = 196.0 * count * 2 / span;
-    $display("FIGURE samples_per_cycle %0.3f", rate);
-    $display("FIGURE cycles %0d", span);
+    rate = 196.0 * count * groups / span;
+    $display("FIGURE %ssamples_per_cycle %0.3f", prefix, rate);
+    $display("FIGURE %scycles %0d", prefix, span);
   endtask
 
   // ==========================================================================
@@ -766,6 +799,142 @@ module rroi_tb;
   endtask
 
   // ==========================================================================
+  // Grant schedule of the pairing rule
+  // ==========================================================================
+
+  localparam int QUADS = 4 * BINS;
+
+  // Per quad and pixel class {y[0], x[0]}: read flag and pixel position
+  bit     quad_reads   [QUADS][4];
+  longint quad_pixel_x [QUADS][4];
+  longint quad_pixel_y [QUADS][4];
+
+  function automatic void load_quads(roi_t roi, int map);
+    geometry_t geometry;
+    longint    x;
+    longint    y;
+    longint    pixel_x;
+    longint    pixel_y;
+    longint    corner_x;
+    longint    corner_y;
+    int        pixel_class;
+    bit        in_map;
+
+    geometry = roi_geometry(roi);
+    for (int quad = 0; quad < QUADS; quad++) begin
+      sample_position(geometry, 2 * ((quad / 4) % GRID) + (quad & 1), 2 * ((quad / 4) / GRID) + ((quad >> 1) & 1), x, y);
+      pixel_x = x >>> 16;
+      pixel_y = y >>> 16;
+      in_map  = pixel_x >= 0 && pixel_x < maps[map].width && pixel_y >= 0 && pixel_y < maps[map].height;
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        corner_x    = pixel_x + (pixel & 1);
+        corner_y    = pixel_y + (pixel >> 1);
+        pixel_class = int'(2 * (corner_y & 1) + (corner_x & 1));
+        quad_reads[quad][pixel_class]   = in_map && corner_x < maps[map].width && corner_y < maps[map].height;
+        quad_pixel_x[quad][pixel_class] = corner_x;
+        quad_pixel_y[quad][pixel_class] = corner_y;
+      end
+    end
+  endfunction
+
+  // One bank read serves one pixel, and a pixel class lives in two banks
+  // told apart by bit 1 of x xor bit 1 of y
+  function automatic bit quads_conflict(int first, int second);
+    for (int pixel_class = 0; pixel_class < 4; pixel_class++)
+      if (quad_reads[first][pixel_class] && quad_reads[second][pixel_class]
+          && (((quad_pixel_x[first][pixel_class] ^ quad_pixel_y[first][pixel_class]) & 2)
+              == ((quad_pixel_x[second][pixel_class] ^ quad_pixel_y[second][pixel_class]) & 2))
+          && (quad_pixel_x[first][pixel_class] != quad_pixel_x[second][pixel_class]
+              || quad_pixel_y[first][pixel_class] != quad_pixel_y[second][pixel_class]))
+        return 1;
+    return 0;
+  endfunction
+
+  // Cycle of each bin's last grant, counted from the pass's first grant, with
+  // every tile resident and no stall. A is the oldest open quad, B the first
+  // later open quad of the two-bin window that does not conflict with A and
+  // is not the last open quad of the second bin. With skip_position set, that
+  // window position is never taken as B, which only checks that the case
+  // depends on it.
+  function automatic void pairing_schedule(roi_t roi, int map, int skip_position, output longint finish [BINS]);
+    bit pending [QUADS];
+    int first;
+    int oldest;
+    int partner;
+    int open_second;
+    int cycle_count;
+
+    load_quads(roi, map);
+    for (int quad = 0; quad < QUADS; quad++)
+      pending[quad] = 1;
+    first       = 0;
+    cycle_count = 0;
+    while (first < BINS) begin
+      oldest = -1;
+      for (int quad = 4 * first; quad < 4 * first + 4; quad++)
+        if (oldest < 0 && pending[quad])
+          oldest = quad;
+
+      open_second = 0;
+      if (first + 1 < BINS)
+        for (int quad = 4 * first + 4; quad < 4 * first + 8; quad++)
+          open_second += pending[quad];
+      partner = -1;
+      for (int quad = oldest + 1; quad < 4 * first + 8 && quad < QUADS; quad++)
+        if (partner < 0 && pending[quad] && quad - 4 * first != skip_position
+            && !(quad >= 4 * first + 4 && open_second == 1) && !quads_conflict(oldest, quad))
+          partner = quad;
+
+      pending[oldest] = 0;
+      if (partner >= 0)
+        pending[partner] = 0;
+      if (!pending[4 * first] && !pending[4 * first + 1] && !pending[4 * first + 2] && !pending[4 * first + 3]) begin
+        finish[first] = cycle_count;
+        first++;
+      end
+      cycle_count++;
+    end
+  endfunction
+
+  // A resident pass must leave its bins at the times the rule gives, each
+  // the same number of cycles after its last grant
+  task automatic check_pairing(int map, real centre_x, real centre_y, real size, int angle);
+    roi_t   roi;
+    longint expected [BINS];
+    longint without  [BINS];
+    longint offset;
+    longint delay;
+
+    roi = make_roi(centre_x, centre_y, size, size, angle);
+    pairing_schedule(roi, map, 5, without);
+    pairing_schedule(roi, map, -1, expected);
+    if (without[BINS - 1] == expected[BINS - 1])
+      fail($sformatf("pairing case %0.1f x %0.1f at code %0d never needs a partner at window position 5", size, size, angle));
+    send_roi(roi, map);
+    drain(20000, "pairing warm-up");
+    while (u_memory.outstanding() != 0)
+      @(negedge clk);
+    wait_cycles(40);
+
+    roi.tag = 16'(next_tag);
+    next_tag++;
+    u_scoreboard.set_probe(pass_key(int'(roi.tag), 0));
+    send_roi(roi, map);
+    drain(20000, "pairing pass");
+    offset = u_scoreboard.probe_cycles[0] - accept_cycle[int'(roi.tag)] - D_FRONT - expected[0];
+    note($sformatf("pairing pass %0.1f x %0.1f at code %0d: %0d cycles by the rule (%0d without position 5), bins %0d cycles after their last grant",
+                   size, size, angle, expected[BINS - 1] + 1, without[BINS - 1] + 1, offset));
+    if (offset > 14)
+      fail($sformatf("pairing pass: bin 0 left %0d cycles after its last grant", offset));
+    for (int bin = 1; bin < BINS; bin++) begin
+      delay = u_scoreboard.probe_cycles[bin] - accept_cycle[int'(roi.tag)] - D_FRONT - expected[bin];
+      if (delay != offset)
+        fail($sformatf("pairing pass: bin %0d left at cycle %0d of the pass, the pairing rule gives %0d",
+                       bin, u_scoreboard.probe_cycles[bin] - u_scoreboard.probe_cycles[0], expected[bin] - expected[0]));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: angle codes, bank conflicts and window moves
   // ==========================================================================
 
@@ -806,6 +975,11 @@ module rroi_tb;
     send_roi(make_roi(60.0, 60.0, 64.0, 64.0, 64), map);
     send_roi(make_roi(200.0, 100.0, 40.0, 8.0, 200), map);
     drain(120000, "window moves");
+
+    // the spare quad of a 22x22 ROI at 22.5 degrees pairs into the next bin
+    wait_memory_idle(5000, "window moves");
+    check_pairing(map, 48.0, 48.0, 22.0, 32);
+    check_pairing(map, 175.5, 81.25, 22.0, 32);
   endtask
 
   // ==========================================================================
@@ -840,6 +1014,32 @@ module rroi_tb;
     setup_map(100, 70, 2, 40'h00_4000_0000, PATTERN_STANDARD, map);
     send_edge_set(map);
     drain(120000, "edges on the standard map");
+
+    check_row_bit_pairs();
+  endtask
+
+  // On a map of odd height the bottom row is even, and a quad there reads
+  // only that row. Each tall ROI below has a bin whose first and third
+  // samples lie in one tile, eight rows apart, with the third on the bottom
+  // row, while the second waits outside the presented window. Their even-row
+  // pixels of odd column then share a bank at words that differ only in bit 3
+  // of the row, so the two quads conflict and must not share one read.
+  task automatic check_row_bit_pairs();
+    int map;
+    int rois [16][5] = '{'{3588, 1759, 7199, 7065, 505}, '{8984, 921, 7110, 7736, 499},
+                         '{8781, 1125, 5058, 7935, 506}, '{6694, 714, 4206, 6776, 507},
+                         '{8843, 799, 6484, 6936, 4},    '{5729, 1133, 6241, 6860, 498},
+                         '{3224, 1230, 6642, 7480, 12},  '{5528, 1515, 5329, 7482, 2},
+                         '{4790, 1390, 5337, 7246, 504}, '{4410, 919, 6266, 6478, 5},
+                         '{5707, 1013, 3392, 6560, 10},  '{6833, 1406, 2691, 7275, 498},
+                         '{8946, 1763, 5500, 7408, 502}, '{6843, 1192, 7282, 7660, 506},
+                         '{2856, 1514, 7498, 7912, 504}, '{7289, 1294, 4965, 7425, 8}};
+
+    wait_memory_idle(5000, "standard map");
+    setup_map(200, 61, 1, 40'h00_4100_0000, PATTERN_HASH, map);
+    foreach (rois[index])
+      send_roi(make_roi_raw(rois[index][0], rois[index][1], rois[index][2], rois[index][3], rois[index][4]), map);
+    drain(120000, "row bit pairs at the bottom edge");
   endtask
 
   // ==========================================================================
@@ -913,6 +1113,71 @@ module rroi_tb;
       send_roi(make_roi(200.0 - 31.0 * index, 80.0 - 11.0 * index, 15.0, 15.0, random_range(0, 511)), map);
     drain(60000, "fast memory");
     wait_memory_idle(5000, "memory test");
+
+    check_free_slots();
+    check_late_fill_writes();
+  endtask
+
+  // Two windows of four tiles each fill the eight slots exactly. A miss takes
+  // a free slot first, so no tile is fetched twice however often the windows
+  // are visited again, and the first eight bursts carry eight different IDs.
+  task automatic check_free_slots();
+    int  map;
+    bit  seen_tiles [longint];
+    bit  seen_ids   [int];
+
+    u_memory.configure(20, 60, 0, 100, 0);
+    setup_map(64, 32, 1, 40'h80_0200_0000, PATTERN_HASH, map);
+    u_memory.clear_requests();
+    for (int visit = 0; visit < 8; visit++) begin
+      send_roi(make_roi(((visit % 2 == 0) ? 16.0 : 48.0) + random_range(-16, 16) / 64.0,
+                        16.0 + random_range(-16, 16) / 64.0, 16.0, 16.0, random_range(0, 511)), map);
+      drain(20000, $sformatf("window visit %0d", visit));
+    end
+    wait_memory_idle(5000, "window visits");
+
+    foreach (u_memory.request_tiles[index]) begin
+      if (seen_tiles.exists(u_memory.request_tiles[index]))
+        fail($sformatf("tile %h fetched again in burst %0d although eight slots hold all eight tiles",
+                       u_memory.request_tiles[index], index));
+      seen_tiles[u_memory.request_tiles[index]] = 1;
+      if (index < 8) begin
+        if (seen_ids.exists(u_memory.request_ids[index]))
+          fail($sformatf("burst %0d after the commit reuses ID %0d while free slots remain", index, u_memory.request_ids[index]));
+        seen_ids[u_memory.request_ids[index]] = 1;
+      end
+    end
+    if (u_memory.request_tiles.size() != 8)
+      fail($sformatf("%0d bursts for eight distinct tiles", u_memory.request_tiles.size()));
+  endtask
+
+  // Two ROIs of one window run back to back on the bottom row of a map 15
+  // pixels high, so that their quads read row 14 alone. The first lies on the
+  // resident left tile, with its early rows below the map, and then reads
+  // banks 0 and 1 in every cycle. Meanwhile the tracker fetches the right
+  // tile for the second ROI, whose first quad reads that tile's pixel
+  // (14, 14), the last pixel that a fill writes into bank 0. That write waits
+  // in the fill buffer while the first ROI keeps the bank busy. The memory
+  // latency steps by one cycle from round to round, which moves the end of
+  // the fill across the change of pass.
+  localparam int LATE_FILL_ROUNDS = 32;
+
+  task automatic check_late_fill_writes();
+    int map;
+
+    setup_map(32 * LATE_FILL_ROUNDS, 15, 1, 40'h80_0400_0000, PATTERN_HASH, map);
+    for (int round = 0; round < LATE_FILL_ROUNDS; round++) begin
+      u_memory.configure(4, 4, 0, 100, 0);
+      send_roi(make_roi(32.0 * round + 8.0, 8.0, 8.0, 8.0, 0), map);
+      drain(20000, "left tile");
+      wait_memory_idle(5000, "left tile");
+
+      u_memory.configure(1 + round, 1 + round, 0, 100, 0);
+      send_roi(make_roi_raw(2048 * round + 928, 962, 1, 10, 256), map);
+      send_roi(make_roi_raw(2048 * round + 1471, 915, 1, 968, 128), map);
+      drain(20000, $sformatf("late fill, latency %0d", 1 + round));
+      wait_memory_idle(5000, "right tile");
+    end
   endtask
 
   // ==========================================================================
@@ -1344,27 +1609,96 @@ module rroi_tb;
       fail("all 20 ROIs accepted while the first pass waits: roi_ready never fell");
     u_memory.set_stall(0);
     drain(150000, "full queue");
+
+    check_late_window_entry();
+  endtask
+
+  // A batch of window A runs in two groups. Once its last group has begun,
+  // the next batch's window B is committed and its tiles are fetched. An ROI
+  // of window A that arrives then joins neither batch and displaces nothing.
+  // It runs after B's batch, and B's tiles are fetched once. A first ROI in
+  // a window of higher key waits for memory while the others queue, so that
+  // the queue wraps to window A with all four of its entries.
+  task automatic check_late_window_entry();
+    int     map;
+    int     order [$];
+    int     fetches [longint];
+    longint start;
+    longint passes_before;
+    bit     fetching;
+    roi_t   first;
+    roi_t   batch [$];
+    roi_t   next;
+    roi_t   late;
+
+    u_memory.configure(100, 100, 0, 100, 0);
+    setup_map(160, 32, 2, 40'h00_0900_0000, PATTERN_STANDARD, map);
+    u_memory.clear_requests();
+
+    first = make_roi(136.0, 16.0, 12.0, 12.0, 0);
+    for (int index = 0; index < 4; index++)
+      batch.push_back(make_roi(15.0 + 0.5 * index, 16.0 - 0.25 * index, 12.0, 11.0, 40 * index));
+    next = make_roi(80.0, 16.0, 12.0, 12.0, 3);
+    late = make_roi(16.5, 15.5, 10.0, 12.0, 300);
+    for (int group = 0; group < 2; group++)
+      order.push_back(pass_key(int'(first.tag), group));
+    for (int group = 0; group < 2; group++)
+      foreach (batch[index])
+        order.push_back(pass_key(int'(batch[index].tag), group));
+    for (int group = 0; group < 2; group++)
+      order.push_back(pass_key(int'(next.tag), group));
+    for (int group = 0; group < 2; group++)
+      order.push_back(pass_key(int'(late.tag), group));
+    u_scoreboard.expect_order(order);
+
+    passes_before = u_scoreboard.ordered_passes;
+    u_memory.set_stall(1);
+    send_roi(first, map);
+    wait_sent(2000, "first ROI");
+    wait_cycles(200);
+    foreach (batch[index])
+      send_roi(batch[index], map);
+    send_roi(next, map);
+    wait_sent(2000, "window A and B entries");
+    wait_cycles(100);
+    u_memory.set_stall(0);
+
+    // the late entry follows the first fetch for window B
+    start    = cycle;
+    fetching = 0;
+    while (!fetching && cycle - start < 20000) begin
+      @(negedge clk);
+      foreach (u_memory.request_tiles[index])
+        for (int tile = 0; tile < 4; tile++)
+          if (u_memory.request_tiles[index] == tile_key(map, 0, 4 + tile % 2, tile / 2))
+            fetching = 1;
+    end
+    if (!fetching)
+      fail("no tile of the next batch's window was fetched while window A ran");
+    note($sformatf("late entry of window A sent after %0d of its batch's 8 passes began", u_scoreboard.ordered_passes - passes_before - 2));
+    send_roi(late, map);
+    drain(40000, "late entry of the running batch's window");
+
+    foreach (u_memory.request_tiles[index])
+      if (fetches.exists(u_memory.request_tiles[index]))
+        fetches[u_memory.request_tiles[index]]++;
+      else
+        fetches[u_memory.request_tiles[index]] = 1;
+    for (int group = 0; group < 2; group++)
+      for (int tile = 0; tile < 4; tile++)
+        if (!fetches.exists(tile_key(map, group, 4 + tile % 2, tile / 2)) || fetches[tile_key(map, group, 4 + tile % 2, tile / 2)] != 1)
+          fail($sformatf("tile %0d,%0d of group %0d of window B fetched %0d times, expected once", 4 + tile % 2, tile / 2, group,
+                         fetches.exists(tile_key(map, group, 4 + tile % 2, tile / 2)) ? fetches[tile_key(map, group, 4 + tile % 2, tile / 2)] : 0));
   endtask
 
   // ==========================================================================
   // Run
   // ==========================================================================
 
-  initial begin : run
-    string test;
-    int    seed;
-
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_seed(seed);
-    build_sine_table();
-    note($sformatf("test %s, seed %0d, clock period %0.4f ns", test, seed, period_ns));
-
-    power_up();
+  task automatic run_test(string test);
     case (test)
-      "workload":     test_workload();
+      "workload":     run_case("workload", "", 1);
+      "reach":        run_case("reach", "reach_", 0);
       "random":       test_random();
       "angles":       test_angles();
       "edges":        test_edges();
@@ -1378,6 +1712,34 @@ module rroi_tb;
       "groups":       test_groups();
       default:        fail({"unknown test ", test});
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, which follow each
+  // other after one power-up
+  initial begin : run
+    string test;
+    string name;
+    int    seed;
+    int    start;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    build_sine_table();
+    note($sformatf("test %s, seed %0d, clock period %0.4f ns", test, seed, period_ns));
+
+    power_up();
+    start = 0;
+    for (int index = 0; index <= test.len(); index++)
+      if (index == test.len() || test[index] == ",") begin
+        name = test.substr(start, index - 1);
+        if (start > 0)
+          note({"next test ", name});
+        run_test(name);
+        start = index + 1;
+      end
 
     wait_cycles(50);
     note($sformatf("%0d ROIs accepted, %0d passes and %0d bins checked (%0d flagged, %0d zero, %0d passes in a predicted order)",

@@ -83,6 +83,15 @@ module rroi_tb_memory (
   int     bursts_errored   = 0;
   longint beats_sent       = 0;
 
+  // burst IDs and tiles in request order, since the last clear
+  int     request_ids   [$];
+  longint request_tiles [$];
+
+  function automatic void clear_requests();
+    request_ids.delete();
+    request_tiles.delete();
+  endfunction
+
   function automatic int outstanding();
     int count;
     count = 0;
@@ -180,6 +189,8 @@ module rroi_tb_memory (
     end
     order_next++;
     bursts_accepted++;
+    request_ids.push_back(id);
+    request_tiles.push_back(tile_key(map, burst_group[id], burst_tile_x[id], burst_tile_y[id]));
   endfunction
 
   function automatic void address_channel();

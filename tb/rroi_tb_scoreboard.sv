@@ -240,6 +240,7 @@ module rroi_tb_scoreboard (
     if (reference_bins.exists(key)) begin
       if (reference_bins[key] != payload)
         fail($sformatf("%s bin %0d: %h differs from the reference file line %h", pass_name(pass), bin, payload, reference_bins[key]));
+      reference_bins.delete(key);
     end
     if (pass == probe_pass && bin < BINS)
       probe_cycles[bin] = cycle + 1;
@@ -367,18 +368,25 @@ module rroi_tb_scoreboard (
     end
   endtask
 
-  logic [95:0] reference_lines [0:16383];
+  localparam int REFERENCE_LINES = 65536;
+
+  logic [95:0] reference_lines [0:REFERENCE_LINES-1];
 
   task automatic load_reference(string path, output int count);
-    for (int index = 0; index < 16384; index++)
+    reference_bins.delete();
+    for (int index = 0; index < REFERENCE_LINES; index++)
       reference_lines[index] = '1;
     $readmemh(path, reference_lines);
     count = 0;
-    for (int index = 0; index < 16384; index++)
+    for (int index = 0; index < REFERENCE_LINES; index++)
       if (reference_lines[index] != '1) begin
         reference_bins[bin_key(int'(reference_lines[index][79:64]), int'(reference_lines[index][87:80]), int'(reference_lines[index][93:88]))] = reference_lines[index];
         count++;
       end
   endtask
+
+  function automatic int reference_left();
+    return reference_bins.num();
+  endfunction
 
 endmodule
