@@ -96,6 +96,12 @@ tb/, rtl/, sim/fakeram_256x64.v and a behavioural model of the kit's clock
 gate. Both bench runs ended with ``BENCH PASS``, and no reference bin
 differed.
 
+The prediction was blind only in part. While the bench's reading of the new
+case files was written, the bench ran once on a draft of the workload files,
+from an earlier state of the generator, and printed 1.569 samples per cycle.
+That figure was not used in the model, and the committed files differ from
+that draft.
+
 6. Not run
 ==========
 
