@@ -419,8 +419,8 @@ next pass and of the later window are fetched only while the spare slots
 outnumber the tiles of the current reach that are not yet held. Tiles of the later window need two more conditions: the current pass
 and every ROI of the running batch reach at most two tiles on each axis, and
 the spare slots outnumber the tiles that the current reach and the next pass
-still lack. A filling slot is therefore never the only place left for the
-current or the next pass. A tile that two windows need is fetched once and
+still lack. A fill for the next pass or the later window is therefore never
+the only place left for the current or the next pass. A tile that two windows need is fetched once and
 read by both.
 
 5.3 Invalidation
@@ -443,45 +443,99 @@ replaced or invalidated.
 5.5 Model check
 ---------------
 
-The slot protocol (fetch, fill, pinning, replacement and invalidation against
-reads in flight) and the grant pipeline are model-checked in Murphi before their
-RTL. The model ``slot_messages`` treats any unexpected message as an error,
-and ``grant_pipeline`` steps the grant loop cycle by cycle with its tables and
-only the stalls and bypasses stated here. Both check ownership, data, order and
-deadlock.
+The slot protocol and the grant pipeline are model-checked in Murphi before
+their RTL. The model ``slot_messages`` holds the queue's batches and passes,
+the tracker's three windows, fetch, fill buffer and memory, and treats any
+message that a state does not expect as an error. The model
+``grant_pipeline`` steps the grant loop and the fill path cycle by cycle, with
+the tracker's tables and only the stalls and bypasses stated here. Both check
+that a slot and a burst ID have one owner, that a read returns the tile of its
+slot, the order of beats and fills, and freedom from deadlock.
+``slot_messages`` also checks that a fetch for the next pass or the later
+window never takes the room that the current reach or the next pass needs,
+and the waiting bound of section 6.3.
 
 The models run at the smallest size at which requests collide. In
-``slot_messages`` a window is one tile, two slots stand for the eight, three
-tiles compete for them, bursts have two beats and two passes pin slots; it has
-73,720 states and runs in about a second. ``grant_pipeline`` has two slots,
-three tiles, two banks, fill buffers two deep, a fill that turns urgent after
-two cycles and three quads a pass; it has 241,756 states and runs in about 100
-seconds, most of it the liveness proof. ``make model`` runs both and also runs
-each once with one design rule turned off, which must produce that rule's
-counterexample.
+``slot_messages`` a window is one tile and a slot stands for four, so the
+requested window and the next pass fill the slots as in the design. A wide
+ROI, whose reach spans three or more tiles on an axis, also reaches the other
+window's tile of its group and moves its window between the two. The sizes,
+state counts and run times on four threads are listed below.
 
-Neither model found an error in the rules stated here. With a rule removed,
-they produce the counterexamples below, each of which has a bench run.
+=================  ======================================  ======================================
+Item               ``slot_messages``                       ``grant_pipeline``
+=================  ======================================  ======================================
+Slots              2                                       2
+Tiles              4 (2 windows in 2 groups)               3
+Queue              3 entries, batches of up to 2           next pass named at each pass start
+Waiting bound      an entry passed over once wins          not modelled
+Burst              2 beats                                 2 beats, one per bank
+Fill path          1 beat on the read channel,             2 banks, buffers 2 deep, urgent
+                   1 buffer entry                          after 2 cycles
+Pass               1 tile, or 2 for a wide ROI             3 quads
+Map versions       2, one core reset per trace             1
+States             3,063,796                               62,234
+Run time           about 110 s                             about 30 s
+=================  ======================================  ======================================
 
-==========================================  ========================================  ====================
-Rule removed                                Counterexample                            Bench run
-==========================================  ========================================  ====================
-memory side reset with the core             an old beat arrives for a freed slot      ``test=reset_core``
-a filling slot is never replaced            a burst ID is reissued while open         ``test=memory``
-ready only after the buffers drain          a slot is read before its last write      ``test=memory``
-a commit frees every slot                   the new map reads the old map's tile      ``test=ring``
-==========================================  ========================================  ====================
+``make model`` runs both and then runs each once with one design rule
+removed, which must produce that rule's counterexample. Neither model finds
+an error in the rules stated here. The counterexamples are listed below with
+the bench run that covers each.
 
-The following had to be decided. The look-ahead of the next pass holds once
-it is announced, until the current pass ends. A window may move before the
-pass's first read. A fill is done in the cycle its last write leaves its
+=============================================  ============================================================  ==================
+Rule removed                                   Counterexample                                                Bench run
+=============================================  ============================================================  ==================
+memory side reset with the core                an old beat arrives for a freed slot                          ``test=reset_core``
+a filling slot is never replaced               a pass ends with a tile of its reach still filling, and the   ``test=memory``
+                                               next miss reissues that slot's burst ID while it is open
+ready only after the buffers drain             a slot is read before its last write                          ``test=memory``
+a commit frees every slot                      the new map reads the old map's tile                          ``test=ring``
+spare slots outnumber what the reach lacks     the next pass's fill takes the last slot that a wide pass's   ``test=angles``
+                                               window move needs, and the move waits for that fill
+later window held while the running batch      the next group's prefetch fills the slots that a wide ROI     ``test=angles``
+has a wide ROI                                 of the same batch needs when its window moves
+next batch held once it is committed           a late ROI of the running window displaces the committed      ``test=groups``
+                                               batch, and the next pass finds only that batch's prefetch
+an entry passed over 8 times wins the ranking  an ROI of another window is passed over without bound while  ``test=groups``
+                                               late ROIs of the running window keep arriving
+=============================================  ============================================================  ==================
+
+Letting the later window take a slot that only the next pass pins gives no
+counterexample, because the tiles that the three windows need never exceed
+the eight slots. The rule is kept as a guard. The check on room covers fills
+started for the next pass or the later window. A tile of the reach that a
+pass leaves filling when it ends can still keep the following pass waiting
+until its fill is done, which costs time but cannot deadlock.
+
+The following had to be decided. Missing tiles are fetched strictly in window
+order, so a miss that has no slot yet holds back the fetches of later
+windows. The next batch is ranked once, when the running batch's last group
+begins, and an ROI that arrives later in that group is ranked when the
+batch's last pass is handed out. The next batch's members are fixed when the
+running batch's last pass is handed out, and from then the look-ahead of the
+next pass and the later window both name the new batch in group 0. An entry
+leaves the queue when its last pass is handed out, and passed-over counts
+advance when a batch is formed. A pass may end with tiles of its reach still
+filling, because the reach is taken from the corners, and a wide pass may
+move its window before its first read and back and forth within its reach.
+The look-ahead of the next pass holds once it is announced, until the
+current pass ends. A fill is done in the cycle its last write leaves its
 buffer. No guard stops the replacement of a slot with a read still in the
 bank command register, because the first write of a new tile comes at least
 five cycles after its request, which the pipeline model checks. The sampler
 compares the presented window's origin and group with its request before it
-uses the entries. ``grant_pipeline`` leaves out conflicts between quads, the
-partner rule, the output stall, commits and resets (which ``slot_messages``
-covers), and the path of errors to the bins.
+uses the entries.
+
+``slot_messages`` leaves out the AR slice, the least recently used order
+within a victim class (any slot of the best class may be taken), the key
+order of section 6.1 (two windows have none), quadrants and the fetch rate.
+``grant_pipeline`` leaves out conflicts between quads, the partner rule, the
+output stall, commits and resets, the queue and the spare-slot conditions,
+which ``slot_messages`` covers. In it the later window is any tile that
+neither pass pins. Error responses are left out of both, because an error
+only sets a flag that a ready slot carries and changes no transition. Their
+path to the bins is covered by ``test=errors``.
 
 6. Queue order
 ==============

@@ -36,7 +36,6 @@ type
   slot_r : record
     state : state_t;
     tag   : tile_t;
-    fault : boolean;
   end;
 
   present_r : record
@@ -45,7 +44,6 @@ type
     hit   : boolean;
     slot  : slot_t;
     ready : boolean;
-    fault : boolean;
   end;
 
   request_r : record
@@ -66,14 +64,12 @@ type
     beat  : bank_t;
     tile  : tile_t;
     last  : boolean;
-    fault : boolean;
   end;
 
   receive_r : record
     busy  : boolean;
     count : count_t;
     last  : boolean;
-    fault : boolean;
   end;
 
   entry_r : record
@@ -90,14 +86,12 @@ type
   done_r : record
     valid : boolean;
     slot  : slot_t;
-    fault : boolean;
   end;
 
   command_r : record
     op    : op_t;
     slot  : slot_t;
     tile  : tile_t;
-    fault : boolean;
   end;
 
 -- ---------------------------------------------------------------- state
@@ -167,6 +161,15 @@ begin
   return !request.valid & wanted() & exists s : slot_t do victim(s) endexists;
 end;
 
+-- A tile that neither pass pins stands for the later window. It is fetched
+-- only once both passes hold their tiles, and only into a free or unneeded
+-- slot.
+function prefetchable(tile : tile_t) : boolean;
+begin
+  return !request.valid & !wanted() & !holds(tile) & !pinned(tile)
+         & exists s : slot_t do victim(s) endexists;
+end;
+
 function buffered(s : slot_t) : boolean;
 begin
   for b : bank_t do
@@ -184,7 +187,6 @@ begin
   commands[b].op := IDLE;
   undefine commands[b].slot;
   undefine commands[b].tile;
-  undefine commands[b].fault;
 end;
 
 procedure clear_quad(i : 0..1);
@@ -219,14 +221,12 @@ ruleset first : tile_t; second : tile_t do
     for s : slot_t do
       slots[s].state := FREE;
       undefine slots[s].tag;
-      undefine slots[s].fault;
       bursts[s].active := false;
       undefine bursts[s].tile;
       undefine bursts[s].sent;
       receive[s].busy := false;
       undefine receive[s].count;
       undefine receive[s].last;
-      undefine receive[s].fault;
     endfor;
 
     present.valid := false;
@@ -234,7 +234,6 @@ ruleset first : tile_t; second : tile_t do
     undefine present.hit;
     undefine present.slot;
     undefine present.ready;
-    undefine present.fault;
     request.valid := false;
     undefine request.slot;
     undefine request.tile;
@@ -247,7 +246,6 @@ ruleset first : tile_t; second : tile_t do
     undefine slice.beat;
     undefine slice.tile;
     undefine slice.last;
-    undefine slice.fault;
     rready := true;
     for b : bank_t do
       buffers[b].count := 0;
@@ -257,7 +255,6 @@ ruleset first : tile_t; second : tile_t do
     endfor;
     done.valid := false;
     undefine done.slot;
-    undefine done.fault;
 
     undefine banks;
     granted := false;
@@ -271,14 +268,18 @@ endruleset;
 -- old values ahead of the writes to them. The memory picks which open burst
 -- sends a beat, the sampler takes the next quad's tile and bank, the queue
 -- names the pass after next, and the tracker picks a victim among the slots
--- that its rule allows. Inputs that a cycle cannot use are tied to one value
--- to avoid duplicate successors.
-ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
-        quad_bank : bank_t; announce : tile_t; pick : slot_t do
+-- that its rule allows. In a cycle with a prefetch, the tile that the queue
+-- names is the later window's, and at a pass boundary it is also the next
+-- pass's. Inputs that a cycle cannot use are tied to one value to avoid
+-- duplicate successors.
+ruleset send : boolean; sender : slot_t; quad_tile : tile_t; quad_bank : bank_t;
+        announce : tile_t; pick : slot_t; ahead : boolean do
   rule "clock"
-    (send -> (bursts[sender].active & rready)) & (faulty -> send)
-    & (replaceable() -> victim(pick)) & ((!replaceable() & !send) -> pick = sender)
-    & ((remaining = 0 & !window[1].valid) | announce = following)
+    (send -> (bursts[sender].active & rready))
+    & (ahead -> prefetchable(announce))
+    & ((replaceable() | ahead) -> victim(pick))
+    & ((!replaceable() & !ahead & !send) -> pick = sender)
+    & ((remaining = 0 & !window[1].valid) | ahead | announce = following)
     & (remaining > 0 | (quad_tile = following & quad_bank = 0))
   ==>
     var
@@ -310,8 +311,10 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
     old_req     := requested;
 
     -- tracker decisions use this cycle's registers
-    replace := !request.valid & wanted() & victim(pick);
-    if holds(requested) then
+    replace := (!request.valid & wanted() & victim(pick)) | ahead;
+    if ahead then
+      fill_tile := announce;
+    elsif holds(requested) then
       fill_tile := following;
     else
       fill_tile := requested;
@@ -322,7 +325,7 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
       if commands[b].op = WRITE then
         banks[commands[b].slot][b] := commands[b].tile;
       endif;
-      if commands[b].op = READ & !commands[b].fault then
+      if commands[b].op = READ then
         assert !isundefined(banks[commands[b].slot][b]) "read of a word never written";
         assert banks[commands[b].slot][b] = commands[b].tile "read returns another tile";
       endif;
@@ -371,7 +374,6 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
         commands[old_window[i].bank].op := READ;
         commands[old_window[i].bank].slot := old_present.slot;
         commands[old_window[i].bank].tile := old_window[i].tile;
-        commands[old_window[i].bank].fault := old_present.fault;
       endif;
     endfor;
     for b : bank_t do
@@ -379,7 +381,6 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
         commands[b].op := WRITE;
         commands[b].slot := buffers[b].entries[0].slot;
         commands[b].tile := buffers[b].entries[0].tile;
-        undefine commands[b].fault;
         pop_buffer(b);
       elsif buffers[b].count > 0 & buffers[b].age < URGENT then
         buffers[b].age := buffers[b].age + 1;
@@ -439,7 +440,6 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
 
       receive[old_slice.slot].count := receive[old_slice.slot].count + 1;
       receive[old_slice.slot].last := old_slice.last;
-      receive[old_slice.slot].fault := receive[old_slice.slot].fault | old_slice.fault;
     endif;
 
     -- memory returns one beat of the burst it picks
@@ -448,14 +448,12 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
     undefine slice.beat;
     undefine slice.tile;
     undefine slice.last;
-    undefine slice.fault;
     if send then
       slice.valid := true;
       slice.slot := sender;
       slice.beat := bursts[sender].sent;
       slice.tile := bursts[sender].tile;
       slice.last := bursts[sender].sent = BANKS - 1;
-      slice.fault := faulty;
       if bursts[sender].sent = BANKS - 1 then
         bursts[sender].active := false;
         undefine bursts[sender].tile;
@@ -494,24 +492,20 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
       receive[old_request.slot].busy := true;
       receive[old_request.slot].count := 0;
       receive[old_request.slot].last := false;
-      receive[old_request.slot].fault := false;
     endif;
 
     -- fill done once the last write has left its buffer
     done.valid := false;
     undefine done.slot;
-    undefine done.fault;
     found := false;
     for s : slot_t do
       if !found & receive[s].busy & receive[s].last & (!DONE_WRITTEN | !buffered(s)) then
         found := true;
         done.valid := true;
         done.slot := s;
-        done.fault := receive[s].fault;
         receive[s].busy := false;
         undefine receive[s].count;
         undefine receive[s].last;
-        undefine receive[s].fault;
       endif;
     endfor;
 
@@ -521,7 +515,6 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
         error "fill done for a slot that is not filling";
       endif;
       slots[old_done.slot].state := READY;
-      slots[old_done.slot].fault := old_done.fault;
     endif;
 
     if old_request.valid then
@@ -536,7 +529,6 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
     if replace then
       slots[pick].state := FILLING;
       slots[pick].tag := fill_tile;
-      undefine slots[pick].fault;
       request.valid := true;
       request.slot := pick;
       request.tile := fill_tile;
@@ -547,15 +539,11 @@ ruleset send : boolean; sender : slot_t; faulty : boolean; quad_tile : tile_t;
     present.hit := false;
     undefine present.slot;
     undefine present.ready;
-    undefine present.fault;
     for s : slot_t do
       if slots[s].state != FREE & slots[s].tag = old_req then
         present.hit := true;
         present.slot := s;
         present.ready := slots[s].state = READY;
-        if slots[s].state = READY then
-          present.fault := slots[s].fault;
-        endif;
       endif;
     endfor;
     if !present.hit then
@@ -573,7 +561,7 @@ invariant "one slot per tile"
 
 invariant "ready slot holds its tile"
   forall s : slot_t do forall b : bank_t do
-    (slots[s].state = READY & !slots[s].fault)
+    slots[s].state = READY
       -> (!isundefined(banks[s][b]) & banks[s][b] = slots[s].tag)
   endforall endforall;
 

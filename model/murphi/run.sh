@@ -8,7 +8,7 @@ set -u
 HERE="$(cd "$(dirname "$0")" && pwd)"
 ROOT="$(cd "$HERE/../.." && pwd)"
 OUT="${1:-$ROOT/build/model/murphi}"
-THREADS=8
+THREADS=4
 LIMIT=300
 
 mkdir -p "$OUT" || exit 1
@@ -97,6 +97,14 @@ check slot_messages_no_done_after_drain "$(variant slot_messages DONE_AFTER_DRAI
     'invariant "ready slot holds its tile" failed'
 check slot_messages_no_invalidate "$(variant slot_messages INVALIDATE)" \
     'invariant "ready slot holds its tile" failed'
+check slot_messages_no_spare_room "$(variant slot_messages SPARE_ROOM)" \
+    'invariant "prefetch leaves room for the current reach" failed'
+check slot_messages_no_wide_hold "$(variant slot_messages WIDE_HOLD)" \
+    'invariant "prefetch leaves room for the current reach" failed'
+check slot_messages_no_commit_held "$(variant slot_messages COMMIT_HELD)" \
+    'invariant "prefetch leaves room for the next pass" failed'
+check slot_messages_no_wait_bound "$(variant slot_messages WAIT_BOUND)" \
+    'invariant "waiting ROI is passed over a bounded number of times" failed'
 check grant_pipeline_no_done_written "$(variant grant_pipeline DONE_WRITTEN)" \
     'invariant "ready slot holds its tile" failed'
 
