@@ -882,6 +882,10 @@ scan-flop size, take 9,226 um2, and the macros 5,618 um2. At 46% the L core is
 (124.470, 88.830). The outline is snapped to the placement grid (0.054 um sites in rows of
 0.27 um). The notch is outside the block and holds no rows, straps or wires.
 
+The outline was fixed at the RTL freeze (commit 3521602) and is kept since.
+The later tracker change added about 1,800 cells (9,435 um2 of cells at the
+first synthesis after it), so the same L core starts at 46.7%.
+
 10.2 Pin edges
 --------------
 

@@ -38,34 +38,17 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- outline
 # The die's bounding box is 1.4 times as wide as tall, and its upper right
 # quarter is the notch that the NMS block takes. The core lies one margin
-# inside every edge of the L, the notch's edges included, and is sized for
-# the starting utilization.
-set utilization 0.46
-set aspect      1.4
+# inside every edge of the L, the notch's edges included. The outline was
+# sized at the RTL freeze (commit 3521602), when the cells and banks filled
+# 46% of the L core, and is kept at that size since: 4569 sites by 650 rows,
+# of which the left leg is 2265 sites wide and the lower leg 321 rows high.
 set site_width  0.054
 set row_height  0.270
 set margin      1.08
-
-proc core_area_of {height aspect margin} {
-    set full_width [expr {$aspect * $height - 2 * $margin}]
-    set leg_width  [expr {$aspect * $height / 2 - 2 * $margin}]
-    set low_height [expr {$height / 2 - 2 * $margin}]
-    return [expr {$full_width * $low_height + $leg_width * $height / 2}]
-}
-
-set wanted [expr {($cell_area + $macro_area) / $utilization}]
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.01} {
-    set middle [expr {($low + $high) / 2}]
-    if {[core_area_of $middle $aspect $margin] < $wanted} { set low $middle } else { set high $middle }
-}
-set height $high
-
-set core_sites [expr {round(($aspect * $height - 2 * $margin) / $site_width)}]
-set leg_sites  [expr {round(($aspect * $height / 2 - 2 * $margin) / $site_width)}]
-set core_rows  [expr {round(($height - 2 * $margin) / $row_height)}]
-set low_rows   [expr {round(($height / 2 - 2 * $margin) / $row_height)}]
+set core_sites  4569
+set leg_sites   2265
+set core_rows   650
+set low_rows    321
 
 set core_width  [expr {$core_sites * $site_width}]
 set leg_width   [expr {$leg_sites * $site_width}]

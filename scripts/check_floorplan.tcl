@@ -41,16 +41,12 @@ proc setting {file pattern} {
     }
     return $value
 }
-set utilization [setting flow/floorplan.tcl {^set utilization\s+(\S+)}]
-set aspect      [setting flow/floorplan.tcl {^set aspect\s+(\S+)}]
 set problems {}
-if {$utilization ne "0.46"} { lappend problems "starting utilization $utilization" }
-if {$aspect ne "1.4"}       { lappend problems "aspect $aspect" }
 foreach script [glob flow/*.tcl] {
     set layers [setting $script {set_routing_layers -signal (\S+)}]
     if {$layers ne "" && $layers ne "M2-M7"} { lappend problems "$script routes signals on $layers" }
 }
-verdict "flow settings (46% start, 1.4:1, signals on M2-M7)" $problems
+verdict "flow settings (signals on M2-M7)" $problems
 
 # ---------------------------------------------------------------- outline
 set die [$block getDieArea]

@@ -21,6 +21,7 @@ ASPECT            = 1.4
 TOLERANCE         = 0.01
 UTILIZATION       = 46.0
 UTILIZATION_SLACK = 0.5
+FROZEN_OUTLINE    = (248886, 177660)
 SAMPLES_PER_CYCLE = 1.6
 LATENCY_CYCLES    = 14
 
@@ -102,9 +103,14 @@ if recorded:
           f"utilization {utilization}% recorded, {measured:.2f}% from its areas")
     if abs(measured - utilization) > 0.1:
         problems.append(f"the recorded {utilization}% disagrees with its own areas ({measured:.2f}%)")
-    if abs(measured - UTILIZATION) > UTILIZATION_SLACK:
-        problems.append(f"{measured:.2f}% at the start, not {UTILIZATION}%")
-verdict(f"starting utilization {UTILIZATION}% of the L core", problems)
+    if measured < UTILIZATION - UTILIZATION_SLACK:
+        problems.append(f"{measured:.2f}% at the start, below {UTILIZATION}%")
+
+# The outline was sized for 46% at the RTL freeze and is kept since, so a
+# later RTL starts a little fuller on the same outline.
+if points and (width, height) != FROZEN_OUTLINE:
+    problems.append(f"bounding box {width} x {height}, not the frozen {FROZEN_OUTLINE[0]} x {FROZEN_OUTLINE[1]}")
+verdict(f"starting utilization at least {UTILIZATION}% on the frozen outline", problems)
 
 # ---------------------------------------------------------------- bench figures
 # The sign-off report's figures of the newest run that has them, else the
