@@ -740,7 +740,7 @@ the later window and the committed next batch of sections 5.2 and 6.2, chosen
 in the model against the other candidates and predicted there at 1.637
 samples per cycle (31,370 cycles, 90 tile fetches of 76 distinct tiles, no
 ROI deferred to a later visit). The RTL of run 11 gives the same cycle count.
-The stress workload gives 0.488 samples per cycle (38,559 cycles) with it.
+The stress workload gives 0.501 samples per cycle (37,539 cycles) with it.
 
 9. Clocks, resets and modes
 ===========================

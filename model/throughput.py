@@ -1199,7 +1199,7 @@ class Engine11(Engine):
                 needed_later |= 1 << match[n]
 
         # choice of the first two windows; the later window has its own
-        fetchable = missing[:4] + [m and self.ahead_room for m in missing[4:8]]
+        fetchable = missing[:4] + [m and self.ahead_room and not self.settling for m in missing[4:8]]
         chosen = fetchable.index(True) if any(fetchable) else None
         later_missing = missing[8:12]
         later_chosen = later_missing.index(True) if any(later_missing) else 0
@@ -1281,7 +1281,7 @@ class Engine11(Engine):
         touched = [slot for slot in self.recency if self.wanted_pinned >> slot & 1]
         self.recency = [slot for slot in self.recency if not self.wanted_pinned >> slot & 1] + touched
 
-        later_any = any(later_missing) and self.later_room
+        later_any = any(later_missing) and self.later_room and not self.settling
         self.settling = launch
         self.ahead_room = covered > self.reach_count
         self.later_room = self.reach_narrow and covered > self.reach_count + self.ahead_lack

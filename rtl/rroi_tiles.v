@@ -285,8 +285,12 @@ module rroi_tiles (
     wire [7:0] pinned_window;
     wire [7:0] fetchable;
     reg        ahead_room;
+    reg        settling;
 
-    assign fetchable = {tile_missing[7:4] & {4{ahead_room}}, tile_missing[3:0]};
+    // The room is registered from the slot states of the cycle before, so
+    // it misses a fetch launched in that cycle. Look-ahead tiles therefore
+    // wait out the cycle after each launch.
+    assign fetchable = {tile_missing[7:4] & {4{ahead_room & ~settling}}, tile_missing[3:0]};
     wire [7:0] chosen;
     wire [7:0] chosen_group;
     wire [5:0] chosen_x;
@@ -435,7 +439,7 @@ module rroi_tiles (
         if (rst) begin
             later_any <= 1'b0;
         end else begin
-            later_any <= |planned_missing & later_room;
+            later_any <= |planned_missing & later_room & ~settling;
         end
     end
 
@@ -508,7 +512,6 @@ module rroi_tiles (
     wire [5:0]  launch_y;
     wire        launch;
     wire        request_clk;
-    reg         settling;
 
     assign use_later    = ~wanted_any & later_any;
     assign for_window   = wanted_any & wanted_current;

@@ -14,7 +14,7 @@ the next pass it serves a later window, the running batch's window in its
 next group or the committed next batch's window, which pins nothing. The
 queue commits the next batch once the running batch has handed out every
 pass of its earlier groups. On the sustained workload the RTL gives
-1.637 samples per cycle (31,370 cycles) and on the stress workload 0.488 (38,559 cycles). The cycle model
+1.637 samples per cycle (31,370 cycles) and on the stress workload 0.501 (37,539 cycles). The cycle model
 predicted both figures cycle for cycle before the RTL ran them.
 
 2. Cause
@@ -67,7 +67,7 @@ formation, commit, pass start, fetch with slot and window, window move).
 Run                           RTL of run 08       Model, new rule     RTL, new rule
 ============================  ==================  ==================  ==================
 workload, 2 groups            1.541 (33,318)      1.637 (31,370)      1.637 (31,370)
-reach, 2 groups               0.499 (37,703)      0.488 (38,559)      0.488 (38,559)
+reach, 2 groups               0.499 (37,703)      0.501 (37,539)      0.501 (37,539)
 workload map, 1 group         1.555 (16,509)      1.615 (15,894)      1.615 (15,894)
 workload map, 4 groups        1.092 (94,044)      1.346 (76,320)      1.346 (76,320)
 ============================  ==================  ==================  ==================
@@ -75,8 +75,20 @@ workload map, 4 groups        1.092 (94,044)      1.346 (76,320)      1.346 (76,
 On the sustained workload the new rule fetches 90 tiles (76 distinct) in
 41 batches of 3.20 ROIs, moves the window 4 times and defers no ROI to a
 later visit. On the stress workload it defers 2 ROIs, which cost 14 extra
-fetches, and loses about 2% against the earlier rule, because its ROIs'
-reach of three tiles withholds the later window for most batches. The one-
+fetches, and its ROIs' reach of three tiles withholds the later window for
+most batches.
+
+A bench case written from the slot model's counterexamples then found the
+RTL one fetch past the spare-slot condition: for a single 40x20 ROI, whose
+reach is three tiles across, it requested three tiles of the next pass
+before the window move, and tile (0, 0) of group 0 was fetched twice. The
+room for look-ahead fetches is registered from the slot states of the cycle
+before, so it missed a fetch launched in that cycle. Look-ahead tiles now
+wait out the cycle after each launch, in the RTL and the model alike. The
+sustained workload keeps its 31,370 cycles, and the stress workload went
+from 0.488 (38,559 cycles) to 0.501 (37,539 cycles); the table above gives
+the figures after the fix. The one- and four-group figures were taken
+before it. The one-
 and four-group runs used case files made in a scratch folder from the
 workload's ROIs and are not part of the bench. They ran on the RTL before its
 last change, which moved logic out of the queue's pass hand-out path and
