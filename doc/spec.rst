@@ -555,7 +555,9 @@ as (r0, g0), (r1, g0), and so on, then (r0, g1), so that each group's tiles
 are fetched once for the batch and the next group's tiles are fetched while
 the current group runs. An entry leaves the queue after its last group.
 
-A batch starts when its first pass is handed out. The next batch is chosen
+A batch starts when its first pass is handed out. An idle queue forms a batch
+from the entries it holds in the cycle that the first entry arrives, so the
+first ROI after an idle period runs alone. The next batch is chosen
 while the current one runs. Once the batch has started and every pass of its
 earlier groups has been handed out, the queue ranks the entries outside the
 batch and commits the window of the first. With one channel group this is
@@ -1035,13 +1037,16 @@ Run                               Covers
                                   map sizes that are not multiples of 16
 ``test=angles``                   angle codes 0, 127, 128, 129, 255, 256, 383, 384 and 511, conflict ROIs
                                   at 22.5 and 45 degrees, reach past the first window, oversize ROIs,
-                                  the grant cycle of each bin of a resident 22.5-degree ROI
+                                  the grant cycle of each bin of a resident 22.5-degree ROI,
+                                  spare slots ahead of a window move, the later window withheld
+                                  for a batch with a wide ROI
 ``test=edges``                    map 100 pixels wide, samples over each edge, outside samples, uniform map,
                                   quad pairs one row bit apart in a bank word
 ``test=backpressure``             random ``bin_tready``, full output FIFO, sampler stall
 ``test=memory``                   long and random memory latency, bursts interleaved by ID, short ROIs
                                   that retire while fills run, free slots taken before any is replaced,
-                                  reads of a tile within cycles of its last fill write
+                                  reads of a tile within cycles of its last fill write, the
+                                  least recently used victim
 ``test=errors``                   error responses, per-bin error flag, zero pixels, sticky status
 ``test=ring``                     register access, hop addressing, read responses, writes during a commit,
                                   one ROI on two maps at one base, commit while ROIs are queued
@@ -1050,8 +1055,8 @@ Run                               Covers
 ``test=reset_ring,reset_both``    ``ring_rst_n`` alone in mid-traffic and in each cycle of the handshake,
                                   then both resets together at the minimum length, then traffic
 ``test=groups``                   four channel groups, three disjoint windows in a row, full queue,
-                                  starvation bound, a late ROI of the running window after the next
-                                  batch's window starts to fill
+                                  starvation bound with and without arrivals, a late ROI of the
+                                  running window after the next batch is committed
 ================================  ==========================================================================
 
 ``make model`` runs the Murphi models ``slot_messages`` and ``grant_pipeline``

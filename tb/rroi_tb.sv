@@ -935,6 +935,179 @@ module rroi_tb;
   endtask
 
   // ==========================================================================
+  // Fetch order cases on a map of 4x4 tiles
+  // ==========================================================================
+
+  // Cycles from the grant of a bin's last sample to its transfer, with the
+  // output FIFO empty and bin_tready high
+  localparam int BIN_DELAY = 9;
+
+  int tile_case_count = 0;
+
+  // Every case starts from free slots, and the memory answers each burst
+  // after 100 cycles at one beat a cycle in request order
+  task automatic start_tile_case(string what, output int map);
+    wait_memory_idle(5000, what);
+    u_memory.configure(100, 100, 0, 100, 0);
+    u_scoreboard.set_ready(100);
+    setup_map(64, 64, 2, 40'h0C_0000_0000 + 40'(tile_case_count) * 40'h10_0000, PATTERN_HASH, map);
+    tile_case_count++;
+    u_memory.clear_requests();
+    u_scoreboard.clear_pass_log();
+    note($sformatf("fetch order case: %s", what));
+  endtask
+
+  function automatic int tile_group(longint tile);
+    return int'((tile >> 24) & 16'hFFFF);
+  endfunction
+
+  function automatic roi_t window_checked_roi(real centre_x, real centre_y, real width, real height,
+                                              int window_x, int window_y);
+    roi_t roi;
+    int   origin_x;
+    int   origin_y;
+    roi = make_roi(centre_x, centre_y, width, height, 0);
+    roi_window(roi, origin_x, origin_y);
+    if (origin_x != window_x || origin_y != window_y)
+      fail($sformatf("bench ROI at %0.2f, %0.2f meant for window %0d,%0d lies in window %0d,%0d",
+                     centre_x, centre_y, window_x, window_y, origin_x, origin_y));
+    return roi;
+  endfunction
+
+  // Expected request count of each tile, and none of any other
+  int expected_requests [longint];
+
+  function automatic void expect_block(int map, int group, int first_column, int first_row, int columns, int rows, int count);
+    for (int row = first_row; row < first_row + rows; row++)
+      for (int column = first_column; column < first_column + columns; column++)
+        expected_requests[tile_key(map, group, column, row)] = count;
+  endfunction
+
+  task automatic check_requests(string what);
+    int count;
+    int failures_before;
+    failures_before = failures;
+    foreach (u_memory.request_tiles[index])
+      if (!expected_requests.exists(u_memory.request_tiles[index]))
+        fail($sformatf("%s: tile %0d,%0d of group %0d requested, which no pass reaches", what,
+                       int'(u_memory.request_tiles[index] & 12'hFFF), int'((u_memory.request_tiles[index] >> 12) & 12'hFFF),
+                       tile_group(u_memory.request_tiles[index])));
+    foreach (expected_requests[tile]) begin
+      count = u_memory.requests_of(tile);
+      if (count != expected_requests[tile])
+        fail($sformatf("%s: tile %0d,%0d of group %0d requested %0d times, expected %0d", what,
+                       int'(tile & 12'hFFF), int'((tile >> 12) & 12'hFFF), tile_group(tile), count, expected_requests[tile]));
+    end
+    if (failures != failures_before)
+      note($sformatf("%s: requests in order, as group(column,row)@cycle:%s", what, request_list()));
+    expected_requests.delete();
+  endtask
+
+  // A small ROI in tile 3,3 runs first, so that the ROIs sent behind it are
+  // all queued when the next batch is chosen
+  function automatic roi_t corner_roi();
+    return window_checked_roi(56.0, 56.0, 6.0, 6.0, 3, 3);
+  endfunction
+
+  // Passes of one batch of two groups, appended to the expected order
+  int batch_order [$];
+
+  function automatic void expect_batch(roi_t rois [$]);
+    for (int group = 0; group < 2; group++)
+      foreach (rois[index])
+        batch_order.push_back(pass_key(int'(rois[index].tag), group));
+  endfunction
+
+  function automatic string request_list();
+    string text;
+    text = "";
+    foreach (u_memory.request_tiles[index])
+      text = {text, $sformatf(" g%0d(%0d,%0d)@%0d", tile_group(u_memory.request_tiles[index]),
+                              int'(u_memory.request_tiles[index] & 12'hFFF), int'((u_memory.request_tiles[index] >> 12) & 12'hFFF),
+                              u_memory.request_cycles[index])};
+    return text;
+  endfunction
+
+  // Group-1 tiles requested before the last group-0 tile of columns 0 to 2
+  function automatic int early_second_group();
+    int last_first_group;
+    int early;
+    last_first_group = -1;
+    foreach (u_memory.request_tiles[index])
+      if (tile_group(u_memory.request_tiles[index]) == 0 && (u_memory.request_tiles[index] & 12'hFFF) < 3)
+        last_first_group = index;
+    early = 0;
+    for (int index = 0; index < last_first_group; index++)
+      early += (tile_group(u_memory.request_tiles[index]) == 1 && (u_memory.request_tiles[index] & 12'hFFF) < 3);
+    return early;
+  endfunction
+
+  // The reach of this ROI spans tile columns 0 to 2 and rows 0 and 1. Its
+  // first window takes four slots. The next pass's tiles may take spare
+  // slots only while the spares outnumber the two reach tiles still
+  // missing, so at most two group-1 tiles go ahead of the window move to
+  // column 2, and no tile is fetched twice.
+  task automatic check_wide_reach_room();
+    int   map;
+    int   early;
+    roi_t roi;
+
+    start_tile_case("spare slots ahead of a window move", map);
+    roi = window_checked_roi(24.0, 16.0, 40.0, 20.0, 0, 0);
+    for (int group = 0; group < 2; group++)
+      expect_block(map, group, 0, 0, 3, 2, 1);
+    send_roi(roi, map);
+    drain(20000, "wide reach");
+    wait_memory_idle(5000, "wide reach");
+    early = early_second_group();
+    if (early > 2)
+      fail($sformatf("wide reach: %0d group-1 tiles requested before the last group-0 tile, at most 2 leave room for the move", early));
+    check_requests("wide reach");
+  endtask
+
+  // A batch with a wide ROI gets no later window, so no group-1 tile is
+  // fetched while the narrow ROIs ahead of the wide one run group 0. Group
+  // 1 is first needed as the next pass while the wide ROI runs group 0. The
+  // wide ROI follows one, two and three narrow ones in its batch.
+  task automatic check_wide_batch_prefetch(int narrow_count);
+    int     map;
+    longint last_grant;
+    roi_t   corner;
+    roi_t   batch [$];
+
+    start_tile_case($sformatf("later window withheld for a wide batch behind narrow ROIs (%0d)", narrow_count), map);
+    corner = corner_roi();
+    for (int index = 0; index < narrow_count; index++)
+      batch.push_back(window_checked_roi(16.0 - 0.5 * index, 16.0 + 0.25 * index, 20.0 - index, 20.0, 0, 0));
+    batch.push_back(window_checked_roi(24.0, 16.0, 40.0, 20.0, 0, 0));
+    batch_order.delete();
+    expect_batch('{corner});
+    expect_batch(batch);
+    u_scoreboard.expect_order(batch_order);
+
+    send_roi(corner, map);
+    foreach (batch[index])
+      send_roi(batch[index], map);
+    drain(20000, "wide batch");
+    wait_memory_idle(5000, "wide batch");
+    if (early_second_group() > 2)
+      fail($sformatf("wide batch: %0d group-1 tiles requested before the last group-0 tile, at most 2 leave room for the move",
+                     early_second_group()));
+    for (int group = 0; group < 2; group++) begin
+      expect_block(map, group, 3, 3, 1, 1, 1);
+      expect_block(map, group, 0, 0, 3, 2, 1);
+    end
+    check_requests("wide batch");
+
+    last_grant = u_scoreboard.pass_last_bins[pass_key(int'(batch[narrow_count - 1].tag), 0)] - BIN_DELAY;
+    foreach (u_memory.request_tiles[index])
+      if (tile_group(u_memory.request_tiles[index]) == 1 && (u_memory.request_tiles[index] & 12'hFFF) < 3
+          && u_memory.request_cycles[index] <= last_grant)
+        fail($sformatf("wide batch: group-1 tile requested at cycle %0d while narrow group-0 passes ran until cycle %0d",
+                       u_memory.request_cycles[index], last_grant));
+  endtask
+
+  // ==========================================================================
   // Test: angle codes, bank conflicts and window moves
   // ==========================================================================
 
@@ -980,6 +1153,10 @@ module rroi_tb;
     wait_memory_idle(5000, "window moves");
     check_pairing(map, 48.0, 48.0, 22.0, 32);
     check_pairing(map, 175.5, 81.25, 22.0, 32);
+
+    check_wide_reach_room();
+    for (int narrow_count = 1; narrow_count <= 3; narrow_count++)
+      check_wide_batch_prefetch(narrow_count);
   endtask
 
   // ==========================================================================
@@ -1116,6 +1293,90 @@ module rroi_tb;
 
     check_free_slots();
     check_late_fill_writes();
+    check_least_recent();
+    check_last_bank_write();
+  endtask
+
+  // A tile's last write into bank 0 is its pixel (14,14), from beat 59.
+  // The first ROI reads tile 3 alone, but a corner below the map puts its
+  // window on tiles 2 and 3, so tile 2 is fetched while it runs. The second
+  // ROI then reads bank 0 of tile 3 in every cycle of its first bin row,
+  // which holds that write back in the fill buffer, and its first quad in
+  // tile 2 reads exactly that pixel. The memory latency steps by one cycle
+  // from round to round, which moves the end of the fill across that row.
+  // Two maps take turns, so that a read before the write finds the other
+  // map's pixel in the slot.
+  localparam int LAST_WRITE_ROUNDS = 64;
+
+  task automatic check_last_bank_write();
+    int          maps [2];
+    int          map;
+    logic [39:0] base;
+
+    wait_memory_idle(5000, "last bank write");
+    maps[0] = add_map(64, 15, 1, 40'h0D_0000_0000, PATTERN_HASH);
+    maps[1] = add_map(64, 15, 1, 40'h0D_0100_0000, PATTERN_STANDARD);
+    for (int round = 0; round < LAST_WRITE_ROUNDS; round++) begin
+      map  = maps[round % 2];
+      base = 40'h0D_0000_0000 + 40'(round % 2) * 40'h100_0000;
+      write_map_registers(64, 15, 1, base);
+      commit_and_wait(400, "last bank write commit");
+
+      // tiles 0, 1 and 3 resident
+      u_memory.configure(10, 10, 0, 100, 0);
+      send_roi(make_roi(8.0, 8.0, 4.0, 4.0, 0), map);
+      send_roi(make_roi(24.0, 8.0, 4.0, 4.0, 0), map);
+      send_roi(make_roi(56.0, 8.0, 4.0, 4.0, 0), map);
+      drain(20000, "last bank write, resident tiles");
+      wait_memory_idle(5000, "last bank write, resident tiles");
+
+      // first bin row at x = 53 and 50, then x = 46 in tile 2, all on row 14
+      u_memory.configure(1 + round, 1 + round, 0, 100, 0);
+      send_roi(make_roi_raw(3200, 688, 240, 1472, 2), map);
+      send_roi(make_roi_raw(2143, 928, 1, 2691, 128), map);
+      drain(20000, $sformatf("last bank write, latency %0d", 1 + round));
+      wait_memory_idle(5000, "last bank write");
+    end
+  endtask
+
+  // After a lone ROI of window (0,0) its group-0 tiles were last used
+  // before its group-1 pass, and nothing is used while the engine idles.
+  // The two tiles of an ROI in tile 3,3 then replace two group-0 tiles, and
+  // a second ROI of window (0,0) fetches exactly those two again.
+  task automatic check_least_recent();
+    int   map;
+    int   count;
+    int   failures_before;
+    roi_t roi;
+
+    start_tile_case("least recently used slots", map);
+    failures_before = failures;
+    roi = window_checked_roi(16.0, 16.0, 20.0, 20.0, 0, 0);
+    send_roi(roi, map);
+    drain(20000, "least recent, first ROI");
+    wait_memory_idle(5000, "least recent, first ROI");
+    wait_cycles(100);
+
+    u_memory.clear_requests();
+    send_roi(corner_roi(), map);
+    drain(20000, "least recent, tile 3,3");
+    wait_memory_idle(5000, "least recent, tile 3,3");
+    wait_cycles(100);
+    send_roi(window_checked_roi(16.5, 15.5, 20.0, 20.0, 0, 0), map);
+    drain(20000, "least recent, second ROI");
+    wait_memory_idle(5000, "least recent, second ROI");
+
+    for (int group = 0; group < 2; group++) begin
+      count = 0;
+      for (int tile = 0; tile < 4; tile++)
+        count += u_memory.requests_of(tile_key(map, group, tile % 2, tile / 2));
+      if (count != 2 - 2 * group)
+        fail($sformatf("least recent: %0d group-%0d tiles of window (0,0) fetched again, expected %0d", count, group, 2 - 2 * group));
+    end
+    if (u_memory.request_tiles.size() != 4)
+      fail($sformatf("least recent: %0d bursts after the first ROI, expected 4", u_memory.request_tiles.size()));
+    if (failures != failures_before)
+      note($sformatf("least recent: requests in order, as group(column,row)@cycle:%s", request_list()));
   endtask
 
   // Two windows of four tiles each fill the eight slots exactly. A miss takes
@@ -1610,85 +1871,107 @@ module rroi_tb;
     u_memory.set_stall(0);
     drain(150000, "full queue");
 
-    check_late_window_entry();
+    check_late_entry();
+    check_waiting_bound();
   endtask
 
-  // A batch of window A runs in two groups. Once its last group has begun,
-  // the next batch's window B is committed and its tiles are fetched. An ROI
-  // of window A that arrives then joins neither batch and displaces nothing.
-  // It runs after B's batch, and B's tiles are fetched once. A first ROI in
-  // a window of higher key waits for memory while the others queue, so that
-  // the queue wraps to window A with all four of its entries.
-  task automatic check_late_window_entry();
-    int     map;
-    int     order [$];
-    int     fetches [longint];
-    longint start;
-    longint passes_before;
-    bit     fetching;
-    roi_t   first;
-    roi_t   batch [$];
-    roi_t   next;
-    roi_t   late;
+  // A batch of two ROIs runs in window A while one ROI of window B waits.
+  // Once the batch's group-0 passes are handed out, B is committed as the
+  // next batch and its group-0 tiles are fetched while A runs group 1. An
+  // ROI of A sent when A's group 1 starts waits for A's next visit, after
+  // B, so B's tiles are fetched once and A's twice.
+  task automatic check_late_entry();
+    int   map;
+    roi_t corner;
+    roi_t batch [$];
+    roi_t other;
+    roi_t late;
 
-    u_memory.configure(100, 100, 0, 100, 0);
-    setup_map(160, 32, 2, 40'h00_0900_0000, PATTERN_STANDARD, map);
-    u_memory.clear_requests();
+    start_tile_case("late ROI of the running window", map);
+    corner = corner_roi();
+    batch.push_back(window_checked_roi(16.0, 16.0, 20.0, 20.0, 0, 0));
+    batch.push_back(window_checked_roi(15.0, 17.0, 18.0, 18.0, 0, 0));
+    other = window_checked_roi(48.0, 16.0, 20.0, 20.0, 2, 0);
+    late  = window_checked_roi(17.0, 15.0, 20.0, 20.0, 0, 0);
+    batch_order.delete();
+    expect_batch('{corner});
+    expect_batch(batch);
+    expect_batch('{other});
+    expect_batch('{late});
+    u_scoreboard.expect_order(batch_order);
+    for (int group = 0; group < 2; group++) begin
+      expect_block(map, group, 3, 3, 1, 1, 1);
+      expect_block(map, group, 0, 0, 2, 2, 2);
+      expect_block(map, group, 2, 0, 2, 2, 1);
+    end
 
-    first = make_roi(136.0, 16.0, 12.0, 12.0, 0);
-    for (int index = 0; index < 4; index++)
-      batch.push_back(make_roi(15.0 + 0.5 * index, 16.0 - 0.25 * index, 12.0, 11.0, 40 * index));
-    next = make_roi(80.0, 16.0, 12.0, 12.0, 3);
-    late = make_roi(16.5, 15.5, 10.0, 12.0, 300);
-    for (int group = 0; group < 2; group++)
-      order.push_back(pass_key(int'(first.tag), group));
-    for (int group = 0; group < 2; group++)
-      foreach (batch[index])
-        order.push_back(pass_key(int'(batch[index].tag), group));
-    for (int group = 0; group < 2; group++)
-      order.push_back(pass_key(int'(next.tag), group));
-    for (int group = 0; group < 2; group++)
-      order.push_back(pass_key(int'(late.tag), group));
-    u_scoreboard.expect_order(order);
-
-    passes_before = u_scoreboard.ordered_passes;
-    u_memory.set_stall(1);
-    send_roi(first, map);
-    wait_sent(2000, "first ROI");
-    wait_cycles(200);
+    send_roi(corner, map);
     foreach (batch[index])
       send_roi(batch[index], map);
-    send_roi(next, map);
-    wait_sent(2000, "window A and B entries");
-    wait_cycles(100);
-    u_memory.set_stall(0);
-
-    // the late entry follows the first fetch for window B
-    start    = cycle;
-    fetching = 0;
-    while (!fetching && cycle - start < 20000) begin
-      @(negedge clk);
-      foreach (u_memory.request_tiles[index])
-        for (int tile = 0; tile < 4; tile++)
-          if (u_memory.request_tiles[index] == tile_key(map, 0, 4 + tile % 2, tile / 2))
-            fetching = 1;
-    end
-    if (!fetching)
-      fail("no tile of the next batch's window was fetched while window A ran");
-    note($sformatf("late entry of window A sent after %0d of its batch's 8 passes began", u_scoreboard.ordered_passes - passes_before - 2));
+    send_roi(other, map);
+    wait_pass_started(pass_key(int'(batch[0].tag), 1), 20000, "late ROI");
     send_roi(late, map);
-    drain(40000, "late entry of the running batch's window");
+    drain(40000, "late ROI");
+    wait_memory_idle(5000, "late ROI");
+    check_requests("late ROI");
+  endtask
 
-    foreach (u_memory.request_tiles[index])
-      if (fetches.exists(u_memory.request_tiles[index]))
-        fetches[u_memory.request_tiles[index]]++;
-      else
-        fetches[u_memory.request_tiles[index]] = 1;
-    for (int group = 0; group < 2; group++)
-      for (int tile = 0; tile < 4; tile++)
-        if (!fetches.exists(tile_key(map, group, 4 + tile % 2, tile / 2)) || fetches[tile_key(map, group, 4 + tile % 2, tile / 2)] != 1)
-          fail($sformatf("tile %0d,%0d of group %0d of window B fetched %0d times, expected once", 4 + tile % 2, tile / 2, group,
-                         fetches.exists(tile_key(map, group, 4 + tile % 2, tile / 2)) ? fetches[tile_key(map, group, 4 + tile % 2, tile / 2)] : 0));
+  // An ROI of window B arrives while a batch of window A runs, and ROIs of
+  // A keep the queue full behind it. Each ranking prefers the running
+  // window, until the ROI of B has been passed over by 8 batch starts and
+  // wins.
+  task automatic check_waiting_bound();
+    int     map;
+    int     batches;
+    int     previous_group;
+    int     pass;
+    bit     found;
+    longint arrival;
+    roi_t   first;
+    roi_t   other;
+
+    start_tile_case("waiting bound behind the running window", map);
+    first = window_checked_roi(16.0, 16.0, 12.0, 12.0, 0, 0);
+    send_roi(first, map);
+    wait_pass_started(pass_key(int'(first.tag), 0), 20000, "waiting bound");
+
+    other = window_checked_roi(48.0, 16.0, 12.0, 12.0, 2, 0);
+    send_roi(other, map);
+    wait_sent(2000, "waiting bound");
+    arrival = accept_cycle[int'(other.tag)];
+    for (int index = 0; index < 40; index++)
+      send_roi(window_checked_roi(16.0 + random_range(-32, 32) / 16.0, 16.0 + random_range(-32, 32) / 16.0,
+                                  12.0, 12.0, 0, 0), map);
+    drain(200000, "waiting bound");
+
+    // batch starts of window A between B's acceptance and its first pass
+    batches        = 0;
+    previous_group = 1;
+    found          = 0;
+    foreach (u_scoreboard.pass_log[index]) begin
+      pass = u_scoreboard.pass_log[index];
+      if (!found && pass == pass_key(int'(other.tag), 0))
+        found = 1;
+      if (!found && (pass & 255) == 0 && previous_group == 1 && u_scoreboard.pass_first_bins[pass] > arrival)
+        batches++;
+      previous_group = pass & 255;
+    end
+    note($sformatf("waiting bound: the ROI of window B ran after %0d batches of window A", batches));
+    if (!found)
+      fail("waiting bound: the ROI of window B never ran");
+    else if (batches > 8)
+      fail($sformatf("waiting bound: the ROI of window B waited for %0d batches of window A, the bound is 8", batches));
+    else if (batches < 8)
+      fail($sformatf("waiting bound: the ROI of window B ran after %0d batches although window A always had a waiting ROI", batches));
+  endtask
+
+  task automatic wait_pass_started(int pass, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (!u_scoreboard.pass_first_bins.exists(pass) && cycle - start < limit)
+      @(negedge clk);
+    if (!u_scoreboard.pass_first_bins.exists(pass))
+      fatal($sformatf("%s: %s never started", what, u_scoreboard.pass_name(pass)));
   endtask
 
   // ==========================================================================

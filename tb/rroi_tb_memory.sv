@@ -83,13 +83,24 @@ module rroi_tb_memory (
   int     bursts_errored   = 0;
   longint beats_sent       = 0;
 
-  // burst IDs and tiles in request order, since the last clear
-  int     request_ids   [$];
-  longint request_tiles [$];
+  // burst IDs, tiles and address transfer cycles in request order, since
+  // the last clear
+  int     request_ids    [$];
+  longint request_tiles  [$];
+  longint request_cycles [$];
 
   function automatic void clear_requests();
     request_ids.delete();
     request_tiles.delete();
+    request_cycles.delete();
+  endfunction
+
+  function automatic int requests_of(longint tile);
+    int count;
+    count = 0;
+    foreach (request_tiles[index])
+      count += (request_tiles[index] == tile);
+    return count;
   endfunction
 
   function automatic int outstanding();
@@ -191,6 +202,7 @@ module rroi_tb_memory (
     bursts_accepted++;
     request_ids.push_back(id);
     request_tiles.push_back(tile_key(map, burst_group[id], burst_tile_x[id], burst_tile_y[id]));
+    request_cycles.push_back(cycle + 1);
   endfunction
 
   function automatic void address_channel();

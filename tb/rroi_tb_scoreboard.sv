@@ -103,6 +103,11 @@ module rroi_tb_scoreboard (
   int     probe_pass = -1;
   longint probe_cycles [0:BINS-1];
 
+  // passes in the order they left, with their first and last bin cycles
+  int     pass_log        [$];
+  longint pass_first_bins [int];
+  longint pass_last_bins  [int];
+
   // batch being followed
   int batch_tags [$];
   bit batch_collecting = 0;
@@ -111,6 +116,12 @@ module rroi_tb_scoreboard (
 
   function automatic void expect_order(int passes [$]);
     order_expected = passes;
+  endfunction
+
+  function automatic void clear_pass_log();
+    pass_log.delete();
+    pass_first_bins.delete();
+    pass_last_bins.delete();
   endfunction
 
   function automatic void set_probe(int pass);
@@ -244,6 +255,12 @@ module rroi_tb_scoreboard (
     end
     if (pass == probe_pass && bin < BINS)
       probe_cycles[bin] = cycle + 1;
+    if (bin == 0) begin
+      pass_log.push_back(pass);
+      pass_first_bins[pass] = cycle + 1;
+    end
+    if (bin == BINS - 1)
+      pass_last_bins[pass] = cycle + 1;
 
     // pass bookkeeping
     next_bin[pass] = bin + 1;
