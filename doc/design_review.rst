@@ -175,7 +175,8 @@ section 13. The status of each cover is given by the latest runs in runs/.
        sees the request, so a copy reads one stable configuration. Each
        reset's minimum length covers the other domain's synchronizer
        (sections 9.2 and 9.3, Interface Specification, section 6).
-     - ``test=reset_ring`` (each cycle of the handshake), ``test=reset_both``,
+     - ``test=reset_ring,reset_both`` (each cycle of the handshake, both
+       together),
        ``test=ring`` (writes while pending), and the four-state reset
        simulation ``make check-xprop``, which found that a 32-cycle core reset
        was too short when both resets start together (run 04)
@@ -184,7 +185,7 @@ section 13. The status of each cover is given by the latest runs in runs/.
 =========================
 
 The weaknesses below were found by the model, the runs or the mutant draws
-after the plan was fixed. They stay open, and the README lists them.
+after the plan was fixed. Their status is given beside each.
 
 .. list-table::
    :header-rows: 1
@@ -194,20 +195,178 @@ after the plan was fixed. They stay open, and the README lists them.
      - Weakness
      - Status
    * - W1
-     - The sustained workload holds 28 ROIs of 48 whose reach spans three
-       tiles across or down, although the requirements say that upstream
-       level assignment keeps every footprint inside a 2x2-tile window. Their
-       windows move during a pass, which costs tile refetches.
-     - The workload was fixed before the first throughput run and is kept as
-       it is. The engine pools such ROIs correctly (``test=angles``).
+     - The first sustained workload held 28 ROIs of 48 whose reach spans
+       three tiles across or down, although the requirements say that
+       upstream level assignment keeps every footprint inside a 2x2-tile
+       window.
+     - Closed. It became the stress run ``test=reach`` (finding L1), and
+       the sustained workload of section 8.3 keeps the contract.
    * - W2
-     - Bank time bounds the workload at about 1.44 samples per cycle even with
-       every tile fetched once (section 8.4), below the target of 1.6.
-     - Open. The measured figure is 0.499 (run 06). Reaching 1.6 needs more
-       bank bandwidth than eight single-port 256x64 banks give.
+     - Bank time bounded the first workload at about 1.44 samples per cycle
+       even with every tile fetched once.
+     - Closed with W1. The sustained workload reaches 1.637 (run 11).
    * - W3
-     - Five of thirty drawn mutants survive the bench. Three change only speed
-       or power, one needs a read within cycles of a tile's last write, and
-       one a pair of quads one row bit apart in a bank word.
-     - Open, listed in signoff/pending.
+     - Drawn mutants survived the bench.
+     - Each behavioural survivor of the draws of runs 08 and 13 has a test
+       that kills it on a mutated copy. One kind cannot be seen at the
+       ports: a clock gate's test pin stuck high reloads a register whose
+       content is then never selected, so only power changes, and the
+       sign-off's bench may not look inside the design. It stays a
+       survivor.
+   * - W4
+     - The late-ROI case first written for finding V3 also passed on the
+       earlier tracker, so it could not tell the rules apart.
+     - Closed. The case now sends the late ROI at a fixed point of the
+       running batch and checks the pass order and each window's fetches.
 
+3. Later review
+===============
+
+The design as signed off in run 08 was read again against the requirements
+and the plan. Findings L1 to L5 come from that reading, and V1 to V5 from a
+further review of the changes to the plan that followed. Each is listed
+below with its cover and its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Finding
+     - Fix
+     - Cover and outcome
+   * - L1
+     - The sustained workload broke the input contract: 28 of its 48
+       footprints lay outside every 2x2-tile window, and its clusters needed
+       1.71 new tiles a pass against the 1.29 that bank time leaves at 1.6
+       samples a cycle. It measured a stress case.
+     - A dense sorted scene inside the contract replaces it (section 8.3).
+       The first workload stays as the stress run ``test=reach``.
+     - Fixed. ``test=workload`` runs the dense sorted scene at 1.637 samples
+       per cycle (run 11), and ``test=reach`` reports the first workload as
+       ``reach_samples_per_cycle`` with no target.
+   * - L2
+     - The drop analysis was fed from an assumed bump checkerboard, so it
+       counted the NPU's spreading across M9 inside the block's share.
+     - The feed is the NPU's Pad-strap landings on the M9 pins (section
+       11.2). The first M9 pair moved west and the banks gained M5 straps.
+     - Fixed. The sign-off ir check, fed at the Pad-strap landings, passes on
+       both rails (runs 12 and 13).
+   * - L3
+     - The tracker looked ahead one pass against a 100-cycle memory, and the
+       cycle model lagged the RTL (0.26 against 0.499).
+     - The model follows the RTL cycle by cycle (run 09). The tracker
+       prefetches the next group's window and a committed next batch
+       (sections 5.2 and 6.2).
+     - Fixed. The model and the RTL agree to the cycle on both workloads (runs
+       09 and 11), and both Murphi models were rerun for the new rule (section
+       5.5).
+   * - L4
+     - About 8,700 hold cells (by the final count 11,282, 17% of the placed
+       cells) were not broken down by cause.
+     - scripts/hold_classes.py breaks them down. 78% sat on scan links
+       between flip-flops of different clock gates, so the chains are
+       stitched gate by gate.
+     - Fixed. The hold cells fell from 11,282 to about 3,100, and the breakdown
+       is written by the final stage (runs 12 and 13).
+   * - L5
+     - Five drawn mutants survived without better tests.
+     - One directed test each, the design and the draw unchanged.
+     - Fixed but for one. Tests in ``test=memory``, ``test=angles`` and
+       ``test=edges`` kill four of the five survivors on mutated copies, and
+       the draw of run 13 passes the mutants check. The clock gate's test pin
+       stuck high changes only power and stays listed in section 2.
+   * - V1
+     - Raster arrival order split each window's ROIs across the queue, so
+       batches were small and windows returned after many other tiles.
+     - The workload arrives in window-key order with up to eight places of
+       disorder. The model reports batch size and fetches a pass before the
+       RTL runs (section 8.4).
+     - Fixed. The prediction (41 batches of 3.20 ROIs, 0.35 fetches a pass) was
+       committed before the RTL ran the workload (run 09).
+   * - V2
+     - The footprint rule of the corners is weaker than the reach: a legal
+       ROI can read one pixel past its window.
+     - Such ROIs stay in the workload, and their window moves are counted.
+     - Fixed. Two such ROIs are in the workload, and its 4 window moves are
+       counted in section 8.4.
+   * - V3
+     - Prefetching the next batch could evict tiles that a late ROI of the
+       current window needs.
+     - Fetches go in window order, the next batch is committed before its
+       window is fetched, a late ROI of the running window waits for the
+       window's next visit, and the spare-slot conditions keep a filling
+       slot from being the only place for the current or next pass.
+     - Fixed. ``test=groups`` sends a late ROI of the running window after the
+       next batch's window starts to fill, and the Murphi model's
+       counterexample with the rule removed is listed in section 5.5.
+   * - V4
+     - The SRAMs are counted at about 5.7 mW each where the requirements say
+       3 mW, because the configured 3 mW is added to the Liberty power.
+     - None. The overcount errs on the safe side and is stated.
+     - Wrong in part, kept as a margin. The closure record gives the split of
+       the power between the SRAMs and the cells (run 13).
+   * - V5
+     - Feeding a whole M9 strap would count no drop between landings.
+     - The sources are the landings only, five points each along the M9
+       strap inside the Pad strap.
+     - Fixed. The sources are 300 points on VDD and 230 on VSS, five at each
+       landing (signoff/rroi.toml).
+
+4. Tracker review
+=================
+
+The new slot and batch rule (sections 5.2, 6.2 and 6.3) was reviewed from
+the requirements and the specification alone before its RTL was written.
+The findings and their outcomes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - ID
+     - Finding
+     - Outcome
+   * - T1
+     - Pins that cover only a pass's own reach let the next batch's fetches
+       evict tiles that another ROI of the running batch still needs, which
+       breaks the promise that each group's tiles are fetched once a batch.
+     - Fixed in the rule: the first two windows pin every resident tile of
+       their 2x2 window.
+   * - T2
+     - The commit instant was stated in three ways.
+     - Fixed in the rule: a batch starts when its first pass is handed out,
+       and the commit follows once every pass of the earlier groups has
+       been handed out.
+   * - T3
+     - A late ROI that waits for its window's next visit can cost a revisit.
+     - The cycle model counts deferred ROIs and their fetches, and its
+       figure includes them. On the sustained workload no ROI is deferred,
+       and on the stress workload 2 are, at a cost of 14 fetches (run 11).
+   * - T4
+     - The Murphi slot model described the earlier rule.
+     - Fixed. Both models were extended to the three windows, the commit and
+       the waiting bound, and four rule removals give their counterexamples
+       (section 5.5).
+   * - T5
+     - A slot pinned by the next pass and needed by the later window fitted
+       no victim class, and the choice within a class was not stated.
+     - Fixed in the rule: each slot falls in the first class that holds,
+       and the least recently used slot of a class is taken.
+   * - T6
+     - It was open which entries set the committed window's quadrants.
+     - Fixed in the rule: the first four of its entries in the queue at the
+       commit.
+   * - T7
+     - "Held" was not defined for filling slots or for tiles outside the map.
+     - Fixed in the rule: a tile is held when a slot holds it, ready or
+       filling, and tiles outside the map count as held.
+   * - T8
+     - In a last group with nothing committed, the later window could name a
+       stale window.
+     - Fixed in the rule: the later window is the one committed during the
+       running batch, else none.
+   * - T9
+     - Two origins can share one clamped key.
+     - Fixed in the rule: windows are compared by signed origin, and keys
+       only order them.

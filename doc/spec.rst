@@ -497,7 +497,7 @@ later window held while the running batch      the next group's prefetch fills t
 has a wide ROI                                 of the same batch needs when its window moves
 next batch held once it is committed           a late ROI of the running window displaces the committed      ``test=groups``
                                                batch, and the next pass finds only that batch's prefetch
-an entry passed over 8 times wins the ranking  an ROI of another window is passed over without bound while  ``test=groups``
+an entry passed over 8 times wins the ranking  an ROI of another window is passed over without bound while   ``test=groups``
                                                late ROIs of the running window keep arriving
 =============================================  ============================================================  ==================
 
