@@ -51,8 +51,9 @@ ci:
 # The whole sign-off of the level, from the layout onward, then the checks
 # that the sign-off command does not make.
 .PHONY: signoff model
+SIGNOFF_FLAGS ?=
 signoff: layout
-	signoff run signoff/rroi.toml -j 8
+	signoff run signoff/rroi.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # Reference model checks and the Murphi slot-protocol models, outside CI.
