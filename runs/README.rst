@@ -22,7 +22,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 07   940a18e  whole sign-off      +50.1      0       +3.9       0         0     10,773     IR drop 13.1%, grid redone
 08   8382689  whole sign-off      +45.3      0       +6.4       0         0     10,754     IR drop 8.4%, still open
 09   aa310d1  RTL bench, model    -          -       -          -         -     -          model equals RTL, 1.541 predicted
-10   8382689  view read-back      +35.8      0       +5.5       -         -     -          LEF outline by obstructions
+10   7c843cb  view read-back      +27.0      0       +8.6       -         -     -          LEF outline by obstructions
 11   7c843cb  RTL bench, model    -          -       -          -         -     -          window prefetch: 1.637
 12   f8c1ef9  trial layouts       +34.2      0       +7.8       0         -     -          gate-ordered chains, Pad feed
 13   123fc41  whole sign-off      +32.1      0       +8.6       0         0     10,440     SIGNOFF PASS

@@ -149,8 +149,11 @@ def main():
     rows = []
     for name in sorted(supplies):
         spans = defaultdict(list)
+        # Round the key, since a width taken as a difference of two
+        # coordinates can differ in its last bit from strap to strap.
         for layer, box in supplies[name]:
-            spans[(layer, box[1], box[3], box[2] - box[0])].append((box[0] + box[2]) / 2)
+            key = (layer, round(box[1], 3), round(box[3], 3), round(box[2] - box[0], 3))
+            spans[key].append((box[0] + box[2]) / 2)
         for (layer, bottom, top, width), centres in sorted(spans.items(), key=lambda item: min(item[1])):
             centres.sort()
             pitch = "" if len(centres) == 1 else "%.1f" % ((centres[-1] - centres[0]) / (len(centres) - 1))

@@ -90,12 +90,18 @@ def main():
 
     keys = sorted(set(netlist) | set(liberty), key=lambda key: (key[2] != "SS", key[3] != "setup", key[0], key[1]))
     header = ["Corner", "Check", "Interface", "Side", "Sign-off (ps)", "Netlist view (ps)", "Liberty view (ps)"]
+    # Mark each input of the Liberty view e as an estimate. It counts from
+    # the view's earliest inner clock arrival, an SRAM clock pin's, and the
+    # SRAM has a typical view only.
     rows = []
     for key in keys:
         interface, side, corner, check = key
+        view = liberty.get(key, "-")
+        if side == "input" and view != "-":
+            view += " e"
         rows.append([corner, check, interface, side,
                      "%.1f" % signoff[key] if key in signoff else "-",
-                     netlist.get(key, "-"), liberty.get(key, "-")])
+                     netlist.get(key, "-"), view])
     widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
