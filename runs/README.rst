@@ -26,6 +26,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 11   7c843cb  RTL bench, model    -          -       -          -         -     -          window prefetch: 1.637
 12   f8c1ef9  trial layouts       +34.2      0       +7.8       0         -     -          gate-ordered chains, Pad feed
 13   123fc41  whole sign-off      +32.1      0       +8.6       0         0     10,440     SIGNOFF PASS
+14   95fbee4  release sign-off    +32.1      0       +8.6       0         0     10,440     release 1.0, clean checkout
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -43,6 +44,7 @@ Records:
 * 11_tracker_rule.rst
 * 12_hold_and_drop.rst
 * 13_closure_signoff.rst
+* 14_release.rst
 
 runs/signoff.csv holds the main figures of run 13, written by the sign-off's
 ``--record``, against which later runs are held.

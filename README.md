@@ -11,12 +11,14 @@ quarter left to the NMS block.
 
 <img src="doc/images/rroi_layout.png" alt="Routed rroi block" width="360">
 
-**Status: signed off.** The closure sign-off of run 13 ended `SIGNOFF PASS`; the release run is recorded in [runs/](runs/).
+**Release 1.0, signed off.** Release 1.0 is commit 95fbee4. Rebuilt from a clean checkout with `make signoff`, it ended `SIGNOFF PASS` at the release bars, and the own checks passed (run 14).
 
 ## Targets and results
 
 The table gives each target of the requirements and the figure measured for
-it, with the run and commit that measured it (records in [runs/](runs/)).
+it, with the run and commit that measured it (records in [runs/](runs/)). The
+release run 14 (commit 95fbee4) rebuilt the block from a clean checkout and
+reproduced every figure of run 13.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -40,8 +42,9 @@ it, with the run and commit that measured it (records in [runs/](runs/)).
 
 ## Status
 
-The closure sign-off (run 13, commit 123fc41) passed every check that
-applies, and the own checks passed and refused their broken inputs.
+The closure sign-off (run 13, commit 123fc41) and the release sign-off
+(run 14, commit 95fbee4, clean checkout, `--release`) passed every check
+that applies, and the own checks passed and refused their broken inputs.
 signoff/pending is empty. What stays listed, without failing a check:
 
 - One drawn mutant survives: a clock gate's test pin stuck high. The
