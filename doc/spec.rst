@@ -837,11 +837,14 @@ the ``clk`` flip-flops. Each chain has at most 600 flip-flops, which limits the
 core domain to 18,600. The first synthesis gave about 13,850 core flip-flops,
 more than the 13,800 that 23 core chains would take, so the port count was
 raised from 24 to 32 before the RTL froze. Scan flip-flops are swapped in after the floorplan, and
-the chains are stitched by location after the first global placement. No chain
-ends on a synchronizer's first stage. The RTL ties ``scan_out`` low.
+the chains are stitched by location after the first global placement. Each
+chain visits the clock gates in order of their centres and all flip-flops of
+one gate before the next, because a scan link between two gated clocks needs
+a hold delay cell and a link under one gate does not (run 12). No chain ends
+on a synchronizer's first stage. The RTL ties ``scan_out`` low.
 
-In run 05 the netlist has 14,203 registers. Chain 0 holds the 165
-``ring_clk`` flip-flops, and chains 1 to 31 hold at most 453 each.
+In run 14 the netlist has 14,344 registers. Chain 0 holds the 165
+``ring_clk`` flip-flops, and chains 1 to 31 hold at most 458 each.
 
 9.6 Clock gating
 ----------------
