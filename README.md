@@ -35,7 +35,7 @@ reproduced every figure of run 13.
 | throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) | 11, 13, 123fc41 |
 | throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) | 11, 13, 123fc41 |
 | size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 13, 123fc41 |
-| hold cells | broken down by class | 3,454 (5.6% of cells), from 11,282 in run 08 | 12, 13 |
+| hold cells | broken down by class | 3,454 (5.6% of cells), from 11,282 in run 08 | 12, f8c1ef9; 13, 123fc41 |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 13, 123fc41 |
 | RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 13, 123fc41 |
 | power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 13, 123fc41 |
