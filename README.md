@@ -32,8 +32,8 @@ reproduced every figure of run 13.
 | edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | 13, 123fc41 |
 | static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 13, 123fc41 |
 | latency, grant to bin | at most 14 cycles | 9 cycles | 13, 123fc41 |
-| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) | 11, 13, 123fc41 |
-| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) | 11, 13, 123fc41 |
+| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) | 11, 7c843cb; 13, 123fc41 |
+| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) | 11, 7c843cb; 13, 123fc41 |
 | size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 13, 123fc41 |
 | hold cells | broken down by class | 3,454 (5.6% of cells), from 11,282 in run 08 | 12, f8c1ef9; 13, 123fc41 |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 13, 123fc41 |
