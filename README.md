@@ -45,7 +45,8 @@ reproduced every figure of run 13.
 The closure sign-off (run 13, commit 123fc41) and the release sign-off
 (run 14, commit 95fbee4, clean checkout, `--release`) passed every check
 that applies, and the own checks passed and refused their broken inputs.
-signoff/pending is empty. What stays listed, without failing a check:
+signoff/pending is empty: no target is open. What stays listed, without
+failing a check:
 
 - One drawn mutant survives: a clock gate's test pin stuck high. The
   register behind it then loads in cycles where its content is never
