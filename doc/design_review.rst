@@ -184,8 +184,9 @@ section 13. The status of each cover is given by the latest runs in runs/.
 2. Weaknesses found later
 =========================
 
-The weaknesses below were found by the model, the runs or the mutant draws
-after the plan was fixed. Their status is given beside each.
+The weaknesses below were found after the plan was fixed, by the model, the
+runs, the mutant draws or a later reading of the design. Their status is
+given beside each.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,15 @@ after the plan was fixed. Their status is given beside each.
        earlier tracker, so it could not tell the rules apart.
      - Closed. The case now sends the late ROI at a fixed point of the
        running batch and checks the pass order and each window's fetches.
+   * - W5
+     - A beat with no burst outstanding corrupts a ready slot in release 1.0.
+       Steered by its ID alone, it is counted and written into that slot's
+       bank rows, and its 64th beat marks the slot received. The tile's
+       pixels change with no error shown, and the extra count shifts the
+       next burst on that ID.
+     - Fixed in release 1.1 by the read-channel drop (section 3.2). Release
+       1.0 keeps it, and its users must rely on the interface's rule that the
+       slave returns no such beat (Interface Specification, section 3).
 
 3. Later review
 ===============
@@ -370,3 +380,61 @@ The findings and their outcomes are listed below.
      - Two origins can share one clamped key.
      - Fixed in the rule: windows are compared by signed origin, and keys
        only order them.
+
+5. Release 1.1 review
+=====================
+
+The read-channel change of release 1.1 (sections 1.4 and 3.2) was reviewed
+against the requirements, the plan with the change, and the released
+specification, interface and fetch RTL, by working cases through it. The
+review found that no legal beat is dropped when a burst counts as outstanding
+while its slot is busy and not yet received, that this needs no new flip-flop
+and keeps every cycle count, and that errored beats and ``axi_rlast``
+mismatches are handled as before. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Finding
+     - Fix
+     - Cover
+   * - E1
+     - Without the rule that the NoC port is reset with the core, a core
+       reset alone reopens R4. A commit pending across the reset is served
+       about 10 cycles after ``rst_n`` rises, the ROI port opens about 30
+       cycles later, and the first miss takes slot 0 with ID 0. The 64 stale
+       beats of an ID 0 burst whose address was taken at the first edge of
+       the reset then arrive while ID 0 is outstanding again. Slot 0 becomes
+       ready with the old tile and no error, and the new burst's beats are
+       dropped.
+     - The NoC port is still reset with ``rst_n`` or drained before it rises
+       (Interface Specification, section 3). The drop protects only IDs with
+       no burst outstanding, and the integration notes state both.
+     - ``test=reset_core`` as in release 1.0, and the memory-reset rule of
+       the Murphi model ``slot_messages`` (section 5.5)
+   * - E2
+     - The routed database has no free site, because the fill stage fills
+       every empty site with filler and decap cells. A new gate first needs
+       fill removed, which fails the frozen placement check on the removed
+       cells. The detailed router also touches nets next to the edited ones,
+       so a bound of re-routed nets equal to the edited nets fails.
+     - The ECO removes fill where the new gates go and fills again. The
+       frozen table excepts the filler and decap cells with that reason, and
+       the bound on re-routed nets is set from a trial run.
+     - The frozen check of the ECO's sign-off
+   * - E3
+     - The new ID value fails four checks of the release 1.0 testbench, which
+       expect 0x524F4901 in the ID read, after a write, after a ring reset and
+       after both resets.
+     - The testbench patch of release 1.1 expects 0x524F4902 in those checks
+       (section 13), and the plan no longer says that every test is
+       unchanged.
+     - The ECO's testbench runs
+   * - E4
+     - Stale beats after a new map's commit set STATUS bit 2 when they are
+       dropped.
+     - None beyond E1. Such beats arrive only where the NoC port is neither
+       reset nor drained, which E1 rules out.
+     - As E1

@@ -111,11 +111,37 @@ and STATUS bit 2 is set (Specification, section 5.4). The burst is still taken
 to its last beat. The block counts the beats of each ID itself and ends a
 burst after beat 63. A burst whose ``axi_rlast`` disagrees with that count
 (high before beat 63 or low on beat 63) is taken as errored in the same way.
-The slave must not return a beat for an ID that has no burst outstanding.
+
+A burst is outstanding on its ID until its 64th beat has been taken. It
+becomes outstanding inside the block a few cycles before ``axi_arvalid`` rises
+for it, from the cycle after the fetch unit accepts the request (Specification,
+section 3.2), so every beat that follows the address handshake is in time. A
+beat taken on an ID with no burst outstanding is dropped. It changes no tile
+and no bin, and it sets STATUS bit 2. ``axi_rready`` follows the same rule for
+it as for any other beat, so such a beat never stalls the channel. A beat
+after beat 63 of a burst, such as the extra beat of a burst whose
+``axi_rlast`` was low on beat 63, is dropped in the same way, and the next
+burst on that ID is counted from its first beat. Release 1.0 counted such
+beats into the slot of their ID instead. A ready tile could then change with
+no error shown, and the extra count shifted the next burst on that ID.
+
+The slave must still return no beat for an ID that has no burst outstanding.
+The drop keeps the resident tiles safe from such a beat, but it is not part
+of normal operation. Because a burst is outstanding before its address is
+seen at the port, a test of the drop must send its beat while no fetch on
+that ID can be pending.
 
 ``rst_n`` is the reset of this interface. The slave and the interconnect port
-must be reset with it, so that no beat of a burst requested before the reset
-arrives after it.
+must be reset with it, or drained before ``rst_n`` rises, so that no beat of a
+burst requested before the reset arrives after it. The drop does not cover
+that case. A commit pending across a core reset is served about 10 cycles
+after ``rst_n`` rises, the ROI port opens about 30 cycles later, and the first
+tile miss fetches into slot 0 on ID 0 again. The 64 beats of an ID 0 burst
+lost with the core state (for example one whose address was taken at the
+first edges of the reset, section 7) would then arrive while ID 0 is
+outstanding once more. They would fill slot 0, which becomes ready with the
+old tile and sets no error flag, and the beats of the new burst would be
+dropped.
 
 4. Pooled bin stream
 ====================
@@ -202,13 +228,16 @@ Addr   Name          Access  Bits                                        Reset
                              read [0] commit pending
 0x05   ``STATUS``    R       [0] commit pending, [1] map applied,        [0] 0 after ``ring_rst_n``,
                              [2] read error seen (sticky)                [1] and [2] 0 after ``rst_n``
-0x06   ``ID``        R       0x524F4901                                  constant
+0x06   ``ID``        R       0x524F4902 (0x524F4901 in release 1.0)      constant
 =====  ============  ======  ==========================================  ==================================
 
 Registers 0x00 to 0x03 are the held configuration. Neither reset changes them,
 so all four must be written after power-up. STATUS bits 1 and 2 are core flags
 seen through two-flop synchronizers, and a read shows them two to three ring
-cycles late. Bit 2 is cleared by an applied commit and by ``rst_n``.
+cycles late. Bit 2 is set by an error response, by a burst whose ``axi_rlast``
+disagrees with the beat count and by a dropped beat (section 3). It is
+cleared by an applied commit and by ``rst_n``. The low byte of ``ID`` is the
+revision, 0x01 for release 1.0 and 0x02 for release 1.1.
 
 6.2 Commit
 ----------
@@ -257,7 +286,11 @@ Event                                            Ports
 
 A core reset alone leaves the ring working and its registers unchanged, and a
 pending commit is served when the core is out of reset. After the reset no map
-is applied, and the ring master commits again when STATUS bit 1 reads 0. A ring
+is applied, and the ring master commits again when STATUS bit 1 reads 0. No
+beat of an earlier burst may arrive after the reset (section 3). If one does,
+it is dropped when its ID has no burst outstanding, which sets STATUS bit 2,
+and it is taken as a beat of the new burst when its ID has been requested
+again. A ring
 reset alone leaves ROI, AXI4 and stream traffic running with the applied map.
 
 8. Latency and throughput
@@ -307,6 +340,12 @@ Read data of different IDs                 free order, each beat steered by ``ax
 Two read-address requests                  one at a time on the address channel, in the tracker's fetch order,
                                            up to eight outstanding, one for each ID
 ``axi_rlast`` against the beat count       the count wins, and a disagreeing burst is errored (section 3)
+Beat on an ID with no burst outstanding    taken and dropped, STATUS bit 2 set, no tile or bin changed
+                                           (section 3). Release 1.0 counted it into the slot of its ID
+Beat after beat 63 of a burst, same ID     dropped in the same way, and the next burst on the ID is counted
+                                           from its first beat
+Stale beat after ``rst_n``, ID reused      taken as a beat of the new burst, which the reset rule of
+                                           section 3 excludes
 Two bins completing                        in index order, at most one a cycle
 Bins of different passes                   all bins of one pass leave before the next pass's
 Commit against ROI traffic                 intake stops, accepted ROIs and fetches finish, then the map is

@@ -86,6 +86,34 @@ Throughput, sustained workload         at least 1.6 samples per cycle
 The SRAM's Liberty view has a typical corner only. Its timing therefore carries
 a 10% derate, and any timing or power figure that rests on it is an estimate.
 
+1.4 Releases
+------------
+
+Release 1.0 (commit 95fbee4) is signed off and frozen. Release 1.1 changes the
+handling of read beats that belong to no outstanding burst and the value of the
+ID register, and nothing else. It is built as an ECO on the routed database of
+release 1.0. Beats of outstanding bursts are handled as in release 1.0 and no
+flip-flop is added, so the scan chains, the clock tree, the grant loop and
+the cycle counts stay as they were. This specification describes release 1.1.
+The differences from release 1.0 are listed below.
+
+=======================================  =========================================  ==========================
+Case                                     Release 1.0                                Release 1.1
+=======================================  =========================================  ==========================
+Beat on an ID with no burst outstanding  counted and written into the slot's bank   dropped, STATUS bit 2 set
+                                         rows, and its 64th beat marks the slot     (section 3.2)
+                                         received. A ready tile changes with no
+                                         error shown.
+Beat after the 64th beat of a burst      counted as the first beat of the next      dropped, STATUS bit 2 set
+                                         burst on that ID, which shifts that        (section 3.2)
+                                         burst's count
+``ID`` register (ring address 0x06)      0x524F4901                                 0x524F4902
+=======================================  =========================================  ==========================
+
+The low byte of the ID register is the revision, so that software can tell the
+two releases apart. The register map is given in the Interface Specification,
+section 6.1.
+
 2. Number formats and arithmetic
 ================================
 
@@ -230,6 +258,37 @@ or TY >= TH is not fetched, because only masked pixels or outside samples
 could fall in it. An edge tile is fetched whole, and its padding pixels are
 masked (section 2.5).
 
+Beats are steered by ``axi_rid`` alone and counted for each ID. A burst is
+outstanding on its ID from the cycle after the edge at which the fetch unit
+accepts the tracker's request for that slot, until its 64th beat has been
+taken. No legal beat can come earlier, because the burst's address handshake
+follows that edge and its first beat follows the address handshake. Beats of
+an outstanding burst are counted, written (section 3.4) and checked (section
+5.4) as in release 1.0. The 64th beat ends the burst whatever its
+``axi_rlast``.
+
+A beat taken on an ID with no burst outstanding is dropped. It is not counted,
+it is written to no bank, and it marks no slot received or failed. It sets the
+sticky read-error bit (STATUS bit 2), which an applied commit and ``rst_n``
+clear (section 9.2). The ``axi_rready`` rule of section 3.4 does not change,
+so the read channel never stalls for such a beat. A beat that follows the 64th
+beat of a burst on the same ID is dropped in the same way, for example the
+extra beat of a burst whose ``axi_rlast`` was low on its 64th beat. That burst
+is still failed (section 5.4), and the next burst on the ID is counted from its
+first beat.
+
+The fetch unit takes the outstanding state from the slot state that it already
+keeps, so no flip-flop is added. A slot is busy from the accepting edge until
+its fill is done, and received once its 64th beat has been counted, one edge
+after that beat is taken. A beat is kept when its slot is busy and not
+received, and the slot's 64th beat is not in the read slice in that cycle. A
+beat taken in the cycle after the 64th is therefore already dropped.
+
+The drop covers only IDs with no burst outstanding. A stale beat of an earlier
+burst on an ID that has been requested again is taken as a beat of the new
+burst, so the memory side must still be reset with ``rst_n`` or drained before
+it rises (Interface Specification, section 3).
+
 3.3 Bank map
 ------------
 
@@ -259,7 +318,7 @@ case. The grant loop handles the remaining conflicts (section 4).
 3.4 Fill writes
 ---------------
 
-A beat of row ly writes its four pixels m = 0 to 3 into the banks
+A kept beat of row ly writes its four pixels m = 0 to 3 into the banks
 ``{m[1] ^ ly[1], ly[0], m[0]}``, at word ``{slot, ly[3:1], k[1:0]}``. These are
 four different banks, all with bank[1] = ly[0]. Each bank has a fill
 buffer of at least two entries. ``axi_rready`` is high only while each bank's
@@ -437,8 +496,12 @@ A read response other than OKAY on any beat of a burst marks the slot ready
 with its error bit set, once the last beat has been written. All pixels of
 that slot read as zero, the error flag is set on each bin that used one of its
 unmasked pixels (section 2.7), and the sticky error bit of the status register
-is set. The slot keeps its tag and is used like any ready slot until it is
-replaced or invalidated.
+is set. A burst whose ``axi_rlast`` is high before its 64th beat or low on it
+is failed in the same way. The slot keeps its tag and is used like any ready
+slot until it is replaced or invalidated.
+
+A dropped beat (section 3.2) sets the sticky error bit as well, but it marks no
+slot and sets no bin's error flag.
 
 5.5 Model check
 ---------------
@@ -535,7 +598,9 @@ output stall, commits and resets, the queue and the spare-slot conditions,
 which ``slot_messages`` covers. In it the later window is any tile that
 neither pass pins. Error responses are left out of both, because an error
 only sets a flag that a ready slot carries and changes no transition. Their
-path to the bins is covered by ``test=errors``.
+path to the bins is covered by ``test=errors``. Both models treat a beat on an
+ID with no burst outstanding as an error, as the interface forbids it, so the
+drop of section 3.2 is covered by the testbench alone.
 
 6. Queue order
 ==============
@@ -805,8 +870,10 @@ Reset             Minimum low time            Effect
 ``rst_n``         8 ``clk`` cycles and 6      clears the core: queue, passes, slots (all free), fetch state,
                   ``ring_clk`` cycles, which  fill buffers, output FIFO, map applied, sticky error and the
                   is 64 ``clk`` cycles in     commit acknowledge. Bins in the FIFO are lost. It is also the
-                  the func mode               reset of the AXI4 interface. The ring keeps its registers, and a
-                                              pending commit is served once the core is out of reset.
+                  the func mode               reset of the AXI4 interface, and the memory side must be reset
+                                              with it or drained before it rises. The ring keeps its
+                                              registers, and a pending commit is served once the core is out
+                                              of reset.
 ``ring_rst_n``    4 ``ring_clk`` cycles       clears the station and the ring side of the commit handshake.
                                               The held registers are unchanged. The core keeps its
                                               configuration and its traffic. A commit that the core has not
@@ -1050,9 +1117,13 @@ Run                               Covers
                                   that retire while fills run, free slots taken before any is replaced,
                                   reads of a tile within cycles of its last fill write, the
                                   least recently used victim
-``test=errors``                   error responses, per-bin error flag, zero pixels, sticky status
-``test=ring``                     register access, hop addressing, read responses, writes during a commit,
-                                  one ROI on two maps at one base, commit while ROIs are queued
+``test=errors``                   error responses, per-bin error flag, zero pixels, sticky status, and
+                                  from release 1.1 a stray beat and a stray burst of 64 beats on the ID
+                                  of a ready tile with no burst outstanding, and a 65th beat after a
+                                  burst whose ``axi_rlast`` was low on beat 63, then a clean burst
+``test=ring``                     register access, hop addressing, read responses, ID value, writes
+                                  during a commit, one ROI on two maps at one base, commit while ROIs
+                                  are queued
 ``test=reset_core``               ``rst_n`` alone in mid-traffic at the minimum length, access right after,
                                   core reset during a fill
 ``test=reset_ring,reset_both``    ``ring_rst_n`` alone in mid-traffic and in each cycle of the handshake,
@@ -1061,6 +1132,16 @@ Run                               Covers
                                   starvation bound with and without arrivals, a late ROI of the
                                   running window after the next batch is committed
 ================================  ==========================================================================
+
+The cases of release 1.1 are added by its testbench, which make applies from
+eco/tb.patch to a copy of the frozen tree, and the run list is unchanged. That
+testbench expects the ID 0x524F4902 wherever the ID register is read: alone
+and after a write in ``test=ring``, and right after the ring reset and after
+both resets in ``test=reset_ring,reset_both``. In the stray-beat cases the
+ROIs that later read the slot must give exact bins with no error flag, and
+STATUS bit 2 must read 1. In the 65th-beat case the bins that read the failed
+tile carry the error flag, and those that read the tile of the clean burst
+must be exact with no error flag.
 
 ``make model`` runs the Murphi models ``slot_messages`` and ``grant_pipeline``
 (section 5.5) outside CI, and each counterexample becomes a testbench case.
