@@ -3,6 +3,7 @@
 # ============================================================================
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/tools.mk
 include tools/checks.mk
 
@@ -30,9 +31,13 @@ gds: $(FINAL_GDS)
 
 picture: picture-run
 
-views: $(VIEWS)
+views: $(VIEWS) $(ECO_VIEWS)
 
 layout: final gds views
+
+# Release 1.1: the ECO on the routed release 1.0 layout, its reports and GDS
+# (flow/eco.mk).
+eco: eco-layout eco-reports eco-gds eco-views
 
 # ---------------------------------------------------------------- checks
 check-floorplan: check-floorplan-run
@@ -48,13 +53,16 @@ ci:
 	bash scripts/ci.sh
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of the level, from the layout onward, then the checks
-# that the sign-off command does not make.
-.PHONY: signoff model
+# The whole sign-off of release 1.0 and of release 1.1, from the layout
+# onward, each followed by the checks that the sign-off command does not
+# make.
+.PHONY: signoff model eco
 SIGNOFF_FLAGS ?=
-signoff: layout
+signoff: layout eco
 	signoff run signoff/rroi.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	signoff run signoff/rroi_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-own-checks
 
 # Reference model checks and the Murphi slot-protocol models, outside CI.
 model:

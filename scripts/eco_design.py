@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_design.py : design description of the patched copy
+# ============================================================================
+"""Rewrites the design description in the patched copy so that its RTL and
+bench files are the copy's. Every other entry (data, clocks, resets, bench
+runs, specification) stays as release 1.0 has it, or as the patches set it."""
+
+import json
+import pathlib
+import sys
+
+if len(sys.argv) != 2:
+    sys.exit("usage: eco_design.py COPY_DIR")
+copy = pathlib.Path(sys.argv[1])
+description = copy / "design.json"
+design = json.loads(description.read_text())
+
+
+def moved(path):
+    target = copy / path
+    if not target.is_file():
+        sys.exit(f"FAIL eco design: {target} is missing from the patched copy")
+    return str(target)
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+# A file that the patches add joins the list.
+for path in sorted(copy.glob("rtl/*.v")):
+    if str(path) not in design["files"]:
+        design["files"].append(str(path))
+
+description.write_text(json.dumps(design, indent=2) + "\n")
+print(f"eco design: {len(design['files'])} RTL and {len(design['bench']['files'])} bench files in {copy}")
