@@ -52,6 +52,7 @@ check-scan-bad: $(KIT_MODELS)
 # the synthesized netlist. The RTL's if statements take an unknown condition
 # as false, which can hide an unknown that the gates keep.
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_RTL     ?= $(RTL_FILES)
 XPROP_DIR      = $(CHECK_DIR)/xprop
 
 # run, directory, design files, [expected failure]
@@ -63,7 +64,7 @@ define xprop_run
 endef
 
 check-xprop: $(KIT_MODELS)
-	$(call xprop_run,xprop-rtl,$(XPROP_DIR)/rtl,$(RTL_FILES))
+	$(call xprop_run,xprop-rtl,$(XPROP_DIR)/rtl,$(XPROP_RTL))
 	$(if $(XPROP_NETLIST),$(call xprop_run,xprop-netlist,$(XPROP_DIR)/netlist,$(XPROP_NETLIST)))
 
 # The reset of bin_tvalid taken out of a copy of the RTL.

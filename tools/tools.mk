@@ -24,8 +24,11 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(SDC_FILES))
 
 # ---------------------------------------------------------------- layout
 # laypnr runs each layout stage of flow/ as an OpenROAD script.
-LAYOUT_RUN = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+# layout_run takes the stage folder, so that release 1.1's stages run the
+# same way in their own.
+layout_run = LAYOUT_DIR=$(1) LAYOUT_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
              SYNTH_NETLIST=$(SYNTH_NETLIST) laypnr -exit
+LAYOUT_RUN = $(call layout_run,$(LAYOUT_DIR))
 
 # ---------------------------------------------------------------- equivalence
 # eqcheck proves the placed netlist equal to the RTL in capture mode:
@@ -61,3 +64,62 @@ equivalence-run: $(EQ_DIR)/job.yaml $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/rroi.v
 
 # ---------------------------------------------------------------- hand-off views
 include tools/views.mk
+
+# ---------------------------------------------------------------- release 1.1
+# The patched copy is synthesized as release 1.0 is, to give the reference
+# netlist of the change (flow/eco.mk).
+$(ECO_SYNTH_NETLIST): $(call stamps,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES))
+	@mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=rroi SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/rroi_func.sdc \
+	SYNTH_OUT=$(ECO_SYNTH_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) RAM_LIB=$(RAM_LIB) \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	gatesyn tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
+# eqcheck proves the ECO's routed netlist equal to the patched RTL in two
+# steps: the reference netlist of the patched copy against its RTL, guided
+# by that synthesis run's stages as release 1.0's job is, and the routed
+# netlist against the reference netlist. The routed netlist's structure is
+# release 1.0's, which the patched copy's stages do not describe, and a
+# direct job found no relation between the registers within its budget.
+ECO_EQ_DIR = $(ECO_DIR)/eqcheck
+
+$(ECO_EQ_DIR)/in/ref.v: $(call stamps,$(ECO_RTL_FILES))
+	@mkdir -p $(ECO_EQ_DIR)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(ECO_EQ_DIR)/in/ref.findings -o $@ $(ECO_RTL_FILES) > $(ECO_EQ_DIR)/ref.log 2>&1
+
+$(ECO_EQ_DIR)/in/synth.v: $(call stamps,$(ECO_SYNTH_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(ECO_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(ECO_SYNTH_NETLIST) $@
+
+$(ECO_EQ_DIR)/in/rroi.v: $(call stamps,$(ECO_FINAL_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(ECO_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(ECO_FINAL_NETLIST) $@
+
+$(ECO_EQ_DIR)/reference.yaml: $(call stamps,tools/eqcheck.yaml $(ECO_SYNTH_NETLIST))
+	@mkdir -p $(ECO_EQ_DIR)/in
+	rm -rf $(ECO_EQ_DIR)/in/stages && cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|in/rroi.v|in/synth.v|; s|'report\.json'|'report_reference.json'|" tools/eqcheck.yaml > $@
+
+$(ECO_EQ_DIR)/edit.yaml: $(call stamps,tools/eqcheck_eco.yaml)
+	@mkdir -p $(ECO_EQ_DIR)/in
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck_eco.yaml > $@
+
+eco-equivalence: $(ECO_EQ_DIR)/reference.yaml $(ECO_EQ_DIR)/edit.yaml $(ECO_EQ_DIR)/in/ref.v \
+                 $(ECO_EQ_DIR)/in/synth.v $(ECO_EQ_DIR)/in/rroi.v
+	@cd $(realpath $(ECO_EQ_DIR)) && status=0; \
+	for job in reference edit; do \
+	    eqcheck --config $$job.yaml > $$job.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.log | cut -c1-160)"; \
+	done; exit $$status
+
+# Release 1.0's routed netlist in place of the ECO's must fail the second
+# step: it lacks the change.
+eco-equivalence-bad: $(ECO_EQ_DIR)/edit.yaml $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/synth.v
+	@mkdir -p $(ECO_EQ_DIR)_bad/in
+	cp $(ECO_EQ_DIR)/in/synth.v $(ECO_EQ_DIR)/in/ref.v.boxes $(ECO_EQ_DIR)_bad/in/
+	tclsh tools/drop_output.tcl scan_out $(FINAL_NETLIST) $(ECO_EQ_DIR)_bad/in/rroi.v
+	cp $(ECO_EQ_DIR)/edit.yaml $(ECO_EQ_DIR)_bad/edit.yaml
+	@cd "$$(realpath $(ECO_EQ_DIR)_bad)" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    eco-equivalence-release-1.0 ../eqcheck_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config edit.yaml
