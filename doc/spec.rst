@@ -267,10 +267,12 @@ an outstanding burst are counted, written (section 3.4) and checked (section
 5.4) as in release 1.0. The 64th beat ends the burst whatever its
 ``axi_rlast``.
 
-A beat taken on an ID with no burst outstanding is dropped. It is not counted,
-it is written to no bank, and it marks no slot received or failed. It sets the
-sticky read-error bit (STATUS bit 2), which an applied commit and ``rst_n``
-clear (section 9.2). The ``axi_rready`` rule of section 3.4 does not change,
+A beat taken on an ID with no burst outstanding is dropped, whatever its
+``axi_rresp`` and ``axi_rlast``. It is not counted, it is written to no bank,
+and it marks no slot received or failed. It sets the sticky read-error bit
+(STATUS bit 2), which an applied commit and ``rst_n`` clear (section 9.2). Where
+the flag of a dropped beat and the apply of a commit fall in one cycle, the
+flag wins and the bit stays set, as for an error response. The ``axi_rready`` rule of section 3.4 does not change,
 so the read channel never stalls for such a beat. A beat that follows the 64th
 beat of a burst on the same ID is dropped in the same way, for example the
 extra beat of a burst whose ``axi_rlast`` was low on its 64th beat. That burst
