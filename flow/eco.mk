@@ -142,3 +142,16 @@ eco-own-checks:
 eco-own-checks-bad:
 	@$(MAKE) --no-print-directory own-checks-bad $(ECO_CHECK_VARS)
 	$(call summary,check-eco-pins-bad eco-equivalence-bad,release 1.1 bad-input demonstrations)
+
+# ---------------------------------------------------------------- pictures
+# The new gates beside the fetch unit's beat slice and beside the ring's
+# read multiplexer, drawn from the ECO's DEF for the README.
+ECO_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_DEF)
+	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def=$(ECO_FINAL_DEF) -rd lefs="$(ECO_PICTURE_LEFS)" \
+	    -rd out=doc/images/rroi_eco_fetch.png -rd area="60 12 100 42"
+	$(KLAYOUT) -zz -r scripts/eco_picture.py -rd def=$(ECO_FINAL_DEF) -rd lefs="$(ECO_PICTURE_LEFS)" \
+	    -rd out=doc/images/rroi_eco_ring.png -rd area="0 64 16 76"
