@@ -33,6 +33,11 @@ step() {
 step model      python3 model/check_model.py
 step function   signoff run signoff/rroi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# ---------------------------------------------------------------- release 1.1
+# The bench of the patched copy on the patched RTL.
+step eco_source     make eco-source
+step eco_function   signoff run signoff/rroi_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+
 # ---------------------------------------------------------------- implementation
 step place          make place
 step equivalence    make equivalence
