@@ -59,9 +59,9 @@ ci:
 .PHONY: signoff model eco
 SIGNOFF_FLAGS ?=
 signoff: layout eco
-	signoff run signoff/rroi.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-	signoff run signoff/rroi_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/rroi.toml -j 8 --out build/signoff/rroi $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks SIGNOFF_REPORTS=build/signoff/rroi/report.json
+	signoff run signoff/rroi_eco.toml -j 8 --out build/signoff/rroi-eco $(SIGNOFF_FLAGS)
 	$(MAKE) eco-own-checks
 
 # Reference model checks and the Murphi slot-protocol models, outside CI.

@@ -133,7 +133,7 @@ check-eco-pins-bad:
 # the ECO leaves as they are.
 ECO_CHECK_VARS = CHECK_DIR=build/checks/eco ROUTED=$(ECO_FINAL_DIR)/rroi SCAN_ORDER=$(LAYOUT_DIR)/scan_chains.txt \
                  XPROP_NETLIST=$(ECO_SYNTH_NETLIST) XPROP_RTL="$(ECO_RTL_FILES)" VIEWS_DIR=$(ECO_VIEWS_DIR) \
-                 VIEW_CHECK_DIR=build/checks/eco/views SIGNOFF_REPORTS="$(wildcard build/signoff/rroi-eco*/report.json)"
+                 VIEW_CHECK_DIR=build/checks/eco/views SIGNOFF_REPORTS=build/signoff/rroi-eco/report.json
 
 eco-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
