@@ -128,6 +128,21 @@ check-eco-pins-bad:
 	@$(RUN_CHECK) --expect-fail '^PINS FAIL: axi_rid\[0\]' eco-pins-moved $(CHECK_DIR)/eco_pins_bad/pins.log 60 '^PINS PASS' \
 	    python3 scripts/compare_lef_pins.py $(VIEWS_DIR)/rroi.lef $(CHECK_DIR)/eco_pins_bad/rroi.lef
 
+# The patched bench on the release 1.0 RTL, where a beat with no burst
+# outstanding corrupts a ready slot: the stray-beat case of test=errors must
+# fail on a bin's data, not only on the ID register's new revision.
+ECO_OLD_SRC = $(ECO_DIR)/src_release10
+.PHONY: eco-bench-release10
+eco-bench-release10:
+	rm -rf $(ECO_OLD_SRC)
+	mkdir -p $(ECO_OLD_SRC)
+	cp -r rtl tb design.json $(ECO_OLD_SRC)/
+	patch -p1 -s -d $(ECO_OLD_SRC) < eco/tb.patch
+	python3 scripts/eco_design.py $(ECO_OLD_SRC)
+	@$(RUN_CHECK) --expect-fail 'fail run/test=errors: BENCH FAIL .*tag .*expected data' eco-bench-release10 \
+	    $(CHECK_DIR)/eco_bench_release10/signoff.log 1200 '^SIGNOFF PASS' \
+	    signoff run signoff/rroi_eco.toml -D src=$(ECO_OLD_SRC) --only design,bench -j 4 --out build/signoff/eco-bench-release10
+
 # The own checks of release 1.0, pointed at the ECO's layout, netlists,
 # RTL, views and sign-off report. The scan chains are release 1.0's, which
 # the ECO leaves as they are.
@@ -141,7 +156,7 @@ eco-own-checks:
 
 eco-own-checks-bad:
 	@$(MAKE) --no-print-directory own-checks-bad $(ECO_CHECK_VARS)
-	$(call summary,check-eco-pins-bad eco-equivalence-bad,release 1.1 bad-input demonstrations)
+	$(call summary,check-eco-pins-bad eco-equivalence-bad eco-bench-release10,release 1.1 bad-input demonstrations)
 
 # ---------------------------------------------------------------- pictures
 # The new gates beside the fetch unit's beat slice and beside the ring's

@@ -9,8 +9,13 @@
 
 include  = "signoff/rroi.limits.toml"
 name     = "rroi-eco"
-design   = "build/eco/src/design.json"
+design   = "$src/design.json"
 patience = 3
+
+# The patched copy; make eco-bench-release10 points it at a copy that holds
+# only the bench patch.
+[vars]
+src = "build/eco/src"
 
 # ---------------------------------------------------------------- files
 # The reference netlist is the patched RTL's, synthesized as release 1.0's.
