@@ -147,7 +147,7 @@ eco-bench-release10:
 # RTL, views and sign-off report. The scan chains are release 1.0's, which
 # the ECO leaves as they are.
 ECO_CHECK_VARS = CHECK_DIR=build/checks/eco ROUTED=$(ECO_FINAL_DIR)/rroi SCAN_ORDER=$(LAYOUT_DIR)/scan_chains.txt \
-                 XPROP_NETLIST=$(ECO_SYNTH_NETLIST) XPROP_RTL="$(ECO_RTL_FILES)" VIEWS_DIR=$(ECO_VIEWS_DIR) \
+                 XPROP_NETLIST=$(ECO_SYNTH_NETLIST) XPROP_RTL="$(ECO_RTL_FILES)" XPROP_BAD_SRC=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO_VIEWS_DIR) \
                  VIEW_CHECK_DIR=build/checks/eco/views SIGNOFF_REPORTS=build/signoff/rroi-eco/report.json
 
 eco-own-checks:
