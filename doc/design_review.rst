@@ -421,9 +421,12 @@ mismatches are handled as before. Its findings are listed below.
        cells. The detailed router also touches nets next to the edited ones,
        so a bound of re-routed nets equal to the edited nets fails.
      - The ECO removes fill where the new gates go and fills again. The
-       frozen table excepts the filler and decap cells with that reason, and
-       the bound on re-routed nets is set from a trial run.
-     - The frozen check of the ECO's sign-off
+       sign-off's frozen check leaves filler and decap cells out, and a name
+       in the frozen table that matches no change fails it, so the fill is
+       not listed there. The table excepts the 7 release 1.0 gates that the
+       edit removes, with their reason, and the bound on re-routed nets is
+       set from a trial run (102).
+     - The frozen check of the ECO's sign-off (run 15)
    * - E3
      - The new ID value fails four checks of the release 1.0 testbench, which
        expect 0x524F4901 in the ID read, after a write, after a ring reset and

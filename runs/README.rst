@@ -27,6 +27,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 12   f8c1ef9  trial layouts       +34.2      0       +7.8       0         -     -          gate-ordered chains, Pad feed
 13   123fc41  whole sign-off      +32.1      0       +8.6       0         0     10,440     SIGNOFF PASS
 14   95fbee4  release sign-off    +32.1      0       +8.6       0         0     10,440     release 1.0, clean checkout
+15   35ac23e  ECO sign-off        +28.4      0       +8.6       0         0     10,442     release 1.1 ECO, SIGNOFF PASS
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -45,6 +46,8 @@ Records:
 * 12_hold_and_drop.rst
 * 13_closure_signoff.rst
 * 14_release.rst
+* 15_eco.rst
 
-runs/signoff.csv holds the main figures of run 13, written by the sign-off's
-``--record``, against which later runs are held.
+runs/signoff.csv holds the main figures of run 13 (rows rroi) and of run 15
+(rows rroi-eco), written by the sign-off's ``--record``, against which later
+runs are held.

@@ -17,3 +17,21 @@ rroi,setup_slack_ns,0.032065
 rroi,synth_cells,52005
 rroi,timed_endpoints,59348
 rroi,wire_length_um,490827
+rroi-eco,bench_bin_latency_cycles,9
+rroi-eco,bench_cycles,31370
+rroi-eco,bench_reach_cycles,37539
+rroi-eco,bench_reach_samples_per_cycle,0.501
+rroi-eco,bench_samples_per_cycle,1.637
+rroi-eco,cell_area_um2,10442.3
+rroi-eco,core_area_um2,43300.4
+rroi-eco,die_area_um2,44217.1
+rroi-eco,excepted_endpoints,252
+rroi-eco,exceptions,7
+rroi-eco,hold_slack_ns,0.008555
+rroi-eco,max_delays_ns,1
+rroi-eco,period_ns,1.0666
+rroi-eco,power_mw,63.4531
+rroi-eco,setup_slack_ns,0.028354
+rroi-eco,synth_cells,51603
+rroi-eco,timed_endpoints,59348
+rroi-eco,wire_length_um,491362

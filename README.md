@@ -11,52 +11,87 @@ quarter left to the NMS block.
 
 <img src="doc/images/rroi_layout.png" alt="Routed rroi block" width="360">
 
-**Release 1.0, signed off.** Release 1.0 is commit 95fbee4. Rebuilt from a clean checkout with `make signoff`, it ended `SIGNOFF PASS` at the release bars, and the own checks passed (run 14).
+**Release 1.1, signed off.** Release 1.1 is a functional ECO on the routed
+database of release 1.0 (commit 95fbee4). A read beat whose ID has no burst
+outstanding is now taken and dropped, and sets STATUS bit 2, where release
+1.0 wrote it into the slot of its ID. The ID register reads 0x524F4902.
+Every other behaviour, cycle count and figure of the bench is release 1.0's.
+The ECO added 37 gates and removed 7, moved no cell, and re-routed 102 nets,
+and its whole sign-off ended `SIGNOFF PASS` (run 15, commit 35ac23e).
+Release 1.0 keeps its RTL, constraints, flow and sign-off, and `make signoff`
+rebuilds and signs off both.
+
+<img src="doc/images/rroi_eco_fetch.png" alt="ECO gates beside the fetch unit's beat slice" width="300">
+<img src="doc/images/rroi_eco_ring.png" alt="ECO gates beside the ring's read multiplexer" width="300">
+
+The pictures show the new gates (red) beside the fetch unit's beat slice and
+the ring's read multiplexer, with the fill put back (orange) and the
+re-routed wires (blue). `make eco-picture` draws them from the ECO's DEF.
 
 ## Targets and results
 
-The table gives each target of the requirements and the figure measured for
-it, with the run and commit that measured it (records in [runs/](runs/)). The
-release run 14 (commit 95fbee4) rebuilt the block from a clean checkout and
-reproduced every figure of run 13.
+The table gives each target of the requirements and the figures measured for
+it, with the run and commit that measured them (records in [runs/](runs/)).
+The release run 14 (commit 95fbee4) rebuilt release 1.0 from a clean
+checkout and reproduced every figure of run 13. The release 1.1 figures come
+from the ECO's sign-off, run 15 (commit 35ac23e).
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | 13, 123fc41 |
-| hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | 13, 123fc41 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | met; 63 crossings of listed schemes, each bounded to 1 ns | 13, 123fc41 |
-| scan shift mode | both clocks 100 MHz | +573 ps setup; 32 chains shifted by the own scan simulation | 13, 123fc41 |
-| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 7.0 ps of the mean | 13, 123fc41 |
-| SLVT share | at most 35% of cells | met (own Vt check) | 13, 123fc41 |
-| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2, goal at most 44,220), frozen at the RTL freeze; 46.6% start on the new netlist | 13, 123fc41 |
-| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | 13, 123fc41 |
-| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 13, 123fc41 |
-| latency, grant to bin | at most 14 cycles | 9 cycles | 13, 123fc41 |
-| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) | 11, 7c843cb; 13, 123fc41 |
-| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) | 11, 7c843cb; 13, 123fc41 |
-| size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 13, 123fc41 |
-| hold cells | broken down by class | 3,454 (5.6% of cells), from 11,282 in run 08 | 12, f8c1ef9; 13, 123fc41 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 13, 123fc41 |
-| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 13, 123fc41 |
-| power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 13, 123fc41 |
+| target | limit | release 1.0 | run, commit | release 1.1 (run 15, 35ac23e) |
+|---|---|---|---|---|
+| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | 13, 123fc41 | +28.4 ps, on the new path from `axi_rid[1]` |
+| hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | 13, 123fc41 | +8.6 ps (FF), +23.4 ps at SS |
+| ring clock `ring_clk` | 100 MHz, asynchronous | met; 63 crossings of listed schemes, each bounded to 1 ns | 13, 123fc41 | met; the same 63 crossings |
+| scan shift mode | both clocks 100 MHz | +573 ps setup; 32 chains shifted by the own scan simulation | 13, 123fc41 | +573 ps; 32 chains shifted |
+| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 7.0 ps of the mean | 13, 123fc41 | met; within 7.0 ps |
+| SLVT share | at most 35% of cells | met (own Vt check) | 13, 123fc41 | met (own Vt check) |
+| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2, goal at most 44,220), frozen at the RTL freeze; 46.6% start on the new netlist | 13, 123fc41 | unchanged (frozen check) |
+| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | 13, 123fc41 | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.0's |
+| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 13, 123fc41 | 1.60% VDD, 1.59% VSS |
+| latency, grant to bin | at most 14 cycles | 9 cycles | 13, 123fc41 | 9 cycles |
+| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) | 11, 7c843cb; 13, 123fc41 | 1.637 (31,370 cycles) |
+| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) | 11, 7c843cb; 13, 123fc41 | 0.501 |
+| size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 13, 123fc41 | 61,250 placed |
+| hold cells | broken down by class | 3,454 (5.6% of cells), from 11,282 in run 08 | 12, f8c1ef9; 13, 123fc41 | none added by the ECO |
+| ECO bounds | goals from the trial run | - | - | 37 cells added, 7 removed, 0 moved, 102 nets re-routed (at most 37, 7, 0, 102) |
+| frozen layout | ports, pins, pin order, outline, clock tree, placement | - | - | 0 changes beyond the 7 removed gates |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 13, 123fc41 | 0, LVS clean, 0 |
+| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 13, 123fc41 | 99.7%, 99.4%; mutants 96.7% (control 100%) |
+| power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 13, 123fc41 | 63.5 mW |
 
 ## Status
 
 The closure sign-off (run 13, commit 123fc41) and the release sign-off
-(run 14, commit 95fbee4, clean checkout, `--release`) passed every check
-that applies, and the own checks passed and refused their broken inputs.
-signoff/pending is empty: no target is open. What stays listed, without
-failing a check:
+(run 14, commit 95fbee4, clean checkout, `--release`) of release 1.0, and the
+ECO's sign-off of release 1.1 (run 15, commit 35ac23e), passed every check
+that applies. The own checks passed on both builds and refused their broken
+inputs. signoff/pending is empty: no target is open. What stays listed,
+without failing a check:
 
-- One drawn mutant survives: a clock gate's test pin stuck high. The
-  register behind it then loads in cycles where its content is never
-  selected, so only power changes, and the sign-off's bench may not look
-  inside the design.
+- One drawn mutant survives in both releases: a clock gate's test pin stuck
+  high. The register behind it then loads in cycles where its content is
+  never selected, so only power changes, and the sign-off's bench may not
+  look inside the design.
 - The sign-off takes at most 12 bench runs, so the ring-reset and
-  both-reset tests share one run.
+  both-reset tests share one run, and the cases of release 1.1 join
+  existing runs.
 - The kit's technology LEF has no OVERLAP layer, so the LEF view states the
   L by obstructions; a placer reserves the bounding rectangle, and the
   integration notes say how to place the NMS block in the notch.
+- The drop of release 1.1 covers only an ID with no burst outstanding. A
+  stale beat on an ID that has been requested again is still taken, so the
+  NPU must reset the NoC port with `rst_n` or drain it before `rst_n` rises
+  (Integration Notes, section 5).
+- STATUS bit 2 is set by an error response, an `axi_rlast` mismatch and a
+  dropped beat alike, so software cannot tell the three apart. A dropped
+  beat is seen at the ports only as `axi_rready` taking it, with no other
+  sign while a fetch on another ID is pending.
+- A single equivalence proof of the routed ECO netlist against the patched
+  RTL ended undecided after 13 minutes. It is proved in two steps instead
+  (patched RTL against its synthesized netlist, that netlist against the
+  routed ECO netlist), each EQUIVALENT (`make eco-equivalence`).
+- The sign-off's frozen check leaves filler and decap cells out, and fails
+  on a listed name that matches no change, so the 56 fill cells that the
+  ECO removed are not in the frozen table; run 15 records them.
 
 The SRAM model has a typical view only, so every figure that rests on its
 timing or power is an estimate. Flat timing across a hierarchy does not
@@ -67,6 +102,9 @@ set (248.886 x 177.660 um, 44,217 um2, the L core at 46% utilization). The
 one later RTL change, the tracker's window prefetch of commit 41be421,
 names its reason (the throughput goal) and has its record in run 11. The
 outline is kept, and the new netlist starts at 46.7% of the same L core.
+Release 1.1 changes the RTL and bench only through the patches in
+[eco/](eco/), which make applies to a copy in build/eco/src. The files in
+rtl/ and tb/ stay release 1.0's.
 
 ## Use
 
@@ -79,23 +117,32 @@ installation. The test command, which continuous integration runs
     make ci
 
 It runs the sign-off checks of the RTL and bench (lock, design, bench,
-coverage, mutants), the flow through placement, the equivalence of the placed
-netlist with the RTL, the early sign-off on the placed DEF and the floorplan
-check, and ends with a line `N passed, N failed`. Other targets:
+coverage, mutants), the bench of release 1.1 on the patched copy (lock,
+design, bench of the ECO's configuration), the flow through placement, the
+equivalence of the placed netlist with the RTL, the early sign-off on the
+placed DEF and the floorplan check, and ends with a line
+`N passed, N failed`. Other targets:
 
 | target | result |
 |---|---|
 | `make synth`, `make place` | synthesized netlist, placed database |
 | `make layout` | clock tree, routing, fill, final DEF and GDS, and the views |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode |
-| `make signoff` | from a clean checkout, the layout and views, the whole sign-off of the level, then the own checks |
+| `make views` | hand-off views in build/views (release 1.0) and build/views/eco (release 1.1): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode |
+| `make eco` | release 1.1: the patched copy of RTL and bench (eco/), its reference synthesis, the derived netlist edit, the ECO on the routed release 1.0 database (flow/eco.tcl), GDS and views |
+| `make signoff` | from a clean checkout, both releases' layouts and views, the sign-off of release 1.0 (signoff/rroi.toml), its own checks, the sign-off of release 1.1 (signoff/rroi_eco.toml) and its own checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | scan shift through every chain, four-state reset, Vt share, clock tree, outline and bench figures, view read-back |
 | `make own-checks-bad` | each own check run once on a broken input, which it must refuse |
+| `make eco-own-checks` | the own checks on the release 1.1 build, the LEF pins against release 1.0's, and the two-step equivalence of the ECO |
+| `make eco-own-checks-bad` | the same on broken inputs, and the release 1.1 bench on the release 1.0 RTL, which must fail on a stray beat |
+| `make eco-equivalence` | the patched RTL against its synthesized netlist, and that netlist against the routed ECO netlist |
+| `make eco-picture` | the two ECO pictures in doc/images |
 | `make model` | reference model checks and the Murphi slot-protocol models (needs `rumur`) |
 
-The sign-off is configured in [signoff/rroi.toml](signoff/rroi.toml), with
-the specification's limits in signoff/rroi.limits.toml and any open item in
-signoff/pending.
+The sign-off of release 1.0 is configured in
+[signoff/rroi.toml](signoff/rroi.toml) and that of release 1.1 in
+[signoff/rroi_eco.toml](signoff/rroi_eco.toml), with its frozen table and
+ECO goals. Both include the specification's limits in
+signoff/rroi.limits.toml, and any open item goes in signoff/pending.
 
 ## Documents
 
@@ -105,4 +152,5 @@ signoff/pending.
 | [doc/interface.rst](doc/interface.rst) | ports, descriptor, stream, AXI4, ring registers, ordering where requests meet |
 | [doc/integration.rst](doc/integration.rst) | integration notes: pins, budgets, clocks, resets, scan, power feed, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
+| [eco/](eco/) | the RTL and bench changes of release 1.1, as patches on release 1.0 |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
