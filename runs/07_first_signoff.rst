@@ -9,8 +9,9 @@ Run 07: first sign-off
 1. Result
 =========
 
-The first whole sign-off (``signoff run signoff/rroi.toml -j 8``) ran on the
-layout of run 05 (commit 940a18e, RTL of commit 3521602). It ended::
+The first whole sign-off (``signoff run signoff/rroi.toml -j 8``) ran at
+commit 940a18e, on a layout built as in run 05 from the RTL of commit
+3521602. It ended::
 
     SIGNOFF FAIL rroi (not signed off): 25 passed; failed: ir, goals, record;
     open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
