@@ -129,19 +129,25 @@ check-eco-pins-bad:
 	    python3 scripts/compare_lef_pins.py $(VIEWS_DIR)/rroi.lef $(CHECK_DIR)/eco_pins_bad/rroi.lef
 
 # The patched bench on the release 1.0 RTL, where a beat with no burst
-# outstanding corrupts a ready slot: the stray-beat case of test=errors must
-# fail on a bin's data, not only on the ID register's new revision.
+# outstanding corrupts a ready slot. Each of the three new cases runs alone,
+# and each must fail on a bin, not on the ID register's new revision.
 ECO_OLD_SRC = $(ECO_DIR)/src_release10
+ECO_OLD_LOG = $(CHECK_DIR)/eco_bench_release10/signoff.log
 .PHONY: eco-bench-release10
 eco-bench-release10:
 	rm -rf $(ECO_OLD_SRC)
 	mkdir -p $(ECO_OLD_SRC)
 	cp -r rtl tb design.json $(ECO_OLD_SRC)/
 	patch -p1 -s -d $(ECO_OLD_SRC) < eco/tb.patch
-	python3 scripts/eco_design.py $(ECO_OLD_SRC)
-	@$(RUN_CHECK) --expect-fail 'fail run/test=errors: BENCH FAIL .*tag .*expected data' eco-bench-release10 \
-	    $(CHECK_DIR)/eco_bench_release10/signoff.log 1200 '^SIGNOFF PASS' \
+	python3 scripts/eco_design.py $(ECO_OLD_SRC) --runs +test=stray_beat +test=stray_burst +test=extra_beat
+	@$(RUN_CHECK) --expect-fail 'fail run/test=stray_beat: BENCH FAIL .*expected data' eco-bench-release10 \
+	    $(ECO_OLD_LOG) 1200 '^SIGNOFF PASS' \
 	    signoff run signoff/rroi_eco.toml -D src=$(ECO_OLD_SRC) --only design,bench -j 4 --out build/signoff/eco-bench-release10
+	@for case in stray_burst extra_beat; do \
+	    grep -q "fail run/test=$$case: BENCH FAIL .*expected data" $(ECO_OLD_LOG) \
+	        || { echo "FAIL eco-bench-release10: test=$$case did not fail on a bin ($(ECO_OLD_LOG))"; exit 1; }; \
+	    echo "PASS eco-bench-release10: test=$$case failed on a bin as expected"; \
+	done
 
 # The own checks of release 1.0, pointed at the ECO's layout, netlists,
 # RTL, views and sign-off report. The scan chains are release 1.0's, which

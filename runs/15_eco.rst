@@ -101,16 +101,20 @@ whose ``rlast`` was low on beat 63, followed by a clean burst on that ID.
 test=ring expects ID 0x524F4902. On the patched RTL every run passed and
 the figures are release 1.0's (1.637 samples a cycle, latency 9 cycles).
 
-``make eco-bench-release10`` runs the patched bench on the release 1.0 RTL,
-where it must fail on a bin's data, and does::
+``make eco-bench-release10`` runs the three new cases of the patched bench
+alone on the release 1.0 RTL, where each must fail on a bin's data, and
+each does::
 
-    fail run/test=errors: BENCH FAIL cycle 7170: tag 0009 group 0 bin 0:
-      data 0a1ce13615da14e7 error 0, expected data 0e0cea2e31ea30d7 error 0
-    fail run/test=ring: BENCH FAIL cycle 132: ID register: ring register 06
-      reads 524f4901, expected 524f4902
+    fail run/test=stray_beat: BENCH FAIL cycle 781: tag 0002 group 0 bin 0:
+      data 0a1ce13615da14e7 error 0, expected data 0e0cea2e31ea30d7 error 0,
+      after: [cycle 752] stray beat on a ready tile: 1 beats taken on ID 0
+    fail run/test=stray_burst: BENCH FAIL cycle 844: tag 0002 group 0 bin 0:
+      data e40effd2f8ebd7f8 error 0, expected data 0e0cea2e31ea30d7 error 0
+    fail run/test=extra_beat: BENCH FAIL cycle 1062: tag 0002 group 0 bin 0:
+      data 0000000000000000 error 1, expected data 0e0cea2e31ea30d7 error 0
 
-The bench stops at its first failure, so on the release 1.0 RTL the 65th-beat
-case is not reached in that run.
+The whole patched bench on the release 1.0 RTL also fails test=ring and the
+reset run on the ID register, which reads 0x524F4901 there.
 
 6. Figures
 ==========

@@ -4,15 +4,19 @@
 # ============================================================================
 """Rewrites the design description in the patched copy so that its RTL and
 bench files are the copy's. Every other entry (data, clocks, resets, bench
-runs, specification) stays as release 1.0 has it, or as the patches set it."""
+runs, specification) stays as release 1.0 has it, or as the patches set it,
+unless --runs gives the bench runs."""
 
+import argparse
 import json
 import pathlib
 import sys
 
-if len(sys.argv) != 2:
-    sys.exit("usage: eco_design.py COPY_DIR")
-copy = pathlib.Path(sys.argv[1])
+parser = argparse.ArgumentParser()
+parser.add_argument("copy", type=pathlib.Path)
+parser.add_argument("--runs", nargs="+", help="bench runs that replace the list, such as +test=errors")
+arguments = parser.parse_args()
+copy = arguments.copy
 description = copy / "design.json"
 design = json.loads(description.read_text())
 
@@ -31,6 +35,9 @@ design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 for path in sorted(copy.glob("rtl/*.v")):
     if str(path) not in design["files"]:
         design["files"].append(str(path))
+
+if arguments.runs:
+    design["bench"]["plusargs"] = arguments.runs
 
 description.write_text(json.dumps(design, indent=2) + "\n")
 print(f"eco design: {len(design['files'])} RTL and {len(design['bench']['files'])} bench files in {copy}")
