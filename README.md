@@ -133,7 +133,7 @@ placed DEF and the floorplan check, and ends with a line
 | `make own-checks` | scan shift through every chain, four-state reset, Vt share, clock tree, outline and bench figures, view read-back |
 | `make own-checks-bad` | each own check run once on a broken input, which it must refuse |
 | `make eco-own-checks` | the own checks on the release 1.1 build, the LEF pins against release 1.0's, and the two-step equivalence of the ECO |
-| `make eco-own-checks-bad` | the same on broken inputs, and the release 1.1 bench on the release 1.0 RTL, which must fail on a stray beat |
+| `make eco-own-checks-bad` | the same on broken inputs, and the three new bench cases of release 1.1 on the release 1.0 RTL, each of which must fail (`make eco-bench-release10`) |
 | `make eco-equivalence` | the patched RTL against its synthesized netlist, and that netlist against the routed ECO netlist |
 | `make eco-picture` | the two ECO pictures in doc/images |
 | `make model` | reference model checks and the Murphi slot-protocol models (needs `rumur`) |
