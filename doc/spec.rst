@@ -1143,7 +1143,10 @@ both resets in ``test=reset_ring,reset_both``. In the stray-beat cases the
 ROIs that later read the slot must give exact bins with no error flag, and
 STATUS bit 2 must read 1. In the 65th-beat case the bins that read the failed
 tile carry the error flag, and those that read the tile of the clean burst
-must be exact with no error flag.
+must be exact with no error flag. Each of the three cases can also run alone
+(``test=stray_beat``, ``test=stray_burst`` and ``test=extra_beat``), and
+``make eco-bench-release10`` runs them so on the release 1.0 RTL, where each
+must fail on a bin.
 
 ``make model`` runs the Murphi models ``slot_messages`` and ``grant_pipeline``
 (section 5.5) outside CI, and each counterexample becomes a testbench case.
