@@ -9,6 +9,8 @@ BUILD          = build/flow
 SYNTH_DIR      = $(BUILD)/synth
 LAYOUT_DIR     = $(BUILD)/layout
 STAMP_DIR      = $(BUILD)/stamps
+# The flow installation's own place, where the environment does not name it
+FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES      = $(sort $(wildcard rtl/*.v))
