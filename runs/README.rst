@@ -28,6 +28,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 13   123fc41  whole sign-off      +32.1      0       +8.6       0         0     10,440     SIGNOFF PASS
 14   95fbee4  release sign-off    +32.1      0       +8.6       0         0     10,440     release 1.0, clean checkout
 15   35ac23e  ECO sign-off        +28.4      0       +8.6       0         0     10,442     release 1.1 ECO, SIGNOFF PASS
+16   2b5dfe7  release sign-off    +28.4      0       +8.6       0         0     10,442     release 1.1, clean checkout
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -47,6 +48,7 @@ Records:
 * 13_closure_signoff.rst
 * 14_release.rst
 * 15_eco.rst
+* 16_release11.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi) and of run 15
 (rows rroi-eco), written by the sign-off's ``--record``, against which later

@@ -13,13 +13,16 @@ quarter left to the NMS block.
 
 **Release 1.1, signed off.** Release 1.1 is a functional ECO on the routed
 database of release 1.0 (commit 95fbee4). A read beat whose ID has no burst
-outstanding is now taken and dropped, and sets STATUS bit 2, where release
-1.0 wrote it into the slot of its ID. The ID register reads 0x524F4902.
+outstanding, a 65th beat among them, is now taken and dropped, and sets
+STATUS bit 2, where release 1.0 wrote it into the slot of its ID. The ID register reads 0x524F4902.
 Every other behaviour, cycle count and figure of the bench is release 1.0's.
 The ECO added 37 gates and removed 7, moved no cell, and re-routed 102 nets,
 and its whole sign-off ended `SIGNOFF PASS` (run 15, commit 35ac23e).
-Release 1.0 keeps its RTL, constraints, flow and sign-off, and `make signoff`
-rebuilds and signs off both.
+Release 1.1 is commit 2b5dfe7. Rebuilt from a clean checkout with
+`make signoff SIGNOFF_FLAGS=--release`, which rebuilds and signs off both
+releases, it ended `SIGNOFF PASS` for each, and the own checks passed on
+both builds (run 16). Release 1.0 keeps its RTL, constraints, flow and
+sign-off.
 
 <img src="doc/images/rroi_eco_fetch.png" alt="ECO gates beside the fetch unit's beat slice" width="300">
 <img src="doc/images/rroi_eco_ring.png" alt="ECO gates beside the ring's read multiplexer" width="300">
@@ -34,7 +37,8 @@ The table gives each target of the requirements and the figures measured for
 it, with the run and commit that measured them (records in [runs/](runs/)).
 The release run 14 (commit 95fbee4) rebuilt release 1.0 from a clean
 checkout and reproduced every figure of run 13. The release 1.1 figures come
-from the ECO's sign-off, run 15 (commit 35ac23e).
+from the ECO's sign-off, run 15 (commit 35ac23e), and the release run 16
+(commit 2b5dfe7) reproduced them.
 
 | target | limit | release 1.0 | run, commit | release 1.1 (run 15, 35ac23e) |
 |---|---|---|---|---|
@@ -62,8 +66,9 @@ from the ECO's sign-off, run 15 (commit 35ac23e).
 
 The closure sign-off (run 13, commit 123fc41) and the release sign-off
 (run 14, commit 95fbee4, clean checkout, `--release`) of release 1.0, and the
-ECO's sign-off of release 1.1 (run 15, commit 35ac23e), passed every check
-that applies. The own checks passed on both builds and refused their broken
+ECO's sign-off of release 1.1 (run 15, commit 35ac23e) and its release
+sign-off (run 16, commit 2b5dfe7, clean checkout, `--release`), passed every
+check that applies. The own checks passed on both builds and refused their broken
 inputs. signoff/pending is empty: no target is open. What stays listed,
 without failing a check:
 
