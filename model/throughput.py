@@ -1429,6 +1429,11 @@ def print_budgets(cases):
     print("samples per cycle with every tile resident and the present grant loop.")
 
 
+def set_latency(cycles):
+    global MEMORY_LATENCY
+    MEMORY_LATENCY = cycles
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", choices=sorted(workload.CASES), action="append")
@@ -1437,7 +1442,10 @@ def main():
     parser.add_argument("--trace", action="store_true")
     parser.add_argument("--variants", action="store_true")
     parser.add_argument("--budgets", action="store_true")
+    parser.add_argument("--latency", type=int, default=MEMORY_LATENCY,
+                        help="cycles from the address handshake to the first beat (default %(default)s, the bench's)")
     arguments = parser.parse_args()
+    set_latency(arguments.latency)
 
     names = arguments.case or ["workload", "reach"]
     cases = [workload.CASES[name]() for name in names]
