@@ -29,6 +29,10 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(SDC_FILES))
 layout_run = LAYOUT_DIR=$(1) LAYOUT_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
              SYNTH_NETLIST=$(SYNTH_NETLIST) laypnr -exit
 LAYOUT_RUN = $(call layout_run,$(LAYOUT_DIR))
+# The same with the netlist that the floorplan reads: the grade's stages
+# start from their own synthesis.
+layout_run_netlist = LAYOUT_DIR=$(1) LAYOUT_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+                     SYNTH_NETLIST=$(2) laypnr -exit
 
 # ---------------------------------------------------------------- equivalence
 # eqcheck proves the placed netlist equal to the RTL in capture mode:
@@ -123,3 +127,17 @@ eco-equivalence-bad: $(ECO_EQ_DIR)/edit.yaml $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR
 	cp $(ECO_EQ_DIR)/edit.yaml $(ECO_EQ_DIR)_bad/edit.yaml
 	@cd "$$(realpath $(ECO_EQ_DIR)_bad)" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
 	    eco-equivalence-release-1.0 ../eqcheck_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config edit.yaml
+
+# ---------------------------------------------------------------- speed grade 1067
+# The grade's copy of release 1.1's RTL, synthesized with the same script at
+# the grade's functional constraints (937.5 ps), with its own price for
+# SLVT cells (flow/grade_1067.mk).
+G_SLVT_PRICE ?= $(SLVT_PRICE)
+
+$(G_SYNTH_NETLIST): $(call stamps,$(G_RTL_FILES) tools/synth.tcl $(G_SDC_FILES))
+	@mkdir -p $(G_SYNTH_DIR)
+	SYNTH_TOP=rroi SYNTH_RTL="$(G_RTL_FILES)" SYNTH_SDC=constraints/rroi_1067_func.sdc \
+	SYNTH_OUT=$(G_SYNTH_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) RAM_LIB=$(RAM_LIB) \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(G_SLVT_PRICE) \
+	gatesyn tools/synth.tcl > $(G_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(G_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(G_SYNTH_DIR)/synth.log
