@@ -163,3 +163,98 @@ $(G_VIEWS_DIR)/rroi_%.spef: $(G_FINAL_DIR)/rroi_%.spef
 g1067-views: $(G_VIEWS)
 g1067-layout: g1067-final g1067-reports g1067-gds g1067-views
 g1067: g1067-layout
+
+# ---------------------------------------------------------------- crossbar congestion
+# The global router's demand over the crossbar's region, for the grade and
+# for release 1.0's global route, which release 1.1's ECO kept.
+.PHONY: g1067-congestion
+G_CONGESTION   = $(G_REPORT_DIR)/5_1_crossbar_congestion.rpt
+REL_CONGESTION = $(REPORT_DIR)/5_1_crossbar_congestion.rpt
+
+$(G_CONGESTION): $(call stamps,scripts/crossbar_congestion.tcl $(G_LAYOUT_DIR)/5_1_global_route.odb)
+	CONGESTION_DB=$(G_LAYOUT_DIR)/5_1_global_route.odb CONGESTION_REPORT=$@ \
+	    $(call layout_run,$(G_LAYOUT_DIR)) scripts/crossbar_congestion.tcl > $(G_LAYOUT_DIR)/5_1_congestion.log 2>&1 \
+	    || { tail -20 $(G_LAYOUT_DIR)/5_1_congestion.log; exit 1; }
+$(REL_CONGESTION): $(call stamps,scripts/crossbar_congestion.tcl $(LAYOUT_DIR)/5_1_global_route.odb)
+	@mkdir -p $(REPORT_DIR)
+	CONGESTION_DB=$(LAYOUT_DIR)/5_1_global_route.odb CONGESTION_REPORT=$@ \
+	    $(call layout_run,$(G_LAYOUT_DIR)) scripts/crossbar_congestion.tcl > $(G_LAYOUT_DIR)/5_1_congestion_release10.log 2>&1 \
+	    || { tail -20 $(G_LAYOUT_DIR)/5_1_congestion_release10.log; exit 1; }
+
+g1067-congestion: $(G_CONGESTION) $(REL_CONGESTION)
+	@echo "grade 1067:"; cat $(G_CONGESTION); echo "release 1.0 and 1.1:"; cat $(REL_CONGESTION)
+
+# ---------------------------------------------------------------- floorplan check
+# Release 1.0's floorplan check on the grade's placed design, with the
+# grade's ceiling of 48% on the starting utilization.
+G_START_MAX = 48
+.PHONY: g1067-check-floorplan
+g1067-check-floorplan: $(G_PLACED_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(G_PLACED_DEF) START_LOG=$(G_LAYOUT_DIR)/2_1_floorplan.log START_MAX=$(G_START_MAX) \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(G_LAYOUT_DIR)/check_floorplan.log | grep -v "^\[INFO"; \
+	    grep -q "^FLOORPLAN PASS" $(G_LAYOUT_DIR)/check_floorplan.log
+
+# The same check on a copy of the floorplan log that records 48.1%.
+g1067-check-floorplan-bad: $(G_PLACED_DEF)
+	@mkdir -p $(CHECK_DIR)/1067/floorplan_bad
+	sed -E 's/^(L core: .* utilization )[0-9.]+%/\148.1%/' $(G_LAYOUT_DIR)/2_1_floorplan.log > $(CHECK_DIR)/1067/floorplan_bad/2_1_floorplan.log
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(G_PLACED_DEF) START_LOG=$(CHECK_DIR)/1067/floorplan_bad/2_1_floorplan.log START_MAX=$(G_START_MAX) \
+	    $(RUN_CHECK) --expect-fail '^FAIL starting utilization 48.1% at most 48%' floorplan-start-48.1 \
+	    $(CHECK_DIR)/1067/floorplan_bad/check.log 600 '^FLOORPLAN PASS' $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------- own checks
+# Release 1.0's own checks pointed at the grade's layout, netlists, RTL,
+# views, constraints and sign-off report.
+G_CHECK_VARS = CHECK_DIR=build/checks/1067 ROUTED=$(G_FINAL_DIR)/rroi SCAN_ORDER=$(G_LAYOUT_DIR)/scan_chains.txt \
+               PLACED_DEF=$(G_PLACED_DEF) FLOORPLAN_LOG=$(G_LAYOUT_DIR)/2_1_floorplan.log \
+               XPROP_NETLIST=$(G_SYNTH_NETLIST) XPROP_RTL="$(G_RTL_FILES)" XPROP_BAD_SRC=$(G_SRC)/rtl \
+               CLOCK_SDC_STEM=constraints/rroi_1067_ VIEWS_DIR=$(G_VIEWS_DIR) VIEW_CHECK_DIR=build/checks/1067/views \
+               VIEW_TOP_SDC=tests/cases/rroi_1067_view_top.sdc SIGNOFF_REPORTS=build/signoff/rroi-1067/report.json
+
+# The grade keeps release 1.1's pins: its abstract must list the same pins
+# with the same shapes.
+.PHONY: g1067-check-pins g1067-check-pins-bad g1067-own-checks g1067-own-checks-bad
+g1067-check-pins:
+	@$(RUN_CHECK) 1067-pins $(CHECK_DIR)/1067/pins.log 60 '^PINS PASS' \
+	    python3 scripts/compare_lef_pins.py $(ECO_VIEWS_DIR)/rroi.lef $(G_VIEWS_DIR)/rroi.lef
+
+g1067-check-pins-bad:
+	@mkdir -p $(CHECK_DIR)/1067/pins_bad
+	python3 scripts/compare_lef_pins.py --shift bin_tvalid $(G_VIEWS_DIR)/rroi.lef $(CHECK_DIR)/1067/pins_bad/rroi.lef
+	@$(RUN_CHECK) --expect-fail '^PINS FAIL: bin_tvalid' 1067-pins-moved $(CHECK_DIR)/1067/pins_bad/pins.log 60 '^PINS PASS' \
+	    python3 scripts/compare_lef_pins.py $(ECO_VIEWS_DIR)/rroi.lef $(CHECK_DIR)/1067/pins_bad/rroi.lef
+
+g1067-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(G_CHECK_VARS)
+	$(call summary,g1067-check-pins g1067-check-floorplan,grade 1067 checks)
+
+g1067-own-checks-bad:
+	@$(MAKE) --no-print-directory own-checks-bad $(G_CHECK_VARS)
+	$(call summary,g1067-check-pins-bad g1067-check-floorplan-bad,grade 1067 bad-input demonstrations)
+
+# ---------------------------------------------------------------- early sign-off
+# The grade's constraints and taps on the placed design.
+.PHONY: g1067-early
+g1067-early: $(G_PLACED_DEF)
+	signoff run signoff/rroi_1067.toml --early $(G_PLACED_DEF) --out build/signoff/rroi-1067-early
+
+# ---------------------------------------------------------------- slack by class
+# The routed worst setup slack of each class of paths at SS, for the grade
+# and for release 1.1's final layout, each on its own functional constraints.
+.PHONY: g1067-classes
+G_CLASSES   = $(G_REPORT_DIR)/6_6_classes.rpt
+ECO_CLASSES = $(ECO_REPORT_DIR)/6_6_classes.rpt
+
+$(G_CLASSES): $(call stamps,scripts/timing_ends.tcl scripts/timing_classes.py $(G_COMMON) $(G_FINAL_DIR)/rroi.odb)
+	FINAL_DIR=$(G_FINAL_DIR) ENDS_SDC=constraints/rroi_1067_func.sdc ENDS_REPORT=$(G_REPORT_DIR)/6_6_setup_all_ends.rpt \
+	    $(G_RUN) scripts/timing_ends.tcl > $(G_LAYOUT_DIR)/6_6_classes.log 2>&1 || { tail -20 $(G_LAYOUT_DIR)/6_6_classes.log; exit 1; }
+	python3 scripts/timing_classes.py $(G_REPORT_DIR)/6_6_setup_all_ends.rpt > $@
+$(ECO_CLASSES): $(call stamps,scripts/timing_ends.tcl scripts/timing_classes.py $(LAYOUT_COMMON) $(ECO_FINAL_DIR)/rroi.odb)
+	FINAL_DIR=$(ECO_FINAL_DIR) ENDS_SDC=constraints/rroi_func.sdc ENDS_REPORT=$(ECO_REPORT_DIR)/6_6_setup_all_ends.rpt \
+	    $(call layout_run,$(ECO_LAYOUT_DIR)) scripts/timing_ends.tcl > $(ECO_LAYOUT_DIR)/6_6_classes.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/6_6_classes.log; exit 1; }
+	python3 scripts/timing_classes.py $(ECO_REPORT_DIR)/6_6_setup_all_ends.rpt > $@
+
+g1067-classes: $(G_CLASSES) $(ECO_CLASSES)
+	@echo "grade 1067, routed, SS, 937.5 ps:"; cat $(G_CLASSES)
+	@echo "release 1.1, routed, SS, 1066.6 ps:"; cat $(ECO_CLASSES)

@@ -105,6 +105,28 @@ if {$placed < 46 || $placed > 56} {
 }
 verdict [format "utilization %.1f%% of the L core (%.0f um2)" $placed $core_l] $problems
 
+# A build that starts under a ceiling (speed grade 1067: 48%) names its
+# floorplan log in START_LOG and the ceiling in START_MAX. The floorplan
+# prints the starting utilization: synthesized cells, flip-flops at their
+# scan size, and banks over the L core.
+if {[info exists ::env(START_MAX)] && $::env(START_MAX) ne ""} {
+    set problems {}
+    set start ""
+    if {![file readable $::env(START_LOG)]} {
+        lappend problems "no floorplan log $::env(START_LOG)"
+    } else {
+        set in [open $::env(START_LOG)]
+        regexp -line {^L core: .* utilization ([\d.]+)%} [read $in] -> start
+        close $in
+        if {$start eq ""} {
+            lappend problems "no starting utilization in $::env(START_LOG)"
+        } elseif {$start > $::env(START_MAX)} {
+            lappend problems "$start% at the start"
+        }
+    }
+    verdict "starting utilization $start% at most $::env(START_MAX)%" $problems
+}
+
 # ---------------------------------------------------------------- notch
 set problems {}
 foreach inst [$block getInsts] {

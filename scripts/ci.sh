@@ -44,6 +44,16 @@ step equivalence    make equivalence
 step early          make early
 step floorplan      make check-floorplan
 
+# ---------------------------------------------------------------- speed grade 1067
+# Release 1.1's bench on the grade's copy at 937.5 ps, and the grade's flow
+# through placement with its early sign-off, equivalence and floorplan.
+step g1067_source      make g1067-source
+step g1067_function    signoff run signoff/rroi_1067.toml --only lock,design,bench --out build/signoff/ci_1067
+step g1067_place       make g1067-place
+step g1067_equivalence make g1067-equivalence
+step g1067_early       make g1067-early
+step g1067_floorplan   make g1067-check-floorplan
+
 # ---------------------------------------------------------------- verdict
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -5,7 +5,8 @@
 """Sets the core clock clk of a design description (the grade's copy of
 release 1.1's) to the grade's period and target of 0.9375 ns, so that the
 sign-off runs every bench case, the power activity and the reset lengths
-at the grade's clock. Every other entry stays as it is."""
+at the grade's clock, and names the grade's flow and functional
+constraints. Every other entry stays as it is."""
 
 import json
 import pathlib
@@ -22,5 +23,6 @@ if len(clocks) != 1:
     sys.exit(f"FAIL design 1067: {path} has {len(clocks)} clocks on port clk, not one")
 clocks[0]["period_ns"] = PERIOD_NS
 clocks[0]["target_ns"] = PERIOD_NS
+design["flow"] = {"config": "flow/grade_1067.mk", "sdc": ["constraints/rroi_1067_func.sdc"]}
 path.write_text(json.dumps(design, indent=2) + "\n")
 print(f"design 1067: clk at {PERIOD_NS} ns in {path}")
