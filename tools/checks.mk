@@ -96,11 +96,13 @@ CLOCK_SPEF    ?= $(if $(wildcard $(ROUTED).def),$(wildcard $(ROUTED).spef))
 CLOCK_MODES    = func shift
 CLOCK_CORNERS  = SS TT FF
 CLOCK_DIR      = $(CHECK_DIR)/clocks
+# Each mode's constraints are CLOCK_SDC_STEM followed by the mode's name.
+CLOCK_SDC_STEM ?= constraints/rroi_
 OPENROAD_CHECK = openroad -exit -no_init -threads 2
 
 # run, directory, DEF, mode, corner, [expected failure], [parasitics]
 define clock_run
-	mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(3) CLOCK_SDC=$(if $(filter limit,$(4)),$(2)/limit.sdc,constraints/rroi_$(4).sdc) CLOCK_SPEF=$(7) \
+	mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_DEF=$(3) CLOCK_SDC=$(if $(filter limit,$(4)),$(2)/limit.sdc,$(CLOCK_SDC_STEM)$(4).sdc) CLOCK_SPEF=$(7) \
 	    CLOCK_MODE=$(4) CLOCK_CORNER=$(5) CLOCK_REPORT=$(2)/$(4)_$(5).txt \
 	    $(RUN_CHECK) $(if $(6),--expect-fail '$(6)') $(1) $(2)/$(4)_$(5).log 900 '^CLOCKS PASS' \
 	    $(OPENROAD_CHECK) scripts/check_clocks.tcl
@@ -122,7 +124,7 @@ check-clocks:
 # constraints.
 check-clocks-bad:
 	@$(call clock_run,clocks-untreed,$(CLOCK_DIR)_bad,$(PLACED_DEF),func,TT,^FAIL func TT clock trees built)
-	@printf '%s\n' 'source constraints/rroi_func.sdc' 'set_max_transition 20 -clock_path [all_clocks]' \
+	@printf '%s\n' 'source $(CLOCK_SDC_STEM)func.sdc' 'set_max_transition 20 -clock_path [all_clocks]' \
 	    > $(CLOCK_DIR)_bad/limit.sdc
 	@$(call clock_run,clocks-limit,$(CLOCK_DIR)_bad,$(CLOCK_DEF),limit,FF,^FAIL limit FF clock pin slew within the clock path limit,$(CLOCK_SPEF))
 

@@ -141,3 +141,27 @@ $(G_SYNTH_NETLIST): $(call stamps,$(G_RTL_FILES) tools/synth.tcl $(G_SDC_FILES))
 	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(G_SLVT_PRICE) \
 	gatesyn tools/synth.tcl > $(G_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(G_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(G_SYNTH_DIR)/synth.log
+
+# eqcheck proves the grade's placed netlist equal to the grade's RTL in
+# capture mode, as release 1.0's job does (tools/eqcheck.yaml), guided by
+# the stages of the grade's synthesis.
+G_EQ_DIR = $(G_DIR)/eqcheck
+
+$(G_EQ_DIR)/in/ref.v: $(call stamps,$(G_RTL_FILES))
+	@mkdir -p $(G_EQ_DIR)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(G_EQ_DIR)/in/ref.findings -o $@ $(G_RTL_FILES) > $(G_EQ_DIR)/ref.log 2>&1
+
+$(G_EQ_DIR)/in/rroi.v: $(call stamps,$(G_PLACED_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(G_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(G_PLACED_NETLIST) $@
+
+$(G_EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck.yaml $(G_SYNTH_NETLIST))
+	@mkdir -p $(G_EQ_DIR)/in
+	rm -rf $(G_EQ_DIR)/in/stages && cp -r $(G_SYNTH_DIR)/stages $(G_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck.yaml > $@
+
+.PHONY: g1067-equivalence
+g1067-equivalence: $(G_EQ_DIR)/job.yaml $(G_EQ_DIR)/in/ref.v $(G_EQ_DIR)/in/rroi.v
+	cd $(realpath $(G_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
