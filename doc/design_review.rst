@@ -441,3 +441,76 @@ mismatches are handled as before. Its findings are listed below.
      - None beyond E1. Such beats arrive only where the NoC port is neither
        reset nor drained, which E1 rules out.
      - As E1
+
+6. Release 1.2 review
+=====================
+
+Speed grade 1067 (release 1.2, Specification section 14) was reviewed against
+the requirements, the plan with the grade, the grade's limits beside release
+1.0's, and the released bench, design description and run records, by working
+cases through the change. The review found sound the 129 ps taken from every
+release 1.0 slack to forecast the gap, since uncertainty and OCV do not scale
+with the period; a flip-flop at every port; the SRAM at 3.42 mW; the crossing
+bound of one core period, which needs the grade's own constraint files; the
+60 ns core reset against the 64-cycle minimum; and latency, scan and shift
+mode unchanged. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Finding
+     - Fix
+     - Cover
+   * - G1
+     - The limits alone do not hold the grade to release 1.1's slot. A die of
+       240.0 x 177.66 um, or release 1.1's outline with one AXI4 pin moved by
+       a track, passes every limit and fits neither the NPU floorplan nor its
+       straps. A clock tree rebuilt on the new netlist changes the insertion
+       delay that the NPU balances its port registers to, and the block's
+       current rises with the clock.
+     - The grade's sign-off configuration has a frozen table against release
+       1.1's final layout that keeps ports, pins, pin order and outline. The
+       grade's abstract is compared pin by pin with release 1.1's. The
+       integration notes give the grade's insertion delay at SS and FF and
+       its rail currents beside release 1.1's (Integration Notes, sections
+       3.1 and 7.3).
+     - The frozen check of the grade's sign-off, and
+       ``make g1067-check-pins`` (a pin moved by one track must fail it)
+   * - G2
+     - The throughput figure assumes a memory that is 12% faster in
+       nanoseconds. The bench's memory answers 100 cycles after the address
+       handshake: 93.75 ns at the grade against 106.7 ns at release 1.0's
+       clock. A goal of samples per ns passes whenever 1.6 samples a cycle
+       does at 0.9375 ns, so it checks nothing.
+     - The cycle model's prediction of the sustained workload at 100, 107
+       and 114 cycles is committed before the grade's sign-off (1.637, 1.632
+       and 1.628 samples a cycle, model/latency_1067.txt). The Specification
+       (section 14.5) and the integration notes state that the figure
+       assumes 100 cycles. Samples per ns are recorded without a bound.
+     - ``make model-latency``, and the bench figures of the grade's sign-off
+   * - G3
+     - The locked run list names no clock period, so the grade's bench would
+       run at the bench's default of 1.0667 ns: the power activity would come
+       from a run 13.8% slow, the ring would run at 9.4 instead of 10.7 core
+       cycles, and the core reset's 64-cycle minimum would never be simulated
+       at the grade's 60 ns.
+     - The grade's design description, generated from release 1.1's by
+       scripts/design_1067.py, gives ``clk`` a period and target of 0.9375 ns,
+       which the sign-off passes to every bench run.
+     - The sign-off's bench check of the applied clock period, and
+       ``test=reset_core`` and ``test=reset_ring,reset_both`` at the grade.
+       The own four-state reset simulation keeps the locked bench's fixed
+       1.0667 ns period (README, Status).
+   * - G4
+     - The fixed outline lets the starting utilization climb: each 1% of
+       cell growth adds about 0.29 points to the 46.6% at which release 1.0
+       started, whose floorplan release 1.1 kept, so 10% growth from
+       synthesis at the shorter period starts near 49.5% in a wire-bound
+       crossbar, and the floorplan check bounds the start only from below.
+     - The grade starts at no more than 48%. The grade's floorplan check
+       holds that ceiling, and the crossbar's global-route demand is
+       reported beside release 1.0's global route, which release 1.1 kept.
+     - ``make g1067-check-floorplan`` (a start of 48.1% must fail it) and
+       ``make g1067-congestion``

@@ -114,6 +114,13 @@ The low byte of the ID register is the revision, so that software can tell the
 two releases apart. The register map is given in the Interface Specification,
 section 6.1.
 
+Release 1.2 is speed grade 1067: release 1.1's RTL and testbench, unchanged,
+re-implemented from synthesis at 1066.7 MHz (0.9375 ns) in the same outline
+and pins, so that the NPU floorplan takes either part. Its function, cycle
+counts and ID value are release 1.1's. Section 14 gives its clock, budgets,
+levers and figures; the targets of section 1.3 otherwise hold for it, with
+each SRAM at 3.42 mW and the start at most 48%.
+
 2. Number formats and arithmetic
 ================================
 
@@ -1151,3 +1158,155 @@ must fail on a bin.
 ``make model`` runs the Murphi models ``slot_messages`` and ``grant_pipeline``
 (section 5.5) outside CI, and each counterexample becomes a testbench case.
 model/throughput.py computes the budgets of section 8 for the workload.
+
+14. Speed grade 1067
+====================
+
+Release 1.2 is speed grade 1067 of the block: release 1.1's function, RTL and
+testbench, re-implemented from synthesis at 1066.7 MHz in release 1.1's
+outline and pins, as a drop-in for the same slot. The NPU's next part pairs
+LPDDR5X-8533 memory, whose command clock, shared with the memory fabric, is
+1066.7 MHz. Releases 1.0 and 1.1 stay as they are. The figures of this
+section name the run that made them (runs/).
+
+14.1 What stays and what changes
+--------------------------------
+
+=====================================  =====================================  ======================================
+Item                                   Release 1.1                            Grade 1067 (release 1.2)
+=====================================  =====================================  ======================================
+Core clock ``clk``                     937.5 MHz (1.0666 ns)                  1066.7 MHz (0.9375 ns)
+Uncertainty, setup and hold            28 ps, 8 ps                            28 ps, 8 ps
+OCV derate, cells and nets             5% early and late; SRAM arcs 10%       the same
+Ring clock, shift mode                 100 MHz; both clocks 100 MHz           the same
+Crossing and reset bound               1.0 ns                                 0.9375 ns (one core period)
+RTL, cycle counts, ID register         release 1.1's, 0x524F4902              the same, byte for byte
+Testbench and run list                 release 1.1's                          the same, run at 0.9375 ns
+Outline, pins, pin order               release 1.0's                          the same (frozen against 1.1)
+SRAM power at full read rate           3 mW each                              3.42 mW each (scaled to the clock)
+Starting utilization                   46.6% (release 1.0's floorplan)        at most 48%
+=====================================  =====================================  ======================================
+
+The grade's design description is generated from release 1.1's with ``clk``
+at a period and target of 0.9375 ns, so that every bench run, the power
+activity and the reset lengths are simulated at the grade's clock. The core
+reset's minimum of 64 cycles is 60 ns at the grade.
+
+14.2 Budgets at 0.9375 ns
+-------------------------
+
+The port delays stay absolute, since the neighbours' clock-to-output and wires
+do not shrink with the period; each port path therefore loses the whole
+129.1 ps. A path's internal share is the period less the setup uncertainty
+and, for a port, the external delay. Every share below is then derated by
+5% on cells and nets, and by 10% on the SRAM's arcs.
+
+=====================================  =============  =============  ==============
+Path                                   External       Release 1.1    Grade 1067
+=====================================  =============  =============  ==============
+Register to register, ``clk``          -              1038.6 ps      909.5 ps
+``roi_*`` in or out                    380 ps         658.6 ps       529.5 ps
+``axi_*`` in or out                    470 ps         568.6 ps       439.5 ps
+``bin_*`` in or out                    420 ps         618.6 ps       489.5 ps
+``scan_*`` in ``func``                 380 ps         658.6 ps       529.5 ps
+``ring_*``, ``ring_clk`` at 10 ns      4 ns           5.7 ns         5.7 ns
+Crossing, either direction             -              1.0 ns         0.9375 ns
+=====================================  =============  =============  ==============
+
+14.3 The gap by class of paths
+------------------------------
+
+Taking 129.1 ps from release 1.1's routed worst setup slack of each class
+gives the gap that the grade had to close. Classes are named by the unit
+that holds the endpoint (scripts/timing_classes.py, ``make g1067-classes``).
+The release 1.1 column is its routed layout at SS on its own constraints,
+and the grade's columns are its placed design (ideal clocks, SS, scan flops,
+clock gates, OCV and uncertainty in) and its routed layout at SS, from the
+grade's build of run 17.
+
+==============  ============  ========  =============  =============
+Class           Release 1.1   Gap       Grade, placed  Grade, routed
+==============  ============  ========  =============  =============
+setup unit      +27.0 ps      -102.1    +57.8          +31.0
+lanes           +44.1         -85.0     +53.9          +43.8
+sampler         +60.9         -68.2     +75.9          +60.0
+bin sum         +67.2         -61.9     +71.0          +53.8
+queue           +59.1         -70.0     +51.0          +42.2
+fetch           +27.7         -101.4    +55.5          +65.1
+tiles           +86.0         -43.1     +76.1          +75.4
+grant loop      +137.5        +8.4      +71.2          +77.9
+crossbar        +290.3        +161.2    +293.0         +188.7
+SRAM pins       +578.0        +448.9    +503.7         +451.1
+==============  ============  ========  =============  =============
+
+The fetch class holds release 1.1's input path from ``axi_rid`` to
+``axi_error_event``, which is its worst endpoint in both releases.
+
+14.4 Levers
+-----------
+
+The levers were taken in the order below, and the grade closed on the first
+three.
+
+1. Synthesis at the grade's clock with the LVT and SLVT libraries. The
+   grade's synthesis meets 938 ps by its own estimate with 52,286 cells and
+   0.5% more cell area than release 1.1's synthesis at 1,067 ps (51,611
+   cells).
+2. Vt by slack: SLVT cells on the near-critical paths, within the 35% cell
+   budget (own Vt check), LVT elsewhere. The routed grade has 5.2% SLVT cells.
+3. Sizing and repair: setup repair at placement, before the tree is built,
+   and setup and hold repair after the tree and on the global routes.
+4. Placement within the fixed outline and pins: not needed. The banks, unit
+   regions and the fetch unit's place are release 1.0's.
+5. RTL restructuring that keeps every register and cycle: not needed. The
+   grade's RTL is release 1.1's.
+
+The clock tree meets its slew limit at every clock pin at each corner and
+mode, and no useful skew is applied. The starting utilization is 46.8%, and
+the crossbar's region uses 33.8% of its global-route capacity, as in release
+1.0's global route.
+
+14.5 Memory latency
+-------------------
+
+The bench's memory answers 100 core cycles after the address handshake: 93.75
+ns at the grade, against 106.7 ns at release 1.0's clock. The workload is
+bound by that lead time rather than by bandwidth, so the figure of 1.637
+samples a cycle assumes a memory system that answers in 100 cycles (93.75
+ns). The cycle model predicts the sustained workload at three latencies
+(model/latency_1067.txt, ``make model-latency``), committed before the grade's
+sign-off:
+
+==================  =========  =================  ======  ===================
+Memory latency      At grade   Samples a cycle    Cycles  Samples a ns
+==================  =========  =================  ======  ===================
+100 cycles          93.75 ns   1.637              31,370  1.746
+107 cycles          100.3 ns   1.632              31,472  1.741
+114 cycles          106.9 ns   1.628              31,540  1.736
+==================  =========  =================  ======  ===================
+
+At 114 cycles, release 1.0's 106.7 ns at the grade's clock, the model gives
+1.628 samples a cycle, still above the 1.6 target. Fetches overlap, since the
+tracker prefetches two or more tiles ahead, so 14 more cycles of latency cost
+170 cycles over the run, not 14 for each of its 90 fetches. Samples per ns are
+recorded without a bound, since they follow from the samples a cycle and the
+period.
+
+14.6 Power and drop
+-------------------
+
+Dynamic power rises with the clock and leakage with the SLVT share. The
+figures below are at the sustained workload's activity at TT and 0.70 V,
+simulated at the grade's clock, from the sign-off's power and drop checks.
+They rest on the SRAM's typical-only Liberty view, with 3 mW (release 1.1)
+or 3.42 mW (grade) added for each SRAM, so they are estimates.
+
+=====================================  ==============  ==============
+Figure                                 Release 1.1     Grade 1067
+=====================================  ==============  ==============
+Total power at the workload            63.45 mW        72.17 mW
+SRAMs (Liberty and the added power)    45.38 mW        51.50 mW
+Leakage                                1.13 mW         1.14 mW
+Current on each rail                   90.6 mA         103.1 mA
+Static drop, VDD and VSS               1.60%, 1.59%    1.41%, 1.35%
+=====================================  ==============  ==============

@@ -224,13 +224,30 @@ g1067-check-pins-bad:
 	@$(RUN_CHECK) --expect-fail '^PINS FAIL: bin_tvalid' 1067-pins-moved $(CHECK_DIR)/1067/pins_bad/pins.log 60 '^PINS PASS' \
 	    python3 scripts/compare_lef_pins.py $(ECO_VIEWS_DIR)/rroi.lef $(CHECK_DIR)/1067/pins_bad/rroi.lef
 
+# The grade carries release 1.1's RTL unchanged: no restructuring patch is
+# applied, so its copy must equal release 1.1's file for file. The bad input
+# is a copy with one operator of the setup unit changed.
+.PHONY: g1067-check-rtl g1067-check-rtl-bad
+g1067-check-rtl: $(G_COPIED) $(ECO_COPIED)
+	@$(RUN_CHECK) 1067-rtl $(CHECK_DIR)/1067/rtl.log 60 '^RTL PASS' \
+	    bash scripts/compare_rtl.sh $(ECO_SRC)/rtl $(G_SRC)/rtl
+
+g1067-check-rtl-bad: $(G_COPIED) $(ECO_COPIED)
+	rm -rf $(CHECK_DIR)/1067/rtl_bad && mkdir -p $(CHECK_DIR)/1067/rtl_bad
+	cp -r $(G_SRC)/rtl $(CHECK_DIR)/1067/rtl_bad/
+	sed -i '0,/ + /s// - /' $(CHECK_DIR)/1067/rtl_bad/rtl/rroi_setup.v
+	@$(RUN_CHECK) --expect-fail '^RTL FAIL: Files .*rroi_setup.v' 1067-rtl-changed $(CHECK_DIR)/1067/rtl_bad/rtl.log 60 '^RTL PASS' \
+	    bash scripts/compare_rtl.sh $(ECO_SRC)/rtl $(CHECK_DIR)/1067/rtl_bad/rtl
+
+G_OWN_CHECKS = g1067-check-rtl g1067-check-pins g1067-check-floorplan
+
 g1067-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(G_CHECK_VARS)
-	$(call summary,g1067-check-pins g1067-check-floorplan,grade 1067 checks)
+	$(call summary,$(G_OWN_CHECKS),grade 1067 checks)
 
 g1067-own-checks-bad:
 	@$(MAKE) --no-print-directory own-checks-bad $(G_CHECK_VARS)
-	$(call summary,g1067-check-pins-bad g1067-check-floorplan-bad,grade 1067 bad-input demonstrations)
+	$(call summary,$(addsuffix -bad,$(G_OWN_CHECKS)),grade 1067 bad-input demonstrations)
 
 # ---------------------------------------------------------------- early sign-off
 # The grade's constraints and taps on the placed design.
