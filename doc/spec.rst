@@ -1297,7 +1297,8 @@ period.
 
 Dynamic power rises with the clock and leakage with the SLVT share. The
 figures below are at the sustained workload's activity at TT and 0.70 V,
-simulated at the grade's clock, from the sign-off's power and drop checks.
+simulated at the grade's clock, from the sign-off's power and drop checks
+(release 1.1: run 16; grade: run 18).
 They rest on the SRAM's typical-only Liberty view, with 3 mW (release 1.1)
 or 3.42 mW (grade) added for each SRAM, so they are estimates.
 

@@ -17,6 +17,25 @@ rroi,setup_slack_ns,0.032065
 rroi,synth_cells,52005
 rroi,timed_endpoints,59348
 rroi,wire_length_um,490827
+rroi-1067,bench_bin_latency_cycles,9
+rroi-1067,bench_cycles,31370
+rroi-1067,bench_reach_cycles,37539
+rroi-1067,bench_reach_samples_per_cycle,0.501
+rroi-1067,bench_samples_per_cycle,1.637
+rroi-1067,cell_area_um2,10519.4
+rroi-1067,core_area_um2,43300.4
+rroi-1067,die_area_um2,44217.1
+rroi-1067,excepted_endpoints,252
+rroi-1067,exceptions,7
+rroi-1067,hold_slack_ns,0.006837
+rroi-1067,max_delays_ns,0.9375
+rroi-1067,period_ns,0.9375
+rroi-1067,power_mw,72.1692
+rroi-1067,samples_per_ns,1.74613
+rroi-1067,setup_slack_ns,0.044059
+rroi-1067,synth_cells,52278
+rroi-1067,timed_endpoints,59348
+rroi-1067,wire_length_um,485397
 rroi-eco,bench_bin_latency_cycles,9
 rroi-eco,bench_cycles,31370
 rroi-eco,bench_reach_cycles,37539

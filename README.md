@@ -1,7 +1,8 @@
 # kinnow-rroi
 
 kinnow-rroi is the rotated ROI align engine of a detection NPU, built as one
-flat ASAP7 hard macro (`rroi`) that closes at 937.5 MHz. It takes ROI
+flat ASAP7 hard macro (`rroi`) that closes at 937.5 MHz, and at 1066.7 MHz as
+speed grade 1067. It takes ROI
 descriptors from the NMS block, fetches feature-map tiles over a 256-bit AXI4
 read master into eight 256x64 SRAM banks, samples each ROI on a 7x7 bin grid
 with 2x2 bilinear samples per bin, two samples a cycle, and sends pooled INT8
@@ -23,6 +24,23 @@ Release 1.1 is commit 2b5dfe7. Rebuilt from a clean checkout with
 releases, it ended `SIGNOFF PASS` for each, and the own checks passed on
 both builds (run 16). Release 1.0 keeps its RTL, constraints, flow and
 sign-off.
+
+**Release 1.2, speed grade 1067, signed off.** Release 1.2 is release 1.1's
+RTL and bench, unchanged, re-implemented from synthesis at 1066.7 MHz
+(0.9375 ns), the LPDDR5X-8533 command clock, in release 1.1's outline and
+pins, so that the NPU floorplan takes either part. It has its own
+constraints (constraints/rroi_1067_*.sdc), build folder (build/1067), stages
+(flow/grade_1067.mk, which reuses release 1.0's stage scripts on the grade's
+settings and constraints), views and sign-off
+([signoff/rroi_1067.toml](signoff/rroi_1067.toml), against the grade's
+limits, with ports, pins, pin order and outline frozen against release
+1.1). Synthesis at the grade's clock, Vt by slack and repair at placement and
+after the tree closed every class of paths; no macro, pin or RTL line moved.
+Its whole sign-off ended `SIGNOFF PASS` (run 18, commit 325de17), and the
+own checks passed on its build. Specification section 14 and Integration
+Notes section 11 describe the grade.
+
+<img src="doc/images/rroi_1067_layout.png" alt="Routed rroi, speed grade 1067" width="360">
 
 <img src="doc/images/rroi_eco_fetch.png" alt="ECO gates beside the fetch unit's beat slice" width="300">
 <img src="doc/images/rroi_eco_ring.png" alt="ECO gates beside the ring's read multiplexer" width="300">
@@ -62,14 +80,49 @@ from the ECO's sign-off, run 15 (commit 35ac23e), and the release run 16
 | RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 13, 123fc41 | 99.7%, 99.4%; mutants 96.7% (control 100%) |
 | power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 13, 123fc41 | 63.5 mW |
 
+## Speed grade 1067 beside release 1.1
+
+Grade figures are from run 17's layout (commit 4bed052) and run 18's
+sign-off (commit 325de17, same layout); release 1.1's from runs 15 and 16.
+Slack by class is the routed worst setup slack at SS of the paths that end in
+each unit (`make g1067-classes`), each release at its own clock.
+
+| figure | release 1.1 (1.0666 ns) | grade 1067 (0.9375 ns) |
+|---|---|---|
+| setup slack, func SS, sign-off | +28.4 ps | +44.1 ps |
+| hold slack, func FF and SS | +8.6, +23.4 ps | +6.8, +22.7 ps |
+| slack by class: setup unit, lanes, sampler | +27.0, +44.1, +60.9 ps | +31.0, +43.8, +60.0 ps |
+| bin sum, queue, fetch (incl. `axi_rid` to `axi_error_event`) | +67.2, +59.1, +27.7 ps | +53.8, +42.2, +65.1 ps |
+| tiles, grant loop, crossbar, SRAM pins | +86.0, +137.5, +290.3, +578.0 ps | +75.4, +77.9, +188.7, +451.1 ps |
+| SLVT share (own Vt check, at most 35%) | met | 5.2% |
+| synthesized, placed cells | 51,603, 61,250 | 52,278, 61,797 |
+| cell area | 10,442 um2 | 10,519 um2 |
+| starting utilization (at most 48% for the grade) | 46.6% (release 1.0's floorplan) | 46.8% |
+| crossbar region, global-route usage | 33.8% | 33.8% |
+| hold delay cells | 3,454 | 3,460 |
+| `clk` insertion, mean at SS and FF | 282.1, 166.3 ps | 281.4, 166.6 ps |
+| `clk` skew, port register spread (SS) | 19.3, 7.0 ps | 19.4, 5.3 ps |
+| power at the workload, TT (estimate) | 63.45 mW | 72.17 mW |
+| of which SRAMs, leakage | 45.38 mW (3 mW each added), 1.13 mW | 51.50 mW (3.42 mW each added), 1.14 mW |
+| static drop VDD, VSS (estimate) | 1.60%, 1.59% | 1.41%, 1.35% |
+| DRC markers judged, router markers | 0, 0 | 0, 0 |
+| samples per cycle, samples per ns | 1.637, 1.535 | 1.637, 1.746 |
+| bin latency | 9 cycles | 9 cycles |
+
+The 1.637 samples a cycle assume a memory that answers 100 cycles after the
+address handshake, 93.75 ns at the grade. The cycle model predicts 1.632 at
+107 cycles and 1.628 at 114 cycles (106.9 ns), committed before the grade's
+sign-off (model/latency_1067.txt, `make model-latency`).
+
 ## Status
 
 The closure sign-off (run 13, commit 123fc41) and the release sign-off
-(run 14, commit 95fbee4, clean checkout, `--release`) of release 1.0, and the
+(run 14, commit 95fbee4, clean checkout, `--release`) of release 1.0, the
 ECO's sign-off of release 1.1 (run 15, commit 35ac23e) and its release
-sign-off (run 16, commit 2b5dfe7, clean checkout, `--release`), passed every
-check that applies. The own checks passed on both builds and refused their broken
-inputs. signoff/pending is empty: no target is open. What stays listed,
+sign-off (run 16, commit 2b5dfe7, clean checkout, `--release`), and the
+sign-off of speed grade 1067 (run 18, commit 325de17) passed every check
+that applies. The own checks passed on all three builds and refused their
+broken inputs. signoff/pending is empty: no target is open. What stays listed,
 without failing a check:
 
 - One drawn mutant survives in both releases: a clock gate's test pin stuck
@@ -97,6 +150,19 @@ without failing a check:
 - The sign-off's frozen check leaves filler and decap cells out, and fails
   on a listed name that matches no change, so the 56 fill cells that the
   ECO removed are not in the frozen table; run 15 records them.
+- Grade 1067: the own four-state reset simulation runs the locked bench
+  (tests/xprop/), whose core period is fixed at 1.0667 ns, so on the grade
+  it checks the reset at release 1.0's clock ratio. The reset runs of the
+  sign-off's bench (`test=reset_core`, `test=reset_ring,reset_both`) run at
+  the grade's 0.9375 ns.
+- Grade 1067: the rebuilt `ring_clk` tree arrives about 45 ps earlier at SS
+  than release 1.1's (Integration Notes, section 11.2); `clk` is within
+  1 ps of release 1.1's mean.
+- In every release, the sign-off's rtl check proves all but about 1,000 of
+  the 43,844 compare points of the synthesized netlist against the RTL, and
+  checks those in 20,000 random cycles; the own equivalence proof of the
+  placed netlist against the RTL (`make equivalence`, `make
+  g1067-equivalence`) is complete.
 
 The SRAM model has a typical view only, so every figure that rests on its
 timing or power is an estimate. Flat timing across a hierarchy does not
@@ -125,16 +191,23 @@ It runs the sign-off checks of the RTL and bench (lock, design, bench,
 coverage, mutants), the bench of release 1.1 on the patched copy (lock,
 design, bench of the ECO's configuration), the flow through placement, the
 equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF and the floorplan check, and ends with a line
-`N passed, N failed`. Other targets:
+placed DEF and the floorplan check, then for speed grade 1067 its bench at
+0.9375 ns, its flow through placement, the equivalence of its placed netlist
+with its RTL, its early sign-off and its floorplan check with the 48%
+ceiling, and ends with a line `N passed, N failed`. Other targets:
 
 | target | result |
 |---|---|
 | `make synth`, `make place` | synthesized netlist, placed database |
 | `make layout` | clock tree, routing, fill, final DEF and GDS, and the views |
-| `make views` | hand-off views in build/views (release 1.0) and build/views/eco (release 1.1): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode |
+| `make views` | hand-off views in build/views (release 1.0), build/views/eco (release 1.1) and build/views/1067 (grade 1067): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode |
 | `make eco` | release 1.1: the patched copy of RTL and bench (eco/), its reference synthesis, the derived netlist edit, the ECO on the routed release 1.0 database (flow/eco.tcl), GDS and views |
-| `make signoff` | from a clean checkout, both releases' layouts and views, the sign-off of release 1.0 (signoff/rroi.toml), its own checks, the sign-off of release 1.1 (signoff/rroi_eco.toml) and its own checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | from a clean checkout, the layouts and views of releases 1.0, 1.1 and 1.2 (grade 1067), the sign-off of release 1.0 (signoff/rroi.toml), its own checks, the sign-off of release 1.1 (signoff/rroi_eco.toml) and its own checks, the sign-off of the grade (signoff/rroi_1067.toml) and its own checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
+| `make g1067` | grade 1067: its copy of release 1.1's sources (build/1067/src, `clk` at 0.9375 ns), synthesis, layout, reports, GDS and views; `make g1067-place` stops at placement and prints the slack by class |
+| `make g1067-own-checks` | the own checks on the grade's build, its RTL against release 1.1's, its LEF pins against release 1.1's, and its floorplan check with the 48% ceiling; `make g1067-own-checks-bad` runs each on a broken input |
+| `make g1067-classes`, `make g1067-congestion` | routed slack by class beside release 1.1's; the crossbar's global-route usage beside release 1.0's |
+| `make g1067-equivalence`, `make g1067-early` | the grade's placed netlist against its RTL; its early sign-off on the placed DEF |
+| `make model-latency` | the cycle model's workload at 100, 107 and 114 cycles of memory latency (model/latency_1067.txt) |
 | `make own-checks` | scan shift through every chain, four-state reset, Vt share, clock tree, outline and bench figures, view read-back |
 | `make own-checks-bad` | each own check run once on a broken input, which it must refuse |
 | `make eco-own-checks` | the own checks on the release 1.1 build, the LEF pins against release 1.0's, and the two-step equivalence of the ECO |
@@ -147,7 +220,10 @@ The sign-off of release 1.0 is configured in
 [signoff/rroi.toml](signoff/rroi.toml) and that of release 1.1 in
 [signoff/rroi_eco.toml](signoff/rroi_eco.toml), with its frozen table and
 ECO goals. Both include the specification's limits in
-signoff/rroi.limits.toml, and any open item goes in signoff/pending.
+signoff/rroi.limits.toml. The grade's sign-off,
+[signoff/rroi_1067.toml](signoff/rroi_1067.toml), includes the grade's
+limits in signoff/rroi_1067.limits.toml. Any open item goes in
+signoff/pending.
 
 ## Documents
 
@@ -158,4 +234,5 @@ signoff/rroi.limits.toml, and any open item goes in signoff/pending.
 | [doc/integration.rst](doc/integration.rst) | integration notes: pins, budgets, clocks, resets, scan, power feed, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [eco/](eco/) | the RTL and bench changes of release 1.1, as patches on release 1.0 |
+| [model/latency_1067.txt](model/latency_1067.txt) | the cycle model's workload at three memory latencies, for grade 1067 (generated) |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
