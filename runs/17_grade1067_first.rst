@@ -60,10 +60,29 @@ g1067-congestion``); M3, the fullest layer there, is at 50.2% in both.
 The routed grade's final reports at SS read +31.0 ps of setup slack, and
 +7.3 ps of hold at FF. The router left the same 264 markers between the
 notch-edge pins and the notch's blockage that release 1.0's layout has,
-which the sign-off's routing and DRC checks do not count. 3,460 hold delay
-cells stand in the routed netlist (2,427 on register D pins, 854 on SRAM
-inputs, 153 on scan links), against 3,454 in releases 1.0 and 1.1. The
-SLVT share is 5.2% of cells.
+which the sign-off's routing and DRC checks do not count. The SLVT share is
+5.2% of cells. The routed netlist holds 3,460 hold delay cells, against
+3,454 in releases 1.0 and 1.1 (release 1.1's ECO added none), by class as
+below (scripts/hold_classes.py):
+
+=================================  ===========  ==========
+Class                              Release 1.0  Grade 1067
+=================================  ===========  ==========
+register D                         2,315        2,427
+SRAM input                         770          854
+scan shift (SI), same clock gate   223          86
+scan shift (SI), other clock gate  56           67
+logic input                        47           23
+input port                         36           1
+crossing or synchronizer           6            2
+scan input port                    1            0
+total                              3,454        3,460
+=================================  ===========  ==========
+
+Register and SRAM inputs take 196 more hold cells and the other classes 190
+fewer. The grade has more SLVT cells, which are faster at FF too, and its
+scan chains were stitched anew on its own placement; the run did not
+separate the two effects.
 
 5. Trial sign-off
 =================

@@ -155,6 +155,9 @@ without failing a check:
   it checks the reset at release 1.0's clock ratio. The reset runs of the
   sign-off's bench (`test=reset_core`, `test=reset_ring,reset_both`) run at
   the grade's 0.9375 ns.
+- The block's current at the workload is known at TT only, where the
+  sign-off computes power (103.1 mA a rail for the grade, 90.6 mA for
+  release 1.1); currents at SS and FF were not computed.
 - Grade 1067: the rebuilt `ring_clk` tree arrives about 45 ps earlier at SS
   than release 1.1's (Integration Notes, section 11.2); `clk` is within
   1 ps of release 1.1's mean.
