@@ -31,6 +31,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 16   2b5dfe7  release sign-off    +28.4      0       +8.6       0         0     10,442     release 1.1, clean checkout
 17   4bed052  grade 1067 trial    +44.1      0       +6.8       0         0     10,519     grade closes at 0.9375 ns
 18   325de17  grade sign-off      +44.1      0       +6.8       0         0     10,519     grade 1067, SIGNOFF PASS
+19   86784f3  release sign-off    +44.1      0       +6.8       0         0     10,519     release 1.2, clean checkout
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -53,6 +54,7 @@ Records:
 * 16_release11.rst
 * 17_grade1067_first.rst
 * 18_grade1067_signoff.rst
+* 19_release12.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco) and of run 18 (rows rroi-1067, speed grade 1067 at 0.9375

@@ -37,8 +37,12 @@ limits, with ports, pins, pin order and outline frozen against release
 1.1). Synthesis at the grade's clock, Vt by slack and repair at placement and
 after the tree closed every class of paths; no macro, pin or RTL line moved.
 Its whole sign-off ended `SIGNOFF PASS` (run 18, commit 325de17), and the
-own checks passed on its build. Specification section 14 and Integration
-Notes section 11 describe the grade.
+own checks passed on its build. Release 1.2 is commit 86784f3. Rebuilt from
+a clean checkout with `make signoff SIGNOFF_FLAGS=--release`, which now
+rebuilds and signs off releases 1.0, 1.1 and the grade, it ended `SIGNOFF
+PASS` for each of the three, every record check held its recorded figures,
+and the own checks passed on all three builds (run 19). Specification
+section 14 and Integration Notes section 11 describe the grade.
 
 <img src="doc/images/rroi_1067_layout.png" alt="Routed rroi, speed grade 1067" width="360">
 
