@@ -60,29 +60,36 @@ it, with the run and commit that measured them (records in [runs/](runs/)).
 The release run 14 (commit 95fbee4) rebuilt release 1.0 from a clean
 checkout and reproduced every figure of run 13. The release 1.1 figures come
 from the ECO's sign-off, run 15 (commit 35ac23e), and the release run 16
-(commit 2b5dfe7) reproduced them.
+(commit 2b5dfe7) reproduced them. The grade 1067 figures come from its
+sign-off, run 18 (commit 325de17), on the layout of run 17, and the release
+run 19 (commit 86784f3) reproduced them; the grade's own limits apply to it
+(clock 0.9375 ns, crossings 0.9375 ns, SRAMs at 3.42 mW).
 
-| target | limit | release 1.0 | run, commit | release 1.1 (run 15, 35ac23e) |
-|---|---|---|---|---|
-| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | 13, 123fc41 | +28.4 ps, on the new path from `axi_rid[1]` |
-| hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | 13, 123fc41 | +8.6 ps (FF), +23.4 ps at SS |
-| ring clock `ring_clk` | 100 MHz, asynchronous | met; 63 crossings of listed schemes, each bounded to 1 ns | 13, 123fc41 | met; the same 63 crossings |
-| scan shift mode | both clocks 100 MHz | +573 ps setup; 32 chains shifted by the own scan simulation | 13, 123fc41 | +573 ps; 32 chains shifted |
-| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 7.0 ps of the mean | 13, 123fc41 | met; within 7.0 ps |
-| SLVT share | at most 35% of cells | met (own Vt check) | 13, 123fc41 | met (own Vt check) |
-| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2, goal at most 44,220), frozen at the RTL freeze; 46.6% start on the new netlist | 13, 123fc41 | unchanged (frozen check) |
-| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | 13, 123fc41 | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.0's |
-| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 13, 123fc41 | 1.60% VDD, 1.59% VSS |
-| latency, grant to bin | at most 14 cycles | 9 cycles | 13, 123fc41 | 9 cycles |
-| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) | 11, 7c843cb; 13, 123fc41 | 1.637 (31,370 cycles) |
-| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) | 11, 7c843cb; 13, 123fc41 | 0.501 |
-| size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 13, 123fc41 | 61,250 placed |
-| hold cells | broken down by class | 3,454 (5.6% of cells), from 11,282 in run 08 | 12, f8c1ef9; 13, 123fc41 | none added by the ECO |
-| ECO bounds | goals from the trial run | - | - | 37 cells added, 7 removed, 0 moved, 102 nets re-routed (at most 37, 7, 0, 102) |
-| frozen layout | ports, pins, pin order, outline, clock tree, placement | - | - | 0 changes beyond the 7 removed gates |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 13, 123fc41 | 0, LVS clean, 0 |
-| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 13, 123fc41 | 99.7%, 99.4%; mutants 96.7% (control 100%) |
-| power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 13, 123fc41 | 63.5 mW |
+| target | limit | release 1.0 | run, commit | release 1.1 (run 15, 35ac23e) | grade 1067, release 1.2 (run 18, 325de17; run 19, 86784f3) |
+|---|---|---|---|---|---|
+| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | 13, 123fc41 | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive |
+| hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | 13, 123fc41 | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS |
+| ring clock `ring_clk` | 100 MHz, asynchronous | met; 63 crossings of listed schemes, each bounded to 1 ns | 13, 123fc41 | met; the same 63 crossings | met; the same 63 crossings, each bounded to 0.9375 ns |
+| scan shift mode | both clocks 100 MHz | +573 ps setup; 32 chains shifted by the own scan simulation | 13, 123fc41 | +573 ps; 32 chains shifted | +551 ps; 32 chains shifted |
+| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 7.0 ps of the mean | 13, 123fc41 | met; within 7.0 ps | met, same budgets in ns; port registers within 5.3 ps of the mean |
+| SLVT share | at most 35% of cells | met (own Vt check) | 13, 123fc41 | met (own Vt check) | 5.2% (own Vt check) |
+| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2, goal at most 44,220), frozen at the RTL freeze; 46.6% start on the new netlist | 13, 123fc41 | unchanged (frozen check) | unchanged (frozen against release 1.1); 46.8% start, at most 48% (floorplan check) |
+| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | 13, 123fc41 | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.0's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's |
+| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 13, 123fc41 | 1.60% VDD, 1.59% VSS | 1.41% VDD, 1.35% VSS, SRAMs at 3.42 mW |
+| latency, grant to bin | at most 14 cycles | 9 cycles | 13, 123fc41 | 9 cycles | 9 cycles |
+| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) | 11, 7c843cb; 13, 123fc41 | 1.637 (31,370 cycles) | 1.637 (31,370 cycles), 1.746 samples per ns; model 1.628 at 114 cycles of memory latency |
+| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) | 11, 7c843cb; 13, 123fc41 | 0.501 | 0.501 |
+| size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 13, 123fc41 | 61,250 placed | 52,278 synthesized, 61,797 placed |
+| hold cells | broken down by class | 3,454 (5.6% of cells), from 11,282 in run 08 | 12, f8c1ef9; 13, 123fc41 | none added by the ECO | 3,460, by class in run 17 |
+| ECO bounds | goals from the trial run | - | - | 37 cells added, 7 removed, 0 moved, 102 nets re-routed (at most 37, 7, 0, 102) | - |
+| frozen layout | ports, pins, pin order, outline, clock tree, placement | - | - | 0 changes beyond the 7 removed gates | ports, pins, pin order, outline: 0 changes |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 13, 123fc41 | 0, LVS clean, 0 | 0, LVS clean, 0 |
+| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 13, 123fc41 | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) |
+| power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 13, 123fc41 | 63.5 mW | 72.17 mW (51.50 mW in the SRAMs with 3.42 mW each added, typical corner) |
+
+Open: no target. Every target above is met in each release, and
+signoff/pending is empty. The Status section lists what stays open without
+failing a check.
 
 ## Speed grade 1067 beside release 1.1
 
