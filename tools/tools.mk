@@ -165,3 +165,92 @@ $(G_EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck.yaml $(G_SYNTH_NETLIST))
 g1067-equivalence: $(G_EQ_DIR)/job.yaml $(G_EQ_DIR)/in/ref.v $(G_EQ_DIR)/in/rroi.v
 	cd $(realpath $(G_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
+
+# ---------------------------------------------------------------- release 1.3
+# The release's copy of the RTL, with the bank gates, synthesized with the
+# same script and constraints as release 1.0 (flow/lp.mk).
+$(LP_SYNTH_NETLIST): $(call stamps,$(LP_RTL_FILES) tools/synth.tcl $(SDC_FILES))
+	@mkdir -p $(LP_SYNTH_DIR)
+	SYNTH_TOP=rroi SYNTH_RTL="$(LP_RTL_FILES)" SYNTH_SDC=constraints/rroi_func.sdc \
+	SYNTH_OUT=$(LP_SYNTH_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) RAM_LIB=$(RAM_LIB) \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	gatesyn tools/synth.tcl > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(LP_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LP_SYNTH_DIR)/synth.log
+
+# eqcheck proves release 1.3's placed netlist equal to its RTL in capture
+# mode, as release 1.0's job does (tools/eqcheck.yaml), guided by the stages
+# of the release's synthesis.
+LP_EQ_DIR = $(LP_DIR)/eqcheck
+
+$(LP_EQ_DIR)/in/ref.v: $(call stamps,$(LP_RTL_FILES))
+	@mkdir -p $(LP_EQ_DIR)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(LP_EQ_DIR)/in/ref.findings -o $@ $(LP_RTL_FILES) > $(LP_EQ_DIR)/ref.log 2>&1
+
+$(LP_EQ_DIR)/in/rroi.v: $(call stamps,$(LP_PLACED_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(LP_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(LP_PLACED_NETLIST) $@
+
+$(LP_EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck.yaml $(LP_SYNTH_NETLIST))
+	@mkdir -p $(LP_EQ_DIR)/in
+	rm -rf $(LP_EQ_DIR)/in/stages && cp -r $(LP_SYNTH_DIR)/stages $(LP_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck.yaml > $@
+
+.PHONY: lp-equivalence lp-rtl-equivalence lp-rtl-equivalence-bad
+lp-equivalence: $(LP_EQ_DIR)/job.yaml $(LP_EQ_DIR)/in/ref.v $(LP_EQ_DIR)/in/rroi.v
+	cd $(realpath $(LP_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+
+# Release 1.3's RTL against release 1.1's with rroi_bank boxed in both
+# (tools/eqcheck_lp_rtl.yaml). The box's SRAM clock pin cannot be compared
+# once it is gated, so the wrapper is proved on its own (tools/bank_gate.mk).
+# Release 1.1's wrapper has no scan_en pin, which the gate's test enable
+# needs: its copy gains the pin on the box and nothing else
+# (tests/cases/bank_box_pin.patch), so that the new pin is compared too.
+# The candidate is gatesyn's netlist of release 1.3's RTL with the same box.
+LP_RTL_EQ_DIR  = $(LP_DIR)/eqcheck_rtl
+LP_BOX_LIBS    = $(addprefix --lib ,$(EQ_LIBS)) --blackbox rroi_bank
+LP_BOX_PIN     = tests/cases/bank_box_pin.patch
+
+# golden name, source folder with rtl/, job folder
+define lp_box_golden
+	rm -rf $(3)/$(1) && mkdir -p $(3)/$(1) $(3)/in
+	cp -r $(2)/rtl $(3)/$(1)/
+	patch -p1 -s -d $(3)/$(1) < $(LP_BOX_PIN)
+	gatesyn ref --top rroi $(LP_BOX_LIBS) --findings $(3)/in/$(1).findings \
+	    -o $(3)/in/$(1).v $(3)/$(1)/rtl/*.v > $(3)/$(1).log 2>&1
+endef
+
+$(LP_RTL_EQ_DIR)/in/release11.v: $(call stamps,$(LP_BOX_PIN)) $(ECO_COPIED)
+	$(call lp_box_golden,release11,$(ECO_SRC),$(LP_RTL_EQ_DIR))
+
+$(LP_RTL_EQ_DIR)/in/lp.v: $(call stamps,$(LP_RTL_FILES))
+	@mkdir -p $(LP_RTL_EQ_DIR)/in
+	gatesyn ref --top rroi $(LP_BOX_LIBS) --findings $(LP_RTL_EQ_DIR)/in/lp.findings \
+	    -o $@ $(LP_RTL_FILES) > $(LP_RTL_EQ_DIR)/lp.log 2>&1
+
+$(LP_RTL_EQ_DIR)/in/lp_gates.v: $(call stamps,$(LP_RTL_FILES))
+	@mkdir -p $(LP_RTL_EQ_DIR)/in
+	rm -rf $(LP_RTL_EQ_DIR)/in/stages
+	gatesyn --top rroi $(LP_BOX_LIBS) --threads $(TOOL_THREADS) --same-polarity --stages $(LP_RTL_EQ_DIR)/in/stages \
+	    -o $@ $(LP_RTL_FILES) > $(LP_RTL_EQ_DIR)/lp_gates.log 2>&1 || { tail -20 $(LP_RTL_EQ_DIR)/lp_gates.log; exit 1; }
+
+$(LP_RTL_EQ_DIR)/job_%.yaml: $(call stamps,tools/eqcheck_lp_rtl.yaml)
+	@mkdir -p $(LP_RTL_EQ_DIR)
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|$*|g" tools/eqcheck_lp_rtl.yaml > $@
+
+lp-rtl-equivalence: $(addprefix $(LP_RTL_EQ_DIR)/,in/release11.v in/lp.v in/lp_gates.v job_release11.yaml job_lp.yaml)
+	@cd $(realpath $(LP_RTL_EQ_DIR)) && status=0; \
+	for job in lp release11; do \
+	    eqcheck --config job_$$job.yaml > $$job.eqcheck.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.eqcheck.log | cut -c1-160)"; \
+	done; exit $$status
+
+# Release 1.0's RTL in place of release 1.1's must fail: it lacks the
+# release 1.1 change.
+lp-rtl-equivalence-bad: $(addprefix $(LP_RTL_EQ_DIR)/,in/lp.v in/lp_gates.v job_release11.yaml)
+	$(call lp_box_golden,release10,.,$(LP_RTL_EQ_DIR)_bad)
+	cp -r $(LP_RTL_EQ_DIR)/in/lp.v.boxes $(LP_RTL_EQ_DIR)/in/lp_gates.v $(LP_RTL_EQ_DIR)/in/stages $(LP_RTL_EQ_DIR)_bad/in/
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|release10|g" tools/eqcheck_lp_rtl.yaml > $(LP_RTL_EQ_DIR)_bad/job.yaml
+	@cd "$$(realpath $(LP_RTL_EQ_DIR)_bad)" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    lp-rtl-equivalence-release-1.0 ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
