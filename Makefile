@@ -5,8 +5,10 @@
 include flow/flow.mk
 include flow/eco.mk
 include flow/grade_1067.mk
+include flow/lp.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/bank_gate.mk
 
 .PHONY: synth floorplan place cts global-route route final gds picture views layout
 .PHONY: check-floorplan equivalence early

@@ -54,6 +54,18 @@ step g1067_equivalence make g1067-equivalence
 step g1067_early       make g1067-early
 step g1067_floorplan   make g1067-check-floorplan
 
+# ---------------------------------------------------------------- release 1.3
+# The bank wrapper's testbench and its late-enable copy, the RTL proof
+# against release 1.1, and the release's flow through placement with its
+# early sign-off, equivalence and floorplan.
+step lp_source          make lp-source
+step lp_bank_gate       make lp-check-bank-gate lp-check-bank-gate-bad
+step lp_rtl_equivalence make lp-rtl-equivalence
+step lp_place           make lp-place
+step lp_equivalence     make lp-equivalence
+step lp_early           make lp-early
+step lp_floorplan       make lp-check-floorplan
+
 # ---------------------------------------------------------------- verdict
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
