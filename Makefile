@@ -34,7 +34,7 @@ gds: $(FINAL_GDS)
 
 picture: picture-run
 
-views: $(VIEWS) $(ECO_VIEWS) $(G_VIEWS)
+views: $(VIEWS) $(ECO_VIEWS) $(G_VIEWS) $(LP_VIEWS)
 
 layout: final gds views
 
@@ -56,18 +56,20 @@ ci:
 	bash scripts/ci.sh
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of release 1.0, of release 1.1 and of speed grade 1067
-# (release 1.2), from the layout onward, each followed by the checks that
-# the sign-off command does not make.
+# The whole sign-off of release 1.0, of release 1.1, of speed grade 1067
+# (release 1.2) and of release 1.3, from the layout onward, each followed
+# by the checks that the sign-off command does not make.
 .PHONY: signoff model eco
 SIGNOFF_FLAGS ?=
-signoff: layout eco g1067-layout
+signoff: layout eco g1067-layout lp-layout
 	signoff run signoff/rroi.toml -j 8 --out build/signoff/rroi $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SIGNOFF_REPORTS=build/signoff/rroi/report.json
 	signoff run signoff/rroi_eco.toml -j 8 --out build/signoff/rroi-eco $(SIGNOFF_FLAGS)
 	$(MAKE) eco-own-checks
 	signoff run signoff/rroi_1067.toml -j 8 --out build/signoff/rroi-1067 $(SIGNOFF_FLAGS)
 	$(MAKE) g1067-own-checks
+	signoff run signoff/rroi_lp.toml -j 8 --out build/signoff/rroi-lp $(SIGNOFF_FLAGS)
+	$(MAKE) lp-own-checks
 
 # The cycle model's prediction of the sustained workload at three memory
 # latencies: the bench's 100 cycles (93.75 ns at grade 1067), 107 and 114

@@ -117,7 +117,7 @@ $(LP_FINAL_GDS): $(call stamps,scripts/gds_merge.py $(LP_FINAL_DEF))
 	@tail -3 $(LP_LAYOUT_DIR)/6_3_gds.log
 
 lp-final: $(LP_FINAL_DIR)/rroi.odb
-lp-reports: $(LP_REPORTS) $(LP_HOLD_REPORT)
+lp-reports: $(LP_REPORTS) $(LP_HOLD_REPORT) $(LP_BRANCH_REPORTS)
 lp-gds: $(LP_FINAL_GDS)
 
 # ---------------------------------------------------------------- hand-off views
@@ -245,3 +245,29 @@ lp-check-branches-bad:
 	@$(RUN_CHECK) --expect-fail '^FAIL bank $(LP_HUNG_BANK): chain hung on ungated clk tree net' branches-hung \
 	    $(LP_BRANCH_DIR)_bad/hung.log 120 '^BRANCHES PASS' \
 	    python3 scripts/check_bank_branches.py $(LP_BRANCH_DIR)_bad/hung/rroi.def $(LP_BRANCH_LEFS)
+
+# ---------------------------------------------------------------- bank branch timing
+# Each SRAM clock pin's routed arrival and slew against the mean arrival of
+# the registers that drive and take the bank's pins, one corner a session.
+LP_BRANCH_REPORTS = $(addprefix $(LP_REPORT_DIR)/6_7_bank_branches_,slow.rpt fast.rpt)
+
+$(LP_REPORT_DIR)/6_7_bank_branches_%.rpt: $(call stamps,scripts/bank_branches.tcl $(LP_COMMON) $(LP_FINAL_DIR)/rroi.odb)
+	FINAL_DIR=$(LP_FINAL_DIR) BRANCH_CORNER=$* BRANCH_REPORT=$@ \
+	    $(LP_RUN) scripts/bank_branches.tcl > $(LP_LAYOUT_DIR)/6_7_bank_branches_$*.log 2>&1 \
+	    || { tail -20 $(LP_LAYOUT_DIR)/6_7_bank_branches_$*.log; exit 1; }
+
+.PHONY: lp-branch-timing
+lp-branch-timing: $(LP_BRANCH_REPORTS)
+	@for report in $(LP_BRANCH_REPORTS); do echo "$$report:"; cat $$report; done
+
+# ---------------------------------------------------------------- picture
+# The bank gates, their chain buffers and branch wires, drawn from the
+# release's DEF for the README.
+LP_PICTURE      = doc/images/rroi_lp_layout.png
+LP_PICTURE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: lp-picture
+lp-picture: $(LP_FINAL_DEF)
+	@mkdir -p $(dir $(LP_PICTURE))
+	$(KLAYOUT) -zz -r scripts/lp_picture.py -rd def=$(LP_FINAL_DEF) -rd lefs="$(LP_PICTURE_LEFS)" \
+	    -rd out=$(LP_PICTURE)
