@@ -9,6 +9,7 @@ include flow/lp.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/bank_gate.mk
+include tools/power_estimate.mk
 
 .PHONY: synth floorplan place cts global-route route final gds picture views layout
 .PHONY: check-floorplan equivalence early

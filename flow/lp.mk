@@ -49,6 +49,7 @@ lp-synth: $(LP_SYNTH_NETLIST)
 # clock tree stage is the release's own (flow/cts_lp.tcl).
 LP_COMMON = flow/settings.tcl $(SDC_FILES)
 LP_RUN    = $(call layout_run_netlist,$(LP_LAYOUT_DIR),$(LP_SYNTH_NETLIST))
+LP_POWER_GATE = $(LP_LAYOUT_DIR)/4_2_power_gate.txt
 
 # stage name, script, earlier stage and other inputs
 define lp_stage
@@ -68,11 +69,37 @@ $(eval $(call lp_stage,3_2_scan_stitch,scan_stitch,$(LP_LAYOUT_DIR)/3_1_global_p
 $(eval $(call lp_stage,3_3_repair,repair,$(LP_LAYOUT_DIR)/3_2_scan_stitch.odb))
 $(eval $(call lp_stage,3_4_detail_place,detail_place,$(LP_LAYOUT_DIR)/3_3_repair.odb))
 $(eval $(call lp_stage,4_1_cts,cts_lp,$(LP_LAYOUT_DIR)/3_4_detail_place.odb flow/settings_lp.tcl $(FLOW_SDC)))
-$(eval $(call lp_stage,5_1_global_route,global_route,$(LP_LAYOUT_DIR)/4_1_cts.odb $(FLOW_SDC)))
+$(eval $(call lp_stage,5_1_global_route,global_route,$(LP_LAYOUT_DIR)/4_1_cts.odb $(LP_POWER_GATE) $(FLOW_SDC)))
 $(eval $(call lp_stage,5_2_detail_route,detail_route,$(LP_LAYOUT_DIR)/5_1_global_route.odb $(FLOW_SDC)))
 $(eval $(call lp_stage,5_3_fill,fill,$(LP_LAYOUT_DIR)/5_2_detail_route.odb))
 
 $(LP_PLACED_NETLIST): $(LP_LAYOUT_DIR)/3_4_detail_place.odb
+
+# ---------------------------------------------------------------- power gate
+# Routing starts only when the workload power estimated on the tree stage's
+# netlist (tools/power_estimate.mk) lies 0.5 mW or more under the 58.0 mW
+# goal, about twice the estimate's error against release 1.1's sign-off,
+# and the tree stage's setup and hold slack are positive.
+LP_POWER_CEILING = 57.5
+LP_POWER_GATE_CHECK = python3 scripts/check_power_gate.py $(LP_DIR)/power_estimate/4_1_cts/estimated.rpt \
+                      $(LP_LAYOUT_DIR)/4_1_cts.log
+
+$(LP_POWER_GATE): $(LP_LAYOUT_DIR)/4_1_cts.odb scripts/check_power_gate.py
+	$(MAKE) --no-print-directory lp-power-estimate LP_POWER_STAGE=4_1_cts
+	$(LP_POWER_GATE_CHECK) --ceiling $(LP_POWER_CEILING) > $@ || { cat $@; rm -f $@; exit 1; }
+	@cat $@
+
+.PHONY: lp-power-gate lp-check-power-gate lp-check-power-gate-bad
+lp-power-gate: $(LP_POWER_GATE)
+
+lp-check-power-gate:
+	@$(RUN_CHECK) power-gate $(CHECK_DIR)/lp/power_gate.log 60 '^POWER GATE PASS' \
+	    $(LP_POWER_GATE_CHECK) --ceiling $(LP_POWER_CEILING)
+
+# The same estimate held to a ceiling of 57.0 mW, which it exceeds.
+lp-check-power-gate-bad:
+	@$(RUN_CHECK) --expect-fail '^FAIL power gate: estimate [0-9.]+ mW above 57.00 mW' power-gate-57.0 \
+	    $(CHECK_DIR)/lp/power_gate_bad.log 60 '^POWER GATE PASS' $(LP_POWER_GATE_CHECK) --ceiling 57.0
 
 # Placed timing at the slow corner with ideal clocks, and the worst slack
 # of each class of paths.
@@ -211,7 +238,8 @@ lp-check-pins-bad:
 	@$(RUN_CHECK) --expect-fail '^PINS FAIL: bin_tvalid' lp-pins-moved $(CHECK_DIR)/lp/pins_bad/pins.log 60 '^PINS PASS' \
 	    python3 scripts/compare_lef_pins.py $(ECO_VIEWS_DIR)/rroi.lef $(CHECK_DIR)/lp/pins_bad/rroi.lef
 
-LP_OWN_CHECKS = lp-check-pins lp-check-floorplan lp-check-branches lp-check-bank-gate lp-rtl-equivalence
+LP_OWN_CHECKS = lp-check-pins lp-check-floorplan lp-check-branches lp-check-bank-gate lp-rtl-equivalence \
+                lp-check-power-gate
 
 lp-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(LP_CHECK_VARS)
