@@ -228,6 +228,23 @@ given beside each.
      - Fixed in release 1.1 by the read-channel drop (section 3.2). Release
        1.0 keeps it, and its users must rely on the interface's rule that the
        slave returns no such beat (Interface Specification, section 3).
+   * - W6
+     - The ID register reads 0x524F4902 in releases 1.1, 1.2 and 1.3, so
+       software cannot tell the three apart, although release 1.1 made the
+       low byte a revision for that purpose.
+     - Kept. Their function, register map and cycle counts are the same,
+       so software needs no difference. The NPU must know from its build
+       which part it carries, for its clock and power budgets too.
+   * - W7
+     - The 58.0 mW goal of release 1.3 leaves about 0.5 mW, which is 2.5
+       points of enable duty over all eight banks (section 15.6). The
+       budget's duty is a planning estimate, so a workload whose banks are
+       enabled slightly more often than estimated fails the goal with the
+       design correct.
+     - Open until release 1.3's sign-off. Each bank's duty is measured on
+       the workload (section 15.3). The thin margin also makes the goal a
+       cover for a bank gate held open, which costs about 0.74 mW and
+       cannot be seen at the ports (W3).
 
 3. Later review
 ===============
@@ -514,3 +531,89 @@ mode unchanged. Its findings are listed below.
        reported beside release 1.0's global route, which release 1.1 kept.
      - ``make g1067-check-floorplan`` (a start of 48.1% must fail it) and
        ``make g1067-congestion``
+
+7. Release 1.3 review
+=====================
+
+Release 1.3 (Specification, section 15) was reviewed against the
+requirements, the plan with the power recovery, the release's limits beside
+release 1.0's, and the released bank wrapper, clock gate, datapath,
+arbiter, SRAM model and view, tree stage and run records, by working cases
+through the change. A minimal pair of a flip-flop, a clock gate and an SRAM
+was run through the equivalence checker. The review found that gating with
+the registered enable keeps every read, write, back-to-back access, the
+crossbar's capture a cycle later, the fill path, power-up and both resets
+as in release 1.1. It also found sound the shift mode, in which ``scan_en``
+opens each gate as release 1.1's free clock did, the enable's whole cycle
+from its register, the 2.52 mW of clock-pin power a bank and the 5.9 mW
+saving, the goal of exactly 31,370 cycles, the +15 ps floor on setup slack
+for power recovery, and the static drop, which can only fall. Its findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - Release 1.0's tree stage takes each SRAM clock pin off its net
+       before the tree is built and hangs it afterwards on a buffer chain
+       from an ungated tap. Reused unchanged, it puts every SRAM back on a
+       free-running clock and leaves its gate driving nothing. The bench
+       still passes, and only the sign-off's netlist comparison and the
+       power goal notice, after a full layout. Left on the gate instead, an
+       ICGx1 driving the 25 fF pin gives about 170 ps of rise transition at
+       TT against the 60 ps clock-pin limit, and adds about 130 ps to the
+       branch.
+     - Serious
+     - Release 1.3 has a tree stage of its own (flow/cts_lp.tcl). It places
+       each bank's gate at the head of the branch next to the ungated tap
+       that timing chooses, sizes it from ICGx1 up until its output edge is
+       at most 45 ps at SS, and drives the buffer chain to the SRAM pin from
+       it. The pin's arrival, gate included, is timed to its neighbour
+       registers at SS and reported at FF (section 15.5).
+     - ``make lp-check-branches`` on the final layout, which must fail on
+       release 1.1's layout and on a copy with bank 5 hung on its tap, the
+       own clock check of the slew at every clock-tree pin
+       (``make lp-own-checks``), and the power goal of 58.0 mW
+   * - P2
+     - The equivalence proof as planned cannot pass. With the SRAM read as
+       a box, its clock pin is a compare point. A flip-flop, gate and SRAM
+       against the ungated pair is refuted at ``u_ram.clk`` in every mode
+       of the checker, no setting exempts one pin, and leaving the SRAM out
+       leaves ``rd_out`` undriven.
+     - Serious
+     - Release 1.3's RTL is proved equal to release 1.1's with
+       ``rroi_bank`` a box in both and clock gates read as enables. Release
+       1.1's wrapper has no ``scan_en``, so its copy for the proof gains
+       that box pin and nothing else (tests/cases/bank_box_pin.patch), and
+       the pin is compared too. The wrapper gains an input, and the block's
+       ports do not change. The wrapper alone has its own testbench, in
+       which the SRAM clock must rise exactly at the edges with the enable
+       high (section 15.7).
+     - ``make lp-rtl-equivalence``, which must fail with release 1.0's RTL
+       as the golden, and ``make lp-check-bank-gate``, which must fail on a
+       copy whose enable is one cycle late. CI runs both.
+   * - P3
+     - The plan's own estimate, 63.45 - 0.293 x 20.17 = 57.54 mW before
+       the gates' own power, missed its first goal of 57.0 mW. The 24 mW
+       added for the SRAMs cannot move, so 57.0 mW asked 16% of the
+       movable 39.45 mW. Every register group of 8 bits or more under an
+       enable already has its gate (46 gate instances in the RTL), so the
+       first further lever had little to find, and downsizing had no
+       estimate. The cell split also counted leakage twice, and the spread
+       of the banks' enable counts was understated.
+     - Serious
+     - The goal is 58.0 mW, which the bank gates reach with about 0.5 mW
+       to spare (W7). Further levers are reported and not counted on. The
+       split is recomputed from run 19's per-instance power report by
+       scripts/power_split.py (section 15.2). The cells draw 18.07 mW, of
+       which 0.10 mW is leakage, and the block leaks 1.13 mW in all, 1.03
+       mW of it in the SRAMs. Each bank's duty is measured on the workload
+       (section 15.3).
+     - The power goal of release 1.3's sign-off, and the power split
+       beside release 1.1's (section 15.8)

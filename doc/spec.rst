@@ -121,6 +121,12 @@ counts and ID value are release 1.1's. Section 14 gives its clock, budgets,
 levers and figures; the targets of section 1.3 otherwise hold for it, with
 each SRAM at 3.42 mW and the start at most 48%.
 
+Release 1.3 is release 1.1's block with each SRAM's clock gated by its bank
+enable, built anew from synthesis at 937.5 MHz in the same outline and
+pins. Its function, cycle counts and ID value are release 1.1's, and its
+power at the workload is at most 58.0 mW. Section 15 gives the change, the
+power budget and the figures.
+
 2. Number formats and arithmetic
 ================================
 
@@ -1311,3 +1317,347 @@ Leakage                                1.13 mW         1.14 mW
 Current on each rail                   90.6 mA         103.1 mA
 Static drop, VDD and VSS               1.60%, 1.59%    1.41%, 1.35%
 =====================================  ==============  ==============
+
+15. Release 1.3: power recovery
+===============================
+
+Release 1.3 is release 1.1's block at 937.5 MHz with the clock of each SRAM
+gated by its bank enable, which takes out the power that idle banks draw. It
+is a drop-in for release 1.1's slot in the NPU floorplan. Releases 1.0, 1.1
+and 1.2 stay as they are, and speed grade 1067 keeps its ungated banks. The
+figures of this section name the run that made them. Those that rest on the
+SRAM's typical-only Liberty view are estimates.
+
+15.1 What stays and what changes
+--------------------------------
+
+Release 1.3 keeps everything that is seen at the block's ports. What stays
+and what changes is listed below.
+
+=====================================  ===================================  ===================================
+Item                                   Release 1.1                          Release 1.3
+=====================================  ===================================  ===================================
+Core clock ``clk``                     937.5 MHz (1.0666 ns)                the same
+Function and cycle counts              release 1.1's                        the same
+``ID`` register                        0x524F4902                           the same
+Testbench and run list                 release 1.1's                        the same
+Ports, pins, pin order, outline        release 1.0's                        the same (frozen against 1.1)
+SRAM clock                             free-running                         gated by the bank enable
+Ports of ``rroi_bank``                 ``clk``, ``ce``, ``we``, ``addr``,   ``scan_en`` added
+                                       ``wdata``, ``rdata``
+Clock tree stage                       release 1.0's (flow/cts.tcl)         its own (flow/cts_lp.tcl)
+Sign-off configuration                 rroi-eco                             rroi-lp
+=====================================  ===================================  ===================================
+
+The RTL change is a patch (eco/bank_gate.patch) that make applies after
+eco/rtl.patch to the release's copy of the sources in build/lp/src. The
+release is built anew from synthesis in its own build folder (flow/lp.mk),
+and it reuses release 1.0's stage scripts and settings except for the clock
+tree stage. Its sign-off configuration (signoff/rroi_lp.toml) takes release
+1.0's limits and adds two goals: power at the sustained workload of at most
+58.0 mW, and the workload in exactly 31,370 cycles, which holds every cycle
+count. A frozen table keeps the ports, pins, pin order and outline
+of release 1.1's final layout.
+
+15.2 Power of release 1.1
+-------------------------
+
+Release 1.1 draws 63.45 mW at the sustained workload's activity at TT and
+0.70 V (run 19, which reproduced runs 15 and 16). The split below, in mW, is
+computed from the per-instance power report of that sign-off by
+scripts/power_split.py. The script prints the same table from the report of
+any later sign-off and, given the sign-off's report.json, compares its sums
+with the report's figures (``python3 scripts/power_split.py
+build/signoff/rroi-eco/power/instances.tsv --report
+build/signoff/rroi-eco/report.json``). It also prints the bank gates and
+chains within the clock network (in release 1.1 the chains alone, 0.21 mW)
+and each bank's Liberty power.
+
+===============================  =======  ========  =========  =======  ======
+Class                            Cells    Internal  Switching  Leakage  Total
+===============================  =======  ========  =========  =======  ======
+SRAMs by Liberty                 8        20.23     0.12       1.03     21.38
+SRAMs, 3 mW each added           -        -         -          -        24.00
+Clock network                    2,116    2.96      2.25       0.01     5.22
+Other sequential                 14,344   5.80      0.98       0.04     6.82
+Combinational                    44,790   2.28      3.71       0.04     6.03
+Fill, decap and tap              104,090  0         0          0        0
+Standard cells, fill left out    61,250   11.04     6.94       0.10     18.07
+Block                            61,258   31.26     7.06       1.13     63.45
+===============================  =======  ========  =========  =======  ======
+
+The cells are classed by name and master, as listed below.
+
+- The clock network holds the tree's buffers (``clkbuf_*``, 1,919 cells),
+  the buffers of the bank chains (``bank_clock_buffer_*``, 16) and the
+  clock gates (ICG cells, 181).
+- Other sequential holds the 14,344 scan flip-flops. The netlist has no
+  latch outside the clock gates.
+- Combinational holds every other cell, the hold, repair and scan-enable
+  buffers included.
+- Fill, decap and tap cells draw nothing.
+
+The clock, sequential, combinational and SRAM rows agree with the sign-off
+report's own figures for those classes to within 0.001 mW, and so does the
+total. The report's leakage figure of 1.13 mW is the leakage of the whole
+block, of which 1.03 mW is in the eight SRAMs, so the standard cells leak
+only 0.10 mW of their 18.07 mW. The 24.0 mW added for the SRAMs do not
+change with activity, so 39.45 mW can move.
+
+The kit's SRAM view (fakeram_256x64.lib, a typical corner at 0.7 V only)
+gives the ``clk`` pin one internal power group, with a rise and a fall
+energy of 1.345 pJ each (its units are 1 V and 1 pF) at both slew points
+and no ``when`` condition. The
+view therefore charges 1.345 pJ at every rising and every falling edge of
+the pin whatever ``ce_in`` and ``we_in`` are. That is 2.69 pJ a cycle, or
+2.52 mW a bank at 1.0666 ns. Each other input pin charges 0.013 pJ a
+transition, and the macro leaks 128.9 uW. The sign-off's copy of the view
+differs from the kit's only in the timing type of the read arcs. In run 19
+each bank draws 2.528 mW of internal power, 1.002 times its clock pin's
+charge, so the eight clock pins take 20.18 mW and the other pins 0.17 mW
+with the switching of the read-data nets. The 3 mW added for each SRAM and
+the view's charge per edge are fixed, so gating can only reduce the number
+of clock edges that each SRAM sees.
+
+15.3 Bank enable duty
+---------------------
+
+In release 1.3 a bank's SRAM clock rises only in the cycles in which its
+registered enable ``u_arbiter.bank_ce[N]`` is high. The share of the
+sustained workload's cycles in which each enable is high is listed below,
+counted in the gate-level run of the workload on the tree stage's netlist
+that gives the power estimate of section 15.6, over the run's 32,444 cycles
+(power-up and the latency probe included, as in the sign-off's figure). It
+sets the saving of section 15.6 and the SRAM clock-pin toggle rate of
+section 15.8. The SRAM clock rose once in each such cycle, and once more at
+power-up in banks 0, 5 and 6, whose gate latch started open before the
+reset. Release 1.1's enables agree within one cycle, and its SRAM clocks
+rise in every cycle.
+
+====  ============================  ===============
+Bank  Cycles with the enable high   Share of cycles
+====  ============================  ===============
+0     22,967                        70.79%
+1     22,909                        70.61%
+2     22,995                        70.88%
+3     23,095                        71.18%
+4     22,660                        69.84%
+5     23,079                        71.13%
+6     22,728                        70.05%
+7     22,996                        70.88%
+====  ============================  ===============
+
+15.4 The bank gate
+------------------
+
+Each bank wrapper ``rroi_bank`` clocks its SRAM through ``rroi_clock_gate``,
+the wrapper of the kit's clock gate that the register groups use (section
+9.6). The gate's pins are connected as below.
+
+=================  ==========================================================
+Gate pin           Connection
+=================  ==========================================================
+``clk``            the block's ``clk``, from the ungated tree
+``enable``         ``ce``, the registered bank enable ``u_arbiter.bank_ce[N]``,
+                   which the SRAM also samples on ``ce_in``
+``test_enable``    ``scan_en``, a new input of the wrapper
+``gated_clk``      the SRAM's ``clk``, through the bank's buffer chain
+=================  ==========================================================
+
+The enable leaves a flip-flop at the clock edge and the gate latches it
+while ``clk`` is low, so it has a whole cycle, and the one-cycle grant loop
+does not grow. The SRAM clock then rises exactly at the edges at which the
+SRAM samples ``ce_in`` high. The SRAM reads, writes and drives ``rd_out``
+only at such an edge, and ``rd_out`` holds at every other edge, so removing
+the edges with ``ce_in`` low changes no stored word, no read data and no
+cycle. The crossbar still captures each read word a cycle after its grant,
+and an idle bank's ``rd_out`` keeps its last word as in release 1.1. In the
+shift mode ``scan_en`` opens every gate, so the SRAMs see the free-running
+clock of release 1.1, and in capture the gate follows the enable.
+``scan_en`` is already an input of the block, so the block's ports do not
+change.
+
+15.5 Bank branches
+------------------
+
+Release 1.0's tree stage (flow/cts.tcl) takes each SRAM's clock pin off the
+clock net before the tree is built, and afterwards hangs it on a chain of
+BUFx12f cells from an ungated tap chosen by timing. Reused on release 1.3's
+netlist, it would put each SRAM back on a free-running clock and leave its
+gate driving nothing. The bench would still pass, and only the sign-off's
+netlist comparison and the power goal would notice, after a full layout.
+The gate cannot drive the SRAM pin alone either. An ICGx1 on the 25 fF pin
+gives about 170 ps of rise transition at TT, against the 60 ps clock-pin
+slew limit, and adds about 130 ps to the branch.
+
+Release 1.3's tree stage (flow/cts_lp.tcl, with its settings in
+flow/settings_lp.tcl) therefore builds each bank's branch itself, in the
+steps below.
+
+1. Each SRAM and its gate leave the clock nets before the tree is built, so
+   that the tree is balanced over the registers alone. The ``clk`` and
+   ``ring_clk`` trees are then built as in release 1.0.
+2. The bank's target is the mean arrival at SS of the registers that drive
+   the bank's pins and take its read data.
+3. Every pin on the ungated part of the ``clk`` tree within 80 um of the
+   SRAM's clock pin is a candidate tap (twice that distance until one is
+   found), once with the least number of chain buffers for its distance and
+   once with one buffer more. The candidates are ranked by an estimate of
+   their arrival at the SRAM pin against the target, with a small cost per
+   um so that a short chain wins a tie.
+4. The best eight are built and timed in turn. The gate is placed at the
+   tap, at the head of the branch, and drives a chain of BUFx12f cells
+   spaced evenly towards the SRAM, whose last buffer sits at the SRAM's
+   clock pin, so that the chain is gated too. The gate is sized up from
+   ICGx1 through ICGx4 until its output edge is at most 45 ps at SS. The
+   branch whose measured arrival lies nearest the target is kept.
+5. Each SRAM pin's arrival against its target, and its slew, are reported
+   at SS and FF (reports/4_1_bank_branches.rpt) before setup and hold are
+   repaired.
+
+The SRAM pin's arrival, gate included, is thus timed to its neighbour
+registers at SS and reported at FF, and the pin is held to the 60 ps
+clock-pin slew limit at every corner, as every other clock pin is.
+
+15.6 Budget and further levers
+------------------------------
+
+Gating removes the SRAM clock edges of the cycles in which a bank's enable
+is low. The budget takes each enable as low in 29.3% of the workload's
+cycles, the planning estimate that the measurement of section 15.3
+replaces. The gates then save 0.293 x 20.2 = 5.9 mW, which brings the block
+from 63.45 mW to about 57.5 mW. The chain buffers are gated with their SRAM
+and save a little more (they draw 0.21 mW in release 1.1), and the eight
+gates add a few microwatts (release 1.1's 181 gates draw 0.19 mW together).
+The goal is at most 58.0 mW, which leaves about 0.5 mW. That margin is 2.5
+points of enable duty over all eight banks, and less than the 0.74 mW that
+one bank's gate saves, so a single gate held open fails the goal. The
+saving rests on the SRAM's typical view and is an estimate.
+
+The measured enables (section 15.3) are low in 29.3% of the cycles on
+average, as planned. The workload's power is estimated on the tree stage's
+own netlist, with the activity of a gate-level run of the workload and
+placement parasitics at TT (``make lp-power-estimate``). The same estimate
+of release 1.1's routed layout gave 63.49 mW with its extracted parasitics
+and 63.71 mW with placement parasitics, against the sign-off's 63.45 mW, so
+it reads up to 0.26 mW high before routing. Routing therefore starts only
+when the estimate is at most 57.5 mW, twice that error under the goal, and
+the tree stage's setup and hold slack are positive (``make lp-power-gate``).
+The tree stage gave 57.28 mW, and the sign-off of the routed layout 57.09
+mW (run 20). The gates take the SRAMs' Liberty power from 21.38 to 15.49 mW.
+
+The levers below are reported and not counted on.
+
+- Power recovery by the repair step, which downsizes cells on paths with
+  slack, with the worst setup slack at SS kept at +15 ps or more (about
+  half of release 1.1's +28.4 ps). Release 1.3's stages as built do not
+  run it.
+- Hold cells, counted by class beside release 1.1's 3,454 (770 of them on
+  SRAM inputs), because the bank branches' timing moves the SRAM input
+  hold paths.
+
+Register gating has little left to find, because every register group of
+8 bits or more that loads under an enable already has its gate (section
+9.6). The standard cells leak 0.10 mW, so Vt swaps are not a lever either.
+
+15.7 Verification
+-----------------
+
+The locked testbench runs unchanged on the release's RTL, and the sign-off
+holds the sustained workload to exactly 31,370 cycles. The equivalence
+checker cannot compare an SRAM clock pin that one design drives through a
+gate and the other directly, so the RTL is proved in two parts, the first
+two checks below. Each check is also run on a bad input that it must
+refuse.
+
+=============================  =============================================  ======================================
+Check                          Covers                                         Bad input
+=============================  =============================================  ======================================
+``make lp-rtl-equivalence``    release 1.3's RTL against release 1.1's, with  release 1.0's RTL as the golden
+                               ``rroi_bank`` a box in both and clock gates    (``make lp-rtl-equivalence-bad``)
+                               read as enables, the box's pins compared
+``make lp-check-bank-gate``    the bank wrapper in the simulator: the SRAM    a copy whose enable is registered
+                               clock rises once, on the edge, exactly when    once more, one cycle late
+                               ``ce`` is high in the functional mode and at   (``make lp-check-bank-gate-bad``)
+                               every edge in shift, and reads match a
+                               reference memory (tests/bank_gate/)
+``make lp-check-branches``     on the final layout, each SRAM clock pin is    release 1.1's final layout (all eight
+                               reached from its own gate through buffers      banks fail), and a copy of release
+                               only, the gate's clock comes from the          1.3's with bank 5's chain moved to its
+                               ungated tree and its enable from logic         gate's tap (scripts/hang_bank.py)
+                               (scripts/check_bank_branches.py)
+``make lp-check-pins``         the abstract's pins against release 1.1's      ``bin_tvalid`` moved by one track
+``make lp-check-floorplan``    floorplan targets, start at most 48%           a floorplan log that records 48.1%
+``make lp-equivalence``        the placed netlist against the release's RTL   -
+=============================  =============================================  ======================================
+
+Release 1.1's wrapper has no ``scan_en`` pin, which the gate's test enable
+needs. For the proof, release 1.1's copy gains that pin on the box and
+nothing else (tests/cases/bank_box_pin.patch), so that the new pin is
+compared too. The wrapper gains an input, and the block's ports do not
+change.
+
+``make lp-own-checks`` runs release 1.0's own checks on the release's build
+and then every check above but the placed netlist's equivalence, and ``make
+lp-own-checks-bad`` runs each on its bad input. CI runs the copy of the
+sources, the wrapper testbench with its bad input, the RTL proof, and the
+flow through placement with the placed netlist's equivalence, the early
+sign-off and the floorplan check.
+
+A mutant that holds a bank gate's enable or test enable high changes only
+power and cannot be seen at the ports. It is listed, and neither the bench
+nor the design is changed for it. Only the power goal can see it (section
+15.6).
+
+15.8 Results
+------------
+
+Release 1.3's figures are listed below beside release 1.1's. Power, current
+and drop are at the sustained workload's activity at TT and 0.70 V, with
+3 mW added for each SRAM, and are estimates. Release 1.1's power split is
+that of section 15.2.
+
+=====================================  ======================================  ======================================
+Figure                                 Release 1.1                             Release 1.3 (run 20)
+=====================================  ======================================  ======================================
+Power at the workload                  63.45 mW (run 19)                       57.09 mW
+SRAMs by Liberty, of which clock pins  21.38 mW, 20.18 mW                      15.49 mW, about 14.3 mW
+SRAMs, added                           24.00 mW                                24.00 mW
+Clock network                          5.22 mW                                 4.88 mW, of which gates and chains
+                                                                               0.20 mW
+Other sequential                       6.82 mW                                 6.76 mW
+Combinational                          6.03 mW                                 5.97 mW
+Leakage, SRAMs and cells               1.03 mW, 0.10 mW                        1.03 mW, 0.10 mW
+SRAM clock rises a cycle, each bank    1.00 in every bank (run 19)             0.698 to 0.712 (section 15.3)
+Bank-branch arrival, SS                earliest SRAM pin 247.4 ps (run 13,     264.1 to 276.6 ps, 0.9 to 12.3 ps
+                                       Integration Notes, section 3.1)         before the registers' mean
+Bank-branch arrival, FF                not recorded                            155.7 to 162.0 ps, 7.8 ps before to
+                                                                               0.9 ps after the mean
+Bank-branch slew, SS and FF            not recorded, worst clock pin 26.5 ps   25.3 to 26.5 ps, 14.1 to 15.5 ps
+                                       at TT (run 18)
+Bank gates, chain buffers              none, 16 buffers (run 19)               ICGx1 to ICGx3, 23 buffers
+Clock gates                            181 (run 19)                            189
+Hold cells                             3,454 (run 13, none added by run 15)    2,750
+Hold cells by class                    2,315 register D, 770 SRAM input,       1,830 register D, 737 SRAM input,
+                                       279 scan link, 90 other                 155 scan link, 28 other
+Setup slack, func SS                   +28.4 ps (runs 15, 16)                  +53.2 ps
+Hold slack, func FF and SS             +8.6 ps, +23.4 ps                       +0.9 ps, +7.2 ps
+Cells, synthesized and placed          51,603, 61,250                          51,434, 59,963
+Cell area                              10,442 um2                              10,364 um2
+Starting utilization                   46.6%, release 1.0's floorplan          46.5% (at most 48%)
+                                       (run 17)
+Static drop, VDD and VSS               1.60%, 1.59% (run 16)                   1.44%, 1.10%
+Current on each rail                   90.6 mA                                 81.6 mA
+DRC markers judged, router markers     0, 0                                    0, 0
+Samples a cycle, workload cycles       1.637, 31,370                           1.637, 31,370
+Latency, grant to bin                  9 cycles                                9 cycles
+=====================================  ======================================  ======================================
+
+The branch figures are those of ``make lp-branch-timing``, which times each
+SRAM pin on the routed layout against the mean arrival of its 138
+neighbour registers, one corner a session. The clock-pin part of the SRAMs'
+Liberty power is the view's 2.69 pJ a cycle times each bank's clock rises,
+and the rest of the 15.49 mW is their leakage and other pins. The worst
+hold slack, +0.9 ps at FF, is on the path from ``scan_in[4]`` to the scan
+input of a fetch buffer flip-flop whose clock arrives late behind its clock
+gate. It is positive in both modes and thinner than release 1.1's.

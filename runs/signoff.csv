@@ -54,3 +54,21 @@ rroi-eco,setup_slack_ns,0.028354
 rroi-eco,synth_cells,51603
 rroi-eco,timed_endpoints,59348
 rroi-eco,wire_length_um,491362
+rroi-lp,bench_bin_latency_cycles,9
+rroi-lp,bench_cycles,31370
+rroi-lp,bench_reach_cycles,37539
+rroi-lp,bench_reach_samples_per_cycle,0.501
+rroi-lp,bench_samples_per_cycle,1.637
+rroi-lp,cell_area_um2,10363.8
+rroi-lp,core_area_um2,43300.4
+rroi-lp,die_area_um2,44217.1
+rroi-lp,excepted_endpoints,252
+rroi-lp,exceptions,7
+rroi-lp,hold_slack_ns,0.000895
+rroi-lp,max_delays_ns,1
+rroi-lp,period_ns,1.0666
+rroi-lp,power_mw,57.0942
+rroi-lp,setup_slack_ns,0.053226
+rroi-lp,synth_cells,51434
+rroi-lp,timed_endpoints,59364
+rroi-lp,wire_length_um,481886
