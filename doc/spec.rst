@@ -1550,8 +1550,10 @@ The levers below are reported and not counted on.
 
 - Power recovery by the repair step, which downsizes cells on paths with
   slack, with the worst setup slack at SS kept at +15 ps or more (about
-  half of release 1.1's +28.4 ps). Release 1.3's stages as built do not
-  run it.
+  half of release 1.1's +28.4 ps). Tried on the tree stage's database (run
+  21), it saved 0.03 mW at TT, raised the worst setup slack from +28.1 to
+  +33.7 ps, and took hold at FF from +6.8 to -4.0 ps by turning hold delay
+  cells into buffers. It is not applied.
 - Hold cells, counted by class beside release 1.1's 3,454 (770 of them on
   SRAM inputs), because the bank branches' timing moves the SRAM input
   hold paths.

@@ -248,7 +248,8 @@ without failing a check:
 - Release 1.3: run 20's layout went through routing before the workload
   power estimate existed; the estimate on the same tree database (57.28 mW)
   came afterwards, and the flow now waits for it before routing. The
-  power-recovery lever of the repair step is not applied in the release.
+  repair step's power recovery, tried on the tree stage (run 21), saved
+  0.03 mW and broke hold at FF, so it is not applied.
 
 The SRAM model has a typical view only, so every figure that rests on its
 timing or power is an estimate. Flat timing across a hierarchy does not
