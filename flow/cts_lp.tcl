@@ -258,6 +258,7 @@ detailed_placement
 # The SRAM pin's arrival against its registers' mean at SS, where the taps
 # were chosen, and at FF, with its slew at both.
 estimate_parasitics -placement
+file mkdir $::env(LAYOUT_DIR)/reports
 set report [open $::env(LAYOUT_DIR)/reports/4_1_bank_branches.rpt w]
 puts $report [format "%-36s %-18s %7s %7s %7s %7s %7s %7s %7s" bank gate buffers \
                   ss_ps ss_aim ss_slew ff_ps ff_aim ff_slew]
