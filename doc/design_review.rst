@@ -241,10 +241,11 @@ given beside each.
        budget's duty is a planning estimate, so a workload whose banks are
        enabled slightly more often than estimated fails the goal with the
        design correct.
-     - Open until release 1.3's sign-off. Each bank's duty is measured on
-       the workload (section 15.3). The thin margin also makes the goal a
-       cover for a bank gate held open, which costs about 0.74 mW and
-       cannot be seen at the ports (W3).
+     - Measured. The duties are 69.8% to 71.2% (Specification, section
+       15.3), as planned, and the sign-off gave 57.09 mW, 0.91 mW under the
+       goal (run 20). The thin margin also makes the goal a cover for a
+       bank gate held open, which costs about 0.74 mW and cannot be seen at
+       the ports (W3).
 
 3. Later review
 ===============
