@@ -1655,6 +1655,30 @@ Samples a cycle, workload cycles       1.637, 31,370                           1
 Latency, grant to bin                  9 cycles                                9 cycles
 =====================================  ======================================  ======================================
 
+The routed worst slack of each class of paths, setup at SS and hold at FF,
+classed by the unit that holds the endpoint, is listed below for both
+releases (``make lp-classes``, on run 20's layout and release 1.1's final
+layout, each in a session of one corner).
+
+============  ===============  ===============  ===============  ===============
+Class         Setup 1.1 (ps)   Setup 1.3 (ps)   Hold 1.1 (ps)    Hold 1.3 (ps)
+============  ===============  ===============  ===============  ===============
+SRAM pins     +578.0           +571.9           +29.0            +31.1
+setup unit    +27.0            +49.6            +8.6             +10.1
+lanes         +44.1            +45.0            +10.9            +11.3
+sampler       +60.9            +65.3            +10.4            +8.1
+bin sum       +67.2            +86.5            +9.9             +10.1
+queue         +59.1            +48.9            +9.6             +6.3
+fetch         +27.7            +80.6            +11.2            +1.1
+tiles         +86.0            +67.5            +12.3            +11.2
+grant loop    +137.5           +133.8           +14.6            +13.0
+crossbar      +290.3           +179.7           +11.9            +12.9
+output        +87.3            +101.1           +10.7            +9.8
+ring          +572.1           +554.7           +13.0            +13.6
+ports         +299.8           +270.0           +28.0            +29.6
+other         +361.7           +356.6           +9.7             +4.5
+============  ===============  ===============  ===============  ===============
+
 The branch figures are those of ``make lp-branch-timing``, which times each
 SRAM pin on the routed layout against the mean arrival of its 138
 neighbour registers, one corner a session. The clock-pin part of the SRAMs'

@@ -212,9 +212,25 @@ $(LP_CLASSES): $(call stamps,scripts/timing_ends.tcl scripts/timing_classes.py $
 	    $(LP_RUN) scripts/timing_ends.tcl > $(LP_LAYOUT_DIR)/6_6_classes.log 2>&1 || { tail -20 $(LP_LAYOUT_DIR)/6_6_classes.log; exit 1; }
 	python3 scripts/timing_classes.py $(LP_REPORT_DIR)/6_6_setup_all_ends.rpt > $@
 
-lp-classes: $(LP_CLASSES) $(ECO_CLASSES)
-	@echo "release 1.3, routed, SS:"; cat $(LP_CLASSES)
-	@echo "release 1.1, routed, SS:"; cat $(ECO_CLASSES)
+# The worst hold slack of each class at FF, for both releases.
+LP_HOLD_CLASSES  = $(LP_REPORT_DIR)/6_6_hold_classes.rpt
+ECO_HOLD_CLASSES = $(ECO_REPORT_DIR)/6_6_hold_classes.rpt
+
+$(LP_HOLD_CLASSES): $(call stamps,scripts/hold_ends.tcl scripts/timing_classes.py $(LP_COMMON) $(LP_FINAL_DIR)/rroi.odb)
+	FINAL_DIR=$(LP_FINAL_DIR) ENDS_SDC=constraints/rroi_func.sdc ENDS_REPORT=$(LP_REPORT_DIR)/6_6_hold_all_ends.rpt \
+	    $(LP_RUN) scripts/hold_ends.tcl > $(LP_LAYOUT_DIR)/6_6_hold_classes.log 2>&1 || { tail -20 $(LP_LAYOUT_DIR)/6_6_hold_classes.log; exit 1; }
+	python3 scripts/timing_classes.py $(LP_REPORT_DIR)/6_6_hold_all_ends.rpt > $@
+$(ECO_HOLD_CLASSES): $(call stamps,scripts/hold_ends.tcl scripts/timing_classes.py $(LAYOUT_COMMON) $(ECO_FINAL_DIR)/rroi.odb)
+	FINAL_DIR=$(ECO_FINAL_DIR) ENDS_SDC=constraints/rroi_func.sdc ENDS_REPORT=$(ECO_REPORT_DIR)/6_6_hold_all_ends.rpt \
+	    $(call layout_run,$(ECO_LAYOUT_DIR)) scripts/hold_ends.tcl > $(ECO_LAYOUT_DIR)/6_6_hold_classes.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT_DIR)/6_6_hold_classes.log; exit 1; }
+	python3 scripts/timing_classes.py $(ECO_REPORT_DIR)/6_6_hold_all_ends.rpt > $@
+
+lp-classes: $(LP_CLASSES) $(ECO_CLASSES) $(LP_HOLD_CLASSES) $(ECO_HOLD_CLASSES)
+	@echo "release 1.3, routed, setup at SS:"; cat $(LP_CLASSES)
+	@echo "release 1.1, routed, setup at SS:"; cat $(ECO_CLASSES)
+	@echo "release 1.3, routed, hold at FF:"; cat $(LP_HOLD_CLASSES)
+	@echo "release 1.1, routed, hold at FF:"; cat $(ECO_HOLD_CLASSES)
 
 # ---------------------------------------------------------------- own checks
 # Release 1.0's own checks pointed at the release's layout, netlists, RTL,
