@@ -34,6 +34,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 19   86784f3  release sign-off    +44.1      0       +6.8       0         0     10,519     release 1.2, clean checkout
 20   7868649  whole sign-off      +53.2      0       +0.9       0         0     10,364     release 1.3, 57.09 mW, PASS
 21   7868649  recovery trial      +33.7      -       -4.0       -         -     -          power recovery: 0.03 mW, unused
+22   02303b7  release sign-off    +53.2      0       +0.9       0         0     10,364     release 1.3, clean checkout
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -59,6 +60,7 @@ Records:
 * 19_release12.rst
 * 20_release13_first.rst
 * 21_power_recovery_trial.rst
+* 22_release13.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)

@@ -61,8 +61,14 @@ Its whole sign-off ([signoff/rroi_lp.toml](signoff/rroi_lp.toml), release
 1.0's limits with power at most 58.0 mW and the workload at exactly 31,370
 cycles, ports, pins, pin order and outline frozen against release 1.1)
 ended `SIGNOFF PASS` at 57.09 mW against release 1.1's 63.45 mW (run 20,
-commit 7868649), and the own checks passed on its build. Specification
-section 15 and Integration Notes section 12 describe it.
+commit 7868649), and the own checks passed on its build. Release 1.3 is
+commit 02303b7. Rebuilt from a clean checkout with `make signoff
+SIGNOFF_FLAGS=--release`, which now rebuilds and signs off releases 1.0,
+1.1, 1.2 and 1.3, it ended `SIGNOFF PASS` for each of the four, every
+record check held its recorded figures, release 1.3's layout came out byte
+for byte as in run 20, and the own checks passed on all four builds and
+refused their broken inputs (run 22). Specification section 15 and
+Integration Notes section 12 describe it.
 
 <img src="doc/images/rroi_lp_layout.png" alt="Release 1.3, bank gates and branches" width="600">
 
@@ -89,9 +95,9 @@ run 19 (commit 86784f3) reproduced them; the grade's own limits apply to it
 (clock 0.9375 ns, crossings 0.9375 ns, SRAMs at 3.42 mW). The release 1.3
 figures come from its sign-off, run 20, on the layout built from commit
 7868649, against its own limits (power at most 58.0 mW, workload exactly
-31,370 cycles).
+31,370 cycles), and the release run 22 (commit 02303b7) reproduced them.
 
-| target | limit | release 1.0 | run, commit | release 1.1 (run 15, 35ac23e) | grade 1067, release 1.2 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649) |
+| target | limit | release 1.0 | run, commit | release 1.1 (run 15, 35ac23e) | grade 1067, release 1.2 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) |
 |---|---|---|---|---|---|---|
 | core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | 13, 123fc41 | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift |
 | hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | 13, 123fc41 | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS |
@@ -183,7 +189,9 @@ The closure sign-off (run 13, commit 123fc41) and the release sign-off
 ECO's sign-off of release 1.1 (run 15, commit 35ac23e) and its release
 sign-off (run 16, commit 2b5dfe7, clean checkout, `--release`), and the
 sign-off of speed grade 1067 (run 18, commit 325de17), and the sign-off of
-release 1.3 (run 20, commit 7868649) passed every check that applies. The
+release 1.3 (run 20, commit 7868649) and the release sign-off of all four
+(run 22, commit 02303b7, clean checkout, `--release`) passed every check
+that applies. The
 own checks passed on all four builds and refused their broken inputs. signoff/pending is empty: no target is open. What stays listed,
 without failing a check:
 
