@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/grade_1067.mk
 include flow/lp.mk
+include flow/spare.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/bank_gate.mk
@@ -35,7 +36,7 @@ gds: $(FINAL_GDS)
 
 picture: picture-run
 
-views: $(VIEWS) $(ECO_VIEWS) $(G_VIEWS) $(LP_VIEWS)
+views: $(VIEWS) $(ECO_VIEWS) $(G_VIEWS) $(LP_VIEWS) $(SPARE_VIEWS)
 
 layout: final gds views
 
@@ -58,11 +59,11 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of release 1.0, of release 1.1, of speed grade 1067
-# (release 1.2) and of release 1.3, from the layout onward, each followed
-# by the checks that the sign-off command does not make.
+# (release 1.2), of release 1.3 and of release 1.4, from the layout onward,
+# each followed by the checks that the sign-off command does not make.
 .PHONY: signoff model eco
 SIGNOFF_FLAGS ?=
-signoff: layout eco g1067-layout lp-layout
+signoff: layout eco g1067-layout lp-layout spare-layout
 	signoff run signoff/rroi.toml -j 8 --out build/signoff/rroi $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SIGNOFF_REPORTS=build/signoff/rroi/report.json
 	signoff run signoff/rroi_eco.toml -j 8 --out build/signoff/rroi-eco $(SIGNOFF_FLAGS)
@@ -71,6 +72,8 @@ signoff: layout eco g1067-layout lp-layout
 	$(MAKE) g1067-own-checks
 	signoff run signoff/rroi_lp.toml -j 8 --out build/signoff/rroi-lp $(SIGNOFF_FLAGS)
 	$(MAKE) lp-own-checks
+	signoff run signoff/rroi_spare.toml -j 8 --out build/signoff/rroi-spare $(SIGNOFF_FLAGS)
+	$(MAKE) spare-own-checks
 
 # The cycle model's prediction of the sustained workload at three memory
 # latencies: the bench's 100 cycles (93.75 ns at grade 1067), 107 and 114

@@ -66,6 +66,20 @@ step lp_equivalence     make lp-equivalence
 step lp_early           make lp-early
 step lp_floorplan       make lp-check-floorplan
 
+# ---------------------------------------------------------------- release 1.4
+# The RTL proof against release 1.3, and the release's flow through spare
+# insertion and placement with its early sign-off, equivalence, floorplan
+# check, tie-bit check and spare check, the last two with their bad inputs,
+# on the placed layout.
+step spare_source          make spare-source
+step spare_rtl_equivalence make spare-rtl-equivalence
+step spare_place           make spare-place
+step spare_equivalence     make spare-equivalence
+step spare_early           make spare-early
+step spare_floorplan       make spare-check-floorplan
+step spare_tie_bits        make spare-check-tie-bits spare-check-tie-bits-bad SPARE_TIE_NETLIST=build/spare/layout/3_4_detail_place.v
+step spare_groups          make spare-check-spares spare-check-spares-bad SPARE_CHECK_DEF=build/spare/layout/3_4_detail_place.def
+
 # ---------------------------------------------------------------- verdict
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -200,6 +200,39 @@ set report [list \
     [format "%-34s %8s %8s %-7s %7s %8s %8s" "Bank SRAM" "clk/cyc" "sim/cyc" "origin" "ce %" "lib mW" "+3 mW"] \
     {*}$bank_lines]
 
+# ---------------------------------------------------------------- cells apart
+# Cells named by POWER_APART (release 1.4's spares) are summed apart, each
+# clocked one with its share of the leaf buffer that drives its clock pin,
+# split by the count of the buffer's loads.
+if {[info exists ::env(POWER_APART)] && $::env(POWER_APART) ne ""} {
+    set apart [get_cells $::env(POWER_APART)]
+    if {![llength $apart]} {
+        fail "apart: no cell matches $::env(POWER_APART)"
+    }
+    set apart_mw 0.0
+    set leaf_mw  0.0
+    set clocked  0
+    foreach cell $apart {
+        set apart_mw [expr {$apart_mw + 1000.0 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {![llength $clock_pin]} continue
+        incr clocked
+        set net [get_nets -of_objects $clock_pin]
+        set loads  [get_pins -of_objects $net -filter "direction == input"]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            fail "apart: [get_full_name $clock_pin] has [llength $driver] drivers"
+        }
+        set buffer [get_cells -of_objects $driver]
+        set share  [expr {1000.0 * [lindex [sta::instance_power $buffer [sta::cmd_scene]] 3] / [llength $loads]}]
+        set leaf_mw [expr {$leaf_mw + $share}]
+    }
+    lappend report "" \
+        [format "%-36s %10.3f" "Apart: [llength $apart] cells ($::env(POWER_APART))" $apart_mw] \
+        [format "%-36s %10.3f" "Apart: leaf share, $clocked clocked" $leaf_mw] \
+        [format "%-36s %10.3f" "Apart: total" [expr {$apart_mw + $leaf_mw}]]
+}
+
 set out [open $report_file w]
 puts $out [join $report "\n"]
 close $out
