@@ -126,3 +126,24 @@ eco-power-estimate-bad: $(ECO_POWER_DIR)/activity.saif
 	$(call power_bad_run,power-scope,$(ECO_POWER_BAD)/scope.saif,$(ECO_POWER_DIR)/sim.log,^FAIL activity: 0.00% of pins annotated)
 	$(call power_bad_run,power-no-verdict,$(ECO_POWER_DIR)/activity.saif,$(ECO_POWER_BAD)/no_verdict.log,^FAIL simulation: no BENCH PASS)
 	$(call power_bad_run,power-gated-rate,$(ECO_POWER_DIR)/activity.saif,$(ECO_POWER_BAD)/gated.log,^FAIL activity: u_datapath.g_bank.0..u_bank.u_ram clk at 0.9994)
+
+# ---------------------------------------------------------------- release 1.4
+# As release 1.3's, with the spare cells summed apart.
+SPARE_POWER_STAGE ?= 4_1_cts
+SPARE_POWER_TREE   = $(if $(filter 2_% 3_%,$(SPARE_POWER_STAGE)),0,1)
+SPARE_POWER_DIR    = $(SPARE_DIR)/power_estimate/$(SPARE_POWER_STAGE)
+SPARE_POWER_DEF    = $(SPARE_LAYOUT_DIR)/$(SPARE_POWER_STAGE).def
+
+$(eval $(call power_input,$(SPARE_POWER_DIR),$(SPARE_POWER_DEF)))
+
+$(SPARE_POWER_DIR)/rroi.v: $(SPARE_POWER_DIR)/inputs/$(SPARE_POWER_STAGE).def.md5 scripts/write_netlist.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DEF=$(SPARE_POWER_DEF) NETLIST_OUT=$@ \
+	    $(RUN_CHECK) power-netlist $(SPARE_POWER_DIR)/netlist.log 600 '^NETLIST PASS' \
+	    $(POWER_OPENROAD) scripts/write_netlist.tcl
+
+$(eval $(call power_activity,$(SPARE_POWER_DIR),$(SPARE_POWER_DIR)/rroi.v,$(SPARE_POWER_DIR)/rroi.v,$(SPARE_SRC)))
+$(SPARE_POWER_DIR)/estimated.rpt: export POWER_APART = spare_*
+$(eval $(call power_report,power-spare-$(SPARE_POWER_STAGE),$(SPARE_POWER_DIR),$(SPARE_POWER_DEF),,$(SPARE_POWER_TREE),$(SPARE_POWER_DIR)/estimated.rpt))
+
+.PHONY: spare-power-estimate
+spare-power-estimate: $(SPARE_POWER_DIR)/estimated.rpt

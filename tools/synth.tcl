@@ -60,6 +60,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Tie cells that the RTL places stay too, and so do their nets, so that
+# each constant bit they drive keeps its own term in the logic it feeds.
+set ties [get_cells -hierarchical *u_tie]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 # ---------------------------------------------------------------- synthesis
 file mkdir $out
 synthesize -effort $env(SYNTH_EFFORT) -stages [file join $out stages]

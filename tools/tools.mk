@@ -254,3 +254,94 @@ lp-rtl-equivalence-bad: $(addprefix $(LP_RTL_EQ_DIR)/,in/lp.v in/lp_gates.v job_
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|release10|g" tools/eqcheck_lp_rtl.yaml > $(LP_RTL_EQ_DIR)_bad/job.yaml
 	@cd "$$(realpath $(LP_RTL_EQ_DIR)_bad)" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
 	    lp-rtl-equivalence-release-1.0 ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
+
+# ---------------------------------------------------------------- release 1.4
+# The release's copy of the RTL, with the tie bits, synthesized with the
+# same script and constraints as release 1.3 (flow/spare.mk).
+$(SPARE_SYNTH_NETLIST): $(call stamps,$(SPARE_RTL_FILES) tools/synth.tcl $(SDC_FILES))
+	@mkdir -p $(SPARE_SYNTH_DIR)
+	SYNTH_TOP=rroi SYNTH_RTL="$(SPARE_RTL_FILES)" SYNTH_SDC=constraints/rroi_func.sdc \
+	SYNTH_OUT=$(SPARE_SYNTH_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) RAM_LIB=$(RAM_LIB) \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	gatesyn tools/synth.tcl > $(SPARE_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SPARE_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SPARE_SYNTH_DIR)/synth.log
+
+# eqcheck proves release 1.4's placed netlist equal to its RTL in capture
+# mode (tools/eqcheck_spare.yaml), the spare flip-flops kept in the netlist
+# under proof. The flip-flops are listed beside the report, with the store
+# counts of both designs.
+SPARE_EQ_DIR = $(SPARE_DIR)/eqcheck
+
+$(SPARE_EQ_DIR)/in/ref.v: $(call stamps,$(SPARE_RTL_FILES))
+	@mkdir -p $(SPARE_EQ_DIR)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(SPARE_EQ_DIR)/in/ref.findings -o $@ $(SPARE_RTL_FILES) > $(SPARE_EQ_DIR)/ref.log 2>&1
+
+$(SPARE_EQ_DIR)/in/rroi.v: $(call stamps,$(SPARE_PLACED_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(SPARE_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(SPARE_PLACED_NETLIST) $@
+
+$(SPARE_EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck_spare.yaml $(SPARE_SYNTH_NETLIST))
+	@mkdir -p $(SPARE_EQ_DIR)/in
+	rm -rf $(SPARE_EQ_DIR)/in/stages && cp -r $(SPARE_SYNTH_DIR)/stages $(SPARE_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck_spare.yaml > $@
+
+.PHONY: spare-equivalence spare-rtl-equivalence spare-rtl-equivalence-bad
+spare-equivalence: $(SPARE_EQ_DIR)/job.yaml $(SPARE_EQ_DIR)/in/ref.v $(SPARE_EQ_DIR)/in/rroi.v
+	cd $(realpath $(SPARE_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep -h "Verdict" eqcheck.log | tail -1; \
+	    grep -o 'spare_g[0-9]*_dff[01]' in/rroi.v | sort -u > spare_registers.txt; \
+	    python3 -c 'import json; print("stores, golden and candidate:", json.load(open("report.json"))["counted"]["stores"])'; \
+	    echo "spare flip-flops in the candidate: $$(wc -l < spare_registers.txt) (spare_registers.txt)"; \
+	    test -s spare_registers.txt || { echo "FAIL spare-equivalence: no spare flip-flop in the candidate"; exit 1; }; \
+	    exit $$status
+
+# Release 1.4's RTL against release 1.3's through release 1.4's
+# synthesized netlist, which the checker takes as the candidate
+# (tools/eqcheck_spare_rtl.yaml): 1.4 RTL = netlist = 1.3 RTL.
+SPARE_RTL_EQ_DIR = $(SPARE_DIR)/eqcheck_rtl
+
+# golden name, RTL files, job folder
+define spare_golden
+	@mkdir -p $(3)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --findings $(3)/in/$(1).findings \
+	    -o $(3)/in/$(1).v $(2) > $(3)/$(1).log 2>&1 || { tail -20 $(3)/$(1).log; exit 1; }
+endef
+
+$(SPARE_RTL_EQ_DIR)/in/spare.v: $(call stamps,$(SPARE_RTL_FILES))
+	$(call spare_golden,spare,$(SPARE_RTL_FILES),$(SPARE_RTL_EQ_DIR))
+
+$(SPARE_RTL_EQ_DIR)/in/lp.v: $(call stamps,$(LP_RTL_FILES))
+	$(call spare_golden,lp,$(LP_RTL_FILES),$(SPARE_RTL_EQ_DIR))
+
+$(SPARE_RTL_EQ_DIR)/in/spare_gates.v: $(call stamps,$(SPARE_SYNTH_NETLIST))
+	@mkdir -p $(SPARE_RTL_EQ_DIR)/in
+	rm -rf $(SPARE_RTL_EQ_DIR)/in/stages && cp -r $(SPARE_SYNTH_DIR)/stages $(SPARE_RTL_EQ_DIR)/in/stages
+	cp $(SPARE_SYNTH_NETLIST) $@
+
+$(SPARE_RTL_EQ_DIR)/job_%.yaml: $(call stamps,tools/eqcheck_spare_rtl.yaml)
+	@mkdir -p $(SPARE_RTL_EQ_DIR)
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|$*|g" tools/eqcheck_spare_rtl.yaml > $@
+
+spare-rtl-equivalence: $(addprefix $(SPARE_RTL_EQ_DIR)/,in/spare.v in/lp.v in/spare_gates.v job_spare.yaml job_lp.yaml)
+	@cd $(realpath $(SPARE_RTL_EQ_DIR)) && status=0; \
+	for job in spare lp; do \
+	    eqcheck --config job_$$job.yaml > $$job.eqcheck.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.eqcheck.log | cut -c1-160)"; \
+	done; exit $$status
+
+# Release 1.3's RTL with the revision byte at 0x03 in place of release
+# 1.3's must fail: the tie cells hold 0x02.
+SPARE_RTL_EQ_BAD = $(SPARE_RTL_EQ_DIR)_bad
+
+spare-rtl-equivalence-bad: $(addprefix $(SPARE_RTL_EQ_DIR)/,in/spare_gates.v)
+	rm -rf $(SPARE_RTL_EQ_BAD) && mkdir -p $(SPARE_RTL_EQ_BAD)/in $(SPARE_RTL_EQ_BAD)/revision
+	cp $(LP_RTL_FILES) $(SPARE_RTL_EQ_BAD)/revision/
+	sed -i "s/32'h524F_4902/32'h524F_4903/" $(SPARE_RTL_EQ_BAD)/revision/rroi_ring_station.v
+	@grep -q "32'h524F_4903" $(SPARE_RTL_EQ_BAD)/revision/rroi_ring_station.v || \
+	    { echo "FAIL spare-rtl-equivalence-revision: ID value not found in the ring station"; exit 1; }
+	$(call spare_golden,revision,$(SPARE_RTL_EQ_BAD)/revision/*.v,$(SPARE_RTL_EQ_BAD))
+	cp -r $(SPARE_RTL_EQ_DIR)/in/spare_gates.v $(SPARE_RTL_EQ_DIR)/in/stages $(SPARE_RTL_EQ_BAD)/in/
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|revision|g" tools/eqcheck_spare_rtl.yaml > $(SPARE_RTL_EQ_BAD)/job.yaml
+	@cd "$$(realpath $(SPARE_RTL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    spare-rtl-equivalence-revision-0x03 ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
