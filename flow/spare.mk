@@ -89,23 +89,24 @@ $(eval $(call spare_stage,3_3_repair,repair,$(SPARE_LAYOUT_DIR)/3_2_scan_stitch.
 $(eval $(call spare_stage,3_4_detail_place,detail_place,$(SPARE_LAYOUT_DIR)/3_3_repair.odb))
 
 # The tree stage is release 1.3's, run in a folder of its own (layout/tree)
-# on the placed design with the spare flip-flops' clock pins taken off; they
-# join the nearest ungated leaf of their clock afterwards
-# (flow/spare_clocks.tcl).
+# on the placed design with the spare flip-flops' clock pins taken off. The
+# finish step then puts them on the nearest ungated register leaf of their
+# clock, sizes the ungated leaf buffers to their loads and repairs timing
+# (flow/cts_spare.tcl).
 SPARE_TREE_DIR = $(SPARE_LAYOUT_DIR)/tree
 SPARE_TREE_RUN = $(call layout_run_netlist,$(SPARE_TREE_DIR),$(SPARE_SYNTH_NETLIST))
 
-$(SPARE_TREE_DIR)/3_4_detail_place.odb: $(call stamps,flow/spare_clocks.tcl $(SPARE_COMMON) $(SPARE_LAYOUT_DIR)/3_4_detail_place.odb)
-	SPARE_CLOCK_STEP=detach SPARE_TREE_DIR=$(SPARE_TREE_DIR) $(SPARE_RUN) flow/spare_clocks.tcl \
+$(SPARE_TREE_DIR)/3_4_detail_place.odb: $(call stamps,flow/cts_spare.tcl $(SPARE_COMMON) $(SPARE_LAYOUT_DIR)/3_4_detail_place.odb)
+	SPARE_TREE_STEP=detach SPARE_TREE_DIR=$(SPARE_TREE_DIR) $(SPARE_RUN) flow/cts_spare.tcl \
 	    > $(SPARE_LAYOUT_DIR)/3_6_spare_clocks.log 2>&1 || { tail -20 $(SPARE_LAYOUT_DIR)/3_6_spare_clocks.log; exit 1; }
 
 $(SPARE_TREE_DIR)/4_1_cts.odb: $(call stamps,flow/cts_lp.tcl $(SPARE_COMMON) $(SPARE_TREE_DIR)/3_4_detail_place.odb flow/settings_lp.tcl $(FLOW_SDC))
 	$(SPARE_TREE_RUN) flow/cts_lp.tcl > $(SPARE_TREE_DIR)/4_1_cts.log 2>&1 || { tail -20 $(SPARE_TREE_DIR)/4_1_cts.log; exit 1; }
 
-$(SPARE_LAYOUT_DIR)/4_1_cts.odb: $(call stamps,flow/spare_clocks.tcl $(SPARE_COMMON) $(SPARE_TREE_DIR)/4_1_cts.odb $(FLOW_SDC))
-	SPARE_CLOCK_STEP=attach SPARE_TREE_DIR=$(SPARE_TREE_DIR) $(SPARE_RUN) flow/spare_clocks.tcl \
+$(SPARE_LAYOUT_DIR)/4_1_cts.odb: $(call stamps,flow/cts_spare.tcl $(SPARE_COMMON) $(SPARE_TREE_DIR)/4_1_cts.odb $(FLOW_SDC))
+	SPARE_TREE_STEP=finish SPARE_TREE_DIR=$(SPARE_TREE_DIR) $(SPARE_RUN) flow/cts_spare.tcl \
 	    > $(SPARE_LAYOUT_DIR)/4_1_cts.log 2>&1 || { tail -20 $(SPARE_LAYOUT_DIR)/4_1_cts.log; exit 1; }
-	@grep -E "^(Spare flip-flops|worst slack)" $(SPARE_LAYOUT_DIR)/4_1_cts.log
+	@grep -E "^(Spare flip-flops|Ungated leaf|worst slack)" $(SPARE_LAYOUT_DIR)/4_1_cts.log
 $(SPARE_LAYOUT_DIR)/4_1_cts.def: $(SPARE_LAYOUT_DIR)/4_1_cts.odb
 $(eval $(call spare_stage,5_1_global_route,global_route,$(SPARE_LAYOUT_DIR)/4_1_cts.odb $(SPARE_POWER_GATE) $(FLOW_SDC)))
 $(eval $(call spare_stage,5_2_detail_route,detail_route,$(SPARE_LAYOUT_DIR)/5_1_global_route.odb $(FLOW_SDC)))
