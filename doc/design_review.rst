@@ -618,3 +618,88 @@ are listed below.
        (section 15.3).
      - The power goal of release 1.3's sign-off, and the power split
        beside release 1.1's (section 15.8)
+
+8. Release 1.4 review
+=====================
+
+Release 1.4 (Specification, section 16) was reviewed against the
+requirements, the plan with the spare cells, the locked limits, and the
+released flow, RTL, sign-off configuration and records, by working the
+change as outlined (spare groups on a grid, every input tied, clock pins
+included, off the scan chains, placed after global placement) through
+them. The review found sound the cell kinds, each of which the kit's LVT
+library holds at x1 or larger, the bar on weaker sizes, which the flow
+lifts for the delay cells alone, the sign-off's needing no entry for the
+spares, a synchronizer of spares needing a crossing entry in the later
+fix's own configuration, and the frozen check's ``base_layers`` item for
+judging a later metal-only fix. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The scan stitch stops on a scan cell whose clock has no port. A
+       spare with its scan enable tied is stitched but loads its tied data
+       in shift, so every later bit of its chain reads constant. A plain
+       flip-flop with a tied clock is an unclocked register, which the
+       placement report turns into an error, and it breaks the rule that
+       every register is scanned.
+     - Serious
+     - The spare flip-flops are the design's scan cell (SDFHx1), created
+       after global placement and before the stitch, clocked from ``clk``
+       (from ``ring_clk`` in the two groups nearest the ring station), with
+       the scan enable on ``scan_en`` and only the data input tied, and
+       stitched like every other register (section 16.2).
+     - The stitch and the placement report on release 1.4, the own scan
+       shift simulation through every chain, and the own spare check
+       (``make spare-check-spares``)
+   * - S2
+     - The ring read multiplexer reads ``STATUS`` as zeros above bit 2 and
+       ``ID`` as a constant, and synthesis folds them. Changing the
+       revision to 0x03 or adding a sticky ``STATUS`` bit 3 would need a
+       new term with an address decode that may exist as no net.
+     - Serious
+     - The revision byte and ``STATUS`` bits 3 to 7 are driven by kept tie
+       cells in a wrapper (``rroi_tie_bits``), so that the multiplexer has
+       a term for each and a fix moves one input in metal (section 16.1).
+     - ``make spare-rtl-equivalence`` (release 1.4's RTL against release
+       1.3's, which must fail with the revision at 0x03), the locked bench
+       reading ``ID`` and ``STATUS``, and ``make spare-check-tie-bits`` on
+       the final netlist, which must fail on a copy with one tie folded
+   * - S3
+     - The floorplan stage prints the start figure from the synthesized
+       netlist and the floorplan check reads only that line, so spares
+       created after global placement are outside the 48% ceiling.
+     - Moderate
+     - The spare stage prints the start figure with the spares' area added
+       to the floorplan's, and the floorplan check and the own target
+       check read that line (section 16.2).
+     - ``make spare-check-floorplan``, which must fail on a copy of the
+       line that records 48.1%
+   * - S4
+     - Routing waits for a tree-stage estimate under 57.5 mW, and release
+       1.3 estimated 57.28 mW, so the margin is 0.22 mW, not 0.91 mW. A
+       clocked spare scan flip-flop costs about 0.8 uW at 937.5 MHz before
+       its share of the leaf buffers.
+     - Serious
+     - The tree-stage estimate names the spares' own share, cells and
+       leaf buffers (section 16.4). Balanced by the tree builder, the
+       spares cost far more than the plan's 0.1 mW, and the release's tree
+       finish keeps them out of the build and sizes the ungated leaves
+       (section 16.3).
+     - The tree-stage estimate that routing waits for
+       (``make spare-power-gate``), and the power goal of the sign-off
+   * - S5
+     - A metal-only fix cannot add hold repair. Release 1.3 needed 1,830
+       delay cells on register inputs, and a new register-to-register link
+       such as a synchronizer's two stages may need one.
+     - Moderate
+     - Each group holds two of the delay cells that hold repair uses, the
+       shortest (HB1xp67) and the longest (HB4xp67).
+     - The own spare check's kinds

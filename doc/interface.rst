@@ -239,6 +239,22 @@ disagrees with the beat count and by a dropped beat (section 3). It is
 cleared by an applied commit and by ``rst_n``. The low byte of ``ID`` is the
 revision, 0x01 for release 1.0 and 0x02 for release 1.1.
 
+Releases 1.2, 1.3 and 1.4 read as release 1.1 does. In release 1.4 the bits
+below are each driven by a tie cell of their own, which a metal-only fix can
+move to the other tie or to new logic, so that these bits can change
+without new base masks. Every other bit of the map is fixed by the logic.
+
+============  ========  ===============  ============================================
+Register      Bits      Value read       Use in a metal-only fix
+============  ========  ===============  ============================================
+``ID``        [7:0]     0x02             the revision of the fixed part, such as 0x03
+``STATUS``    [7:3]     0                a new flag, such as a sticky error from a
+                                         spare flip-flop
+============  ========  ===============  ============================================
+
+A new ``STATUS`` flag from the core domain needs two spare flip-flops as its
+synchronizer in the ring domain (Specification, section 16).
+
 6.2 Commit
 ----------
 

@@ -373,3 +373,15 @@ spare-own-checks:
 spare-own-checks-bad:
 	@$(MAKE) --no-print-directory own-checks-bad $(SPARE_CHECK_VARS)
 	$(call summary,$(addsuffix -bad,$(SPARE_OWN_CHECKS)),release 1.4 bad-input demonstrations)
+
+# ---------------------------------------------------------------- picture
+# The final layout with each spare group marked by its clock and ringed
+# by its reach, for the README.
+SPARE_PICTURE      = doc/images/rroi_spare_layout.png
+SPARE_PICTURE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_FINAL_DEF)
+	@mkdir -p $(dir $(SPARE_PICTURE))
+	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd def=$(SPARE_FINAL_DEF) -rd lefs="$(SPARE_PICTURE_LEFS)" \
+	    -rd out=$(SPARE_PICTURE)
