@@ -114,10 +114,23 @@ $(eval $(call spare_stage,5_3_fill,fill,$(SPARE_LAYOUT_DIR)/5_2_detail_route.odb
 
 $(SPARE_PLACED_NETLIST): $(SPARE_LAYOUT_DIR)/3_4_detail_place.odb
 
+# ---------------------------------------------------------------- hold ECO
+# Delay cells on the ends that the routed, filled layout leaves under 4 ps
+# of hold at FF on its extracted parasitics, the touched nets routed again
+# and the fill placed anew (flow/hold_eco.tcl). The result stands in a
+# folder of its own (layout/eco) under the fill stage's name, which the
+# final stage reads.
+SPARE_ECO_DIR = $(SPARE_LAYOUT_DIR)/eco
+
+$(SPARE_ECO_DIR)/5_3_fill.odb: $(call stamps,flow/hold_eco.tcl $(SPARE_COMMON) $(FLOW_SDC) $(SPARE_LAYOUT_DIR)/5_3_fill.odb)
+	HOLD_ECO_DIR=$(SPARE_ECO_DIR) $(SPARE_RUN) flow/hold_eco.tcl > $(SPARE_LAYOUT_DIR)/5_4_hold_eco.log 2>&1 \
+	    || { tail -20 $(SPARE_LAYOUT_DIR)/5_4_hold_eco.log; exit 1; }
+	@cat $(SPARE_ECO_DIR)/reports/5_4_hold_eco.rpt
+
 spare-floorplan: $(SPARE_BASE_DIR)/2_5_scan_swap.odb
 spare-cts: $(SPARE_LAYOUT_DIR)/4_1_cts.odb
 spare-global-route: $(SPARE_LAYOUT_DIR)/5_1_global_route.odb
-spare-route: $(SPARE_LAYOUT_DIR)/5_3_fill.odb
+spare-route: $(SPARE_ECO_DIR)/5_3_fill.odb
 
 # ---------------------------------------------------------------- power gate
 # Routing waits, as in release 1.3, for a tree-stage estimate at most
@@ -157,11 +170,12 @@ SPARE_FINAL_NETLIST = $(SPARE_FINAL_DIR)/rroi.v
 SPARE_FINAL_GDS     = $(SPARE_FINAL_DIR)/rroi.gds
 SPARE_FINAL_SPEFS   = $(addprefix $(SPARE_FINAL_DIR)/rroi,.spef _ss.spef _ff.spef)
 SPARE_REPORTS       = $(addprefix $(SPARE_REPORT_DIR)/6_2_,$(addsuffix .rpt,func_slow func_typical func_fast shift_slow shift_fast))
-SPARE_ROUTED        = $(SPARE_LAYOUT_DIR)/5_3_fill.odb
+SPARE_ROUTED        = $(SPARE_ECO_DIR)/5_3_fill.odb
 
 $(SPARE_FINAL_DIR)/rroi.odb: $(call stamps,flow/final.tcl $(SPARE_COMMON) $(SPARE_ROUTED))
 	@mkdir -p $(SPARE_FINAL_DIR)
-	FINAL_DIR=$(SPARE_FINAL_DIR) $(SPARE_RUN) flow/final.tcl > $(SPARE_LAYOUT_DIR)/6_1_final.log 2>&1 || { tail -20 $(SPARE_LAYOUT_DIR)/6_1_final.log; exit 1; }
+	FINAL_DIR=$(SPARE_FINAL_DIR) $(call layout_run_netlist,$(SPARE_ECO_DIR),$(SPARE_SYNTH_NETLIST)) flow/final.tcl \
+	    > $(SPARE_LAYOUT_DIR)/6_1_final.log 2>&1 || { tail -20 $(SPARE_LAYOUT_DIR)/6_1_final.log; exit 1; }
 $(SPARE_FINAL_DEF) $(SPARE_FINAL_NETLIST) $(SPARE_FINAL_SPEFS): $(SPARE_FINAL_DIR)/rroi.odb
 
 $(SPARE_REPORT_DIR)/6_2_%.rpt: $(call stamps,flow/report_final.tcl $(SPARE_COMMON) $(SPARE_FINAL_DIR)/rroi.odb)
