@@ -328,9 +328,10 @@ def check_group(spares, number, cells):
         else:
             clocks.add(root)
 
+        # Hold repair may size a scan-enable buffer into a delay cell.
         root, detail = spares.trace_back(
             spares.net(instance, "SE"),
-            lambda master, pin: "A" if master.startswith("BUF") and pin == "Y" else None,
+            lambda master, pin: "A" if master.startswith(("BUF", "HB")) and pin == "Y" else None,
             lambda terminal: terminal == ("PIN", "scan_en"))
         if not root:
             problems.append(f"{name}/SE is not on the scan_en tree, it stops at {detail}")
