@@ -171,6 +171,7 @@ SPARE_FINAL_GDS     = $(SPARE_FINAL_DIR)/rroi.gds
 SPARE_FINAL_SPEFS   = $(addprefix $(SPARE_FINAL_DIR)/rroi,.spef _ss.spef _ff.spef)
 SPARE_REPORTS       = $(addprefix $(SPARE_REPORT_DIR)/6_2_,$(addsuffix .rpt,func_slow func_typical func_fast shift_slow shift_fast))
 SPARE_ROUTED        = $(SPARE_ECO_DIR)/5_3_fill.odb
+SPARE_BRANCH_REPORTS = $(addprefix $(SPARE_REPORT_DIR)/6_7_bank_branches_,slow.rpt fast.rpt)
 
 $(SPARE_FINAL_DIR)/rroi.odb: $(call stamps,flow/final.tcl $(SPARE_COMMON) $(SPARE_ROUTED))
 	@mkdir -p $(SPARE_FINAL_DIR)
@@ -288,8 +289,6 @@ spare-check-branches-bad:
 	@$(RUN_CHECK) --expect-fail '^FAIL bank $(LP_HUNG_BANK): chain hung on ungated clk tree net' branches-hung \
 	    $(SPARE_BRANCH_DIR)_bad/hung.log 120 '^BRANCHES PASS' \
 	    python3 scripts/check_bank_branches.py $(SPARE_BRANCH_DIR)_bad/hung/rroi.def $(LP_BRANCH_LEFS)
-
-SPARE_BRANCH_REPORTS = $(addprefix $(SPARE_REPORT_DIR)/6_7_bank_branches_,slow.rpt fast.rpt)
 
 $(SPARE_REPORT_DIR)/6_7_bank_branches_%.rpt: $(call stamps,scripts/bank_branches.tcl $(SPARE_COMMON) $(SPARE_FINAL_DIR)/rroi.odb)
 	FINAL_DIR=$(SPARE_FINAL_DIR) BRANCH_CORNER=$* BRANCH_REPORT=$@ \

@@ -72,3 +72,21 @@ rroi-lp,setup_slack_ns,0.053226
 rroi-lp,synth_cells,51434
 rroi-lp,timed_endpoints,59364
 rroi-lp,wire_length_um,481886
+rroi-spare,bench_bin_latency_cycles,9
+rroi-spare,bench_cycles,31370
+rroi-spare,bench_reach_cycles,37539
+rroi-spare,bench_reach_samples_per_cycle,0.501
+rroi-spare,bench_samples_per_cycle,1.637
+rroi-spare,cell_area_um2,10554.9
+rroi-spare,core_area_um2,43300.4
+rroi-spare,die_area_um2,44217.1
+rroi-spare,excepted_endpoints,252
+rroi-spare,exceptions,7
+rroi-spare,hold_slack_ns,0.007884
+rroi-spare,max_delays_ns,1
+rroi-spare,period_ns,1.0666
+rroi-spare,power_mw,57.136
+rroi-spare,setup_slack_ns,0.074207
+rroi-spare,synth_cells,51691
+rroi-spare,timed_endpoints,59612
+rroi-spare,wire_length_um,489358
