@@ -220,3 +220,60 @@ Current on each rail                                 90.6 mA                   8
 DRC markers judged, router markers                   0, 0                      0, 0
 Samples a cycle, workload cycles, latency            1.637, 31,370, 9 cycles   1.637, 31,370, 9 cycles
 ===================================================  ========================  ====================================
+
+5. Release 1.4 (spare cells)
+============================
+
+Release 1.4 is release 1.3's function, cycle counts, bank clock gates,
+outline and pins at 937.5 MHz, built anew with 62 groups of spare cells
+over the standard-cell area and with the revision byte of ``ID`` and the
+reserved ``STATUS`` bits 3 to 7 on kept tie cells, so that a later function
+fix can be made in the metal and via layers alone. The tie bits are added
+by eco/tie_bits.patch, which make applies after release 1.3's patches to the
+release's copy in build/spare/src. The release is built in its own folder
+(build/spare, flow/spare.mk). It reuses release 1.0's stage scripts and
+release 1.3's tree stage, and adds the spare stage after global placement
+(flow/spares.tcl), a finish step after the tree (flow/cts_spare.tcl) that
+clocks the spare flip-flops from the nearest ungated register leaf and
+sizes the ungated leaf buffers to their loads, and a hold ECO on the routed
+database (flow/hold_eco.tcl). Specification section 16 describes the
+release, and the Interface Specification, section 6.1, the bits that a
+metal-only fix can change.
+
+The sign-off (signoff/rroi_spare.toml) applies release 1.3's limits and
+holds ports, pins, pin order and outline frozen against release 1.1. The
+whole sign-off ended ``SIGNOFF PASS`` at 57.14 mW (run 23, commit 843c07c),
+and the own checks passed on the release's build and refused their broken
+inputs.
+
+.. figure:: images/rroi_spare_layout.png
+   :width: 600px
+   :alt: Release 1.4, spare groups
+
+   Release 1.4, with each spare group (orange on ``clk``, violet on
+   ``ring_clk``) and its 18 um reach (``make spare-picture``)
+
+5.1 Figures beside release 1.3
+------------------------------
+
+The figures of release 1.4 are listed below beside release 1.3's. Power,
+current and drop are at the workload's activity at TT.
+
+===================================================  ========================  ====================================
+Figure                                               Release 1.3 (run 20)      Release 1.4 (run 23)
+===================================================  ========================  ====================================
+Power at the workload                                57.09 mW                  57.14 mW, of which spare cells
+                                                                               0.14 mW
+Power estimated at the tree stage                    57.28 mW                  57.41 mW
+Setup slack SS, hold slack FF and SS                 +53.2, +0.9, +7.2 ps      +74.2, +7.9, +24.3 ps
+Synthesized cells                                    51,434                    51,691, of which 13 tie cells
+Placed cells, design and spares                      59,963                    60,605 and 1,054
+Cell area, design and spares                         10,364 um2                10,426 and 129 um2
+Starting utilization                                 46.5%                     47.0% with the spares
+Hold cells, of which on SRAM inputs                  2,750, 737                3,030, 907, and one ECO delay cell
+Scan chains                                          165, 30 of 458, 439       169, 30 of 462, 439
+Static drop VDD, VSS                                 1.44%, 1.10%              1.18%, 1.01%
+Current on each rail                                 81.6 mA                   81.6 mA
+DRC markers judged, router markers                   0, 0                      0, 0
+Samples a cycle, workload cycles, latency            1.637, 31,370, 9 cycles   1.637, 31,370, 9 cycles
+===================================================  ========================  ====================================

@@ -127,6 +127,13 @@ pins. Its function, cycle counts and ID value are release 1.1's, and its
 power at the workload is at most 58.0 mW. Section 15 gives the change, the
 power budget and the figures.
 
+Release 1.4 is release 1.3's block built anew with 62 groups of spare cells
+and with the revision byte of ``ID`` and the reserved ``STATUS`` bits on
+kept tie cells, so that a later function fix can be made in the metal and
+via layers alone. Its function, cycle counts, read values and power limit
+are release 1.3's. Section 16 gives the spares, the tie bits and the
+figures.
+
 2. Number formats and arithmetic
 ================================
 
@@ -1687,3 +1694,331 @@ and the rest of the 15.49 mW is their leakage and other pins. The worst
 hold slack, +0.9 ps at FF, is on the path from ``scan_in[4]`` to the scan
 input of a fetch buffer flip-flop whose clock arrives late behind its clock
 gate. It is positive in both modes and thinner than release 1.1's.
+
+16. Release 1.4: spare cells for metal-only fixes
+=================================================
+
+Release 1.4 is release 1.3's block (function, cycle counts, bank clock
+gates, 937.5 MHz, outline, pins and pin order) built anew with spare groups
+spread through the standard-cell area and its constant read bits on kept
+tie cells, so that a later function fix can be made in the metal and via
+layers alone, with every base layer kept. It is a drop-in for release 1.3's
+slot in the NPU floorplan. Releases 1.0 to 1.3 stay as they are. The
+figures of this section name the run that made them.
+
+16.1 What stays and what changes
+--------------------------------
+
+Release 1.4 keeps everything that is seen at the block's ports. What stays
+and what changes is listed below.
+
+=====================================  ===================================  ===================================
+Item                                   Release 1.3                          Release 1.4
+=====================================  ===================================  ===================================
+Core clock ``clk``                     937.5 MHz (1.0666 ns)                the same
+Function, cycle counts, testbench      release 1.1's                        the same
+``ID`` and ``STATUS`` values           0x524F4902, bits 3 to 7 read 0       the same
+Ports, pins, pin order, outline        release 1.1's                        the same (frozen against 1.1)
+Revision byte, ``STATUS`` bits 3-7     folded into the read multiplexer     a kept tie cell for each bit
+Spare cells                            none                                 62 groups, 1,054 cells
+Tree stage                             its own (flow/cts_lp.tcl)            release 1.3's, with a finish step
+                                                                            (flow/cts_spare.tcl)
+Hold repair after routing              none                                 a scripted ECO (flow/hold_eco.tcl)
+Sign-off configuration                 rroi-lp                              rroi-spare
+=====================================  ===================================  ===================================
+
+The RTL change is a patch (eco/tie_bits.patch) that make applies after
+release 1.3's patches to the release's copy of the sources in
+build/spare/src. Synthesis keeps every tie cell that the RTL places, as it
+keeps the clock gates. The release is built in its own folder
+(flow/spare.mk). It reuses release 1.0's stage scripts and settings, and
+release 1.3's tree stage, and adds the spare stage, the tree finish and the
+hold ECO. Its sign-off configuration (signoff/rroi_spare.toml) takes release
+1.3's limits unchanged, with power at the workload at most 58.0 mW and the
+workload in exactly 31,370 cycles, and a frozen table that keeps the ports,
+pins, pin order and outline of release 1.1's final layout.
+
+16.2 Constant read bits
+-----------------------
+
+Synthesis folds a constant read value into the ring read multiplexer, so no
+net carries it and a metal-only fix could not change it. In release 1.4 the
+revision byte of ``ID`` (0x02) and the reserved ``STATUS`` bits 3 to 7 (read
+as 0) are each driven by a tie cell of the kit inside the wrapper
+``rroi_tie_bits``, which is built as the clock gate wrapper is around its
+kit cell. The thirteen cells are listed below.
+
+================  =====  =============================================================  ===================================
+Register          Bits   Instances                                                      Cells
+================  =====  =============================================================  ===================================
+``ID``, revision  [7:0]  ``u_ring.u_station.u_revision.g_bit[N].g_*.u_tie``             TIEHIx1 on bit 1, TIELOx1 elsewhere
+``STATUS``        [7:3]  ``u_ring.u_station.u_status_reserved.g_bit[N].g_low.u_tie``    TIELOx1
+================  =====  =============================================================  ===================================
+
+Each tie net feeds the multiplexer's term for its bit, which ends in the
+ring output register of that bit (``ring_out_data[N]``) two or three cells
+later. A fix moves one bit's input from its tie cell to the other tie or to
+new logic. Every value that the block reads out is release 1.3's.
+
+16.3 Spare groups
+-----------------
+
+Spares come in groups that cover a typical fix. Each group holds the
+seventeen cells below, all LVT, in two neighbouring rows abutted from the
+group's west edge, and fixed in place.
+
+==========================  ================  =====  ==========================================
+Kind                        Cell              Count  Inputs
+==========================  ================  =====  ==========================================
+Scan flip-flop              SDFHx1            2      D on the group's TIELO, ``CLK`` on the
+                                                     clock, SE on ``scan_en``, SI on its chain
+NAND2                       NAND2x1           2      the group's TIELO
+NOR2                        NOR2x1            2      the group's TIEHI
+Inverter                    INVx1             2      TIELO
+AOI22, OAI22                AOI22x1, OAI22x1  1, 1   TIELO, TIEHI
+XOR2, AO22                  XOR2x1, AO22x1    1, 1   TIELO
+Buffer                      BUFx2             1      TIELO
+Delay cells                 HB1xp67, HB4xp67  1, 1   TIELO
+Tie cells                   TIELOx1, TIEHIx1  1, 1   -
+==========================  ================  =====  ==========================================
+
+The flip-flops are the cell that the design's registers become at the scan
+swap, so that a fix can add a state bit or a synchronizer's two stages. The
+AO22 and one inverter make a 2:1 select. The delay cells are the shortest
+and the longest of those that hold repair uses, since a new
+register-to-register link may need one and a fix that keeps the base layers
+cannot add a cell. Every output but a flip-flop's scan path is left open.
+The NOR2 and OAI22 inputs sit on the TIEHI and every other input on the
+TIELO, so that both tie nets have loads and every output holds still.
+
+The spare stage (flow/spares.tcl) runs after global placement and before
+the scan stitch. It finds the standard-cell area from the rows, which the
+macro stage cut around the SRAMs and their 1.08 um halos, and places the
+groups in two passes:
+
+1. The core's bounding box is cut into 10 by 7 tiles of 24.67 x 25.07 um.
+   Each tile that rows cover for 40% or more takes a group at the centre of
+   its rows, which gives 44 groups.
+2. The strips of rows between and above the SRAMs lie farther than 18 um
+   from every tile's group. Points every 2 um along every other row stand
+   for the rows, and while some lie farther than 18 um from a group centre,
+   a group is added at the point that reaches the most of them. This adds
+   18 groups.
+
+Each group goes to the nearest place where two neighbouring rows are free
+of taps and other groups for its 3.94 um width. Every row then lies within
+17.9 um of a group centre, and within 18.7 um of a cell of each kind. The
+62 groups hold 1,054 cells and 129.3 um2, against the plan's 42 groups and
+85 um2, because the 44 tile groups alone leave the strips up to 64 um from
+a spare.
+
+The two groups nearest the ring station's registers (groups 16 and 26, on
+the west edge) clock their flip-flops from ``ring_clk``, every other group
+from ``clk``. All 124 spare flip-flops are stitched into the chains by the
+release 1.0 stitch, by place, and shift in the scan mode like every other
+register: chain 0 holds 169 flip-flops on ``ring_clk``, chains 1 to 30 hold
+462 and chain 31 holds 439 (release 1.3: 165, 458 and 438). The spare
+combinational cells, the tie cells and the tie nets are marked do-not-touch,
+so that repair and resizing leave them alone. The flip-flops cannot be
+marked, since the stitch, the tree and hold repair must connect their scan
+and clock pins, and the own spare check finds them unchanged.
+
+The spare stage prints the start figure with the spares' area added to the
+floorplan's: 47.0% of the L core (release 1.3: 46.5%), of which the spares
+are 0.4 points, at most 48% by the floorplan check.
+
+16.4 Tree and hold
+------------------
+
+Balanced by the tree builder as sinks of their own, the spare flip-flops
+drew about 470 buffers into the ``clk`` tree, since each group lies apart
+from the ungated registers, and the tree-stage estimate rose to 58.74 mW
+(run 23). The release's tree therefore runs in three steps:
+
+1. The spare flip-flops' clock pins are taken off the placed design, which
+   goes through release 1.3's tree stage unchanged.
+2. The finish step (flow/cts_spare.tcl) puts each spare flip-flop on the
+   ungated leaf of its clock whose nearest register lies closest, and so on
+   that leaf's arrival. Leaves that drive clock gates alone arrive about
+   50 ps early and are not used, since they opened hold on the spares' scan
+   links by up to 87 ps.
+3. The tree builder drives every leaf with a BUFx12 or BUFx12f, while an
+   ungated leaf carries about five registers or gates. The finish step
+   gives each ungated leaf buffer the smallest of BUFx4f, BUFx6f and BUFx8
+   that keeps the latest arrival at its pins within 3 ps of the built
+   tree's and their slew within 45 ps, and then repairs setup and hold as
+   the tree stage does. 164 of the 199 ungated leaves took a smaller cell.
+
+After routing, the hold ECO (flow/hold_eco.tcl) times the routed and filled
+layout at FF on its extracted parasitics and puts delay cells in front of
+every end under 4 ps, the 2 ps that each class must keep and 2 ps for the
+wires that the ECO itself changes, then routes the touched nets again and
+fills anew. On run 23's layout one end was under the floor: the scan input
+of the first flip-flop of chain 1 (``u_arbiter.g_bank[7].wdata[23]``), fed
+from ``scan_in[1]`` through its port buffer, whose clock arrives 25 ps after
+the mean behind a gate. The global route stage had repaired it to 10 ps on
+its own parasitics, and the extracted layout left -1.4 ps at FF, the same
+cause as release 1.3's +0.9 ps. One HB1xp67 took it to +9.2 ps.
+
+16.5 Power
+----------
+
+The tree-stage estimate (section 15.6) names the spares' own share: their
+cells, and for each clocked spare its share of the leaf buffer that drives
+its clock pin, split by the count of the buffer's loads. Routing waits, as
+for release 1.3, for an estimate of at most 57.5 mW with positive setup and
+hold. The estimates of run 23's three tree builds are listed below.
+
+=================================================  ===========  =============  ===========
+Tree build                                         Estimate     Clock network  Spares' share
+=================================================  ===========  =============  ===========
+Release 1.3 (run 20)                               57.28 mW     5.06 mW        -
+Spares balanced as sinks                           58.74 mW     6.32 mW        0.465 mW
+Spares on the nearest register leaf                57.94 mW     5.52 mW        0.295 mW
+The same with the ungated leaves sized             57.41 mW     4.96 mW        0.270 mW
+=================================================  ===========  =============  ===========
+
+The spares cost 0.27 mW, 0.145 mW in their own cells and 0.125 mW in the
+leaf buffers, against the plan's 0.1 mW, which counted 84 flip-flops and
+no wire. The rest of the 0.66 mW that the second build added over release
+1.3 came from a larger tree on the new placement (2,048 tree buffers on
+release 1.4's netlist without spares, against 1,941), which the leaf sizing
+took back.
+
+16.6 Use in a metal-only fix
+----------------------------
+
+A metal-only fix takes the nearest spares, moves their inputs from the tie
+nets to the logic, and changes wires and vias only. A spare flip-flop's
+data input moves off the TIELO, and its clock pin can move to another leaf
+in metal where the fix needs a different clock. A synchronizer built of
+spares gets its ``[[crossing]]`` entry in that fix's own configuration.
+The sign-off's frozen check with ``base_layers`` kept judges that the fix
+moved, added and removed no cell. The bits that such a fix can change at
+the ring are listed in the Interface Specification, section 6.1.
+
+16.7 Verification
+-----------------
+
+The locked testbench runs unchanged on the release's RTL, and the sign-off
+holds the workload to exactly 31,370 cycles. Each check below is also run
+on a bad input that it must refuse.
+
+===============================  =============================================  ======================================
+Check                            Covers                                         Bad input
+===============================  =============================================  ======================================
+``make spare-rtl-equivalence``   release 1.4's RTL against its synthesized      release 1.3's RTL with the revision at
+                                 netlist, and release 1.3's RTL against the     0x03 as the golden
+                                 same netlist                                   (``make spare-rtl-equivalence-bad``)
+``make spare-check-tie-bits``    each of the 13 tie cells present, of the       a copy with the tie of ``ID`` bit 1
+                                 right kind, and reaching its own output        folded into its load
+                                 register bit alone
+                                 (scripts/check_tie_bits.py)
+``make spare-check-spares``      each group's kinds, cells and place, every     a copy with one spare input floating,
+                                 spare input on its group's tie net or on its   and one with group 05 removed
+                                 clock, scan enable and chain, no functional    (scripts/break_spares.py)
+                                 load on a spare output, 62 groups, and every
+                                 row within 20 um of a cell of each kind
+                                 (scripts/check_spares.py)
+``make spare-check-floorplan``   floorplan targets, start with the spares at    a spare-stage log that records 48.1%
+                                 most 48%
+``make spare-check-pins``        the abstract's pins against release 1.1's      ``bin_tvalid`` moved by one track
+``make spare-check-branches``    every SRAM clock pin on its own bank gate      a copy with bank 5 hung on its tap
+``make spare-check-power-gate``  the tree-stage estimate and slack that         the same estimate against 57.0 mW
+                                 routing waits for
+``make spare-equivalence``       the placed netlist, spares included, against   -
+                                 the RTL
+===============================  =============================================  ======================================
+
+The equivalence checker's own setting for spare registers (``unread:
+spare``) cannot be used on this design: it needs every register of the
+candidate to have a reset, and 14,342 of its 14,657 storage cells have
+none. The placed netlist is therefore proved with the spare flip-flops in
+it and registers free, which no compare point reads, and the 124 spare
+flip-flops are listed beside the checker's report. ``make
+spare-own-checks`` runs release 1.0's own checks on the release's build,
+among them the scan shift simulation through every chain, and then every
+check above but the placed netlist's equivalence. CI runs the RTL proof and
+the flow through placement with the equivalence, the early sign-off, the
+floorplan check, and the tie-bit and spare checks with their bad inputs on
+the placed layout.
+
+16.8 Results
+------------
+
+Release 1.4's figures are listed below beside release 1.3's. Power, current
+and drop are at the sustained workload's activity at TT and 0.70 V, with
+3 mW added for each SRAM, and are estimates. The split is that of
+scripts/power_split.py on each sign-off's per-instance report (section
+15.2).
+
+=====================================  ======================================  ======================================
+Figure                                 Release 1.3 (run 20)                    Release 1.4 (run 23)
+=====================================  ======================================  ======================================
+Power at the workload                  57.09 mW                                57.14 mW (at most 58.0 mW)
+SRAMs by Liberty, SRAMs added          15.49 mW, 24.00 mW                      15.44 mW, 24.00 mW
+Clock network                          4.88 mW, of which gates and chains      4.75 mW, of which gates and chains
+                                       0.20 mW                                 0.18 mW
+Other sequential                       6.76 mW                                 6.91 mW, of which spare flip-flops
+                                                                               0.14 mW
+Combinational                          5.97 mW                                 6.03 mW
+Spare cells, all 1,054                 -                                       0.143 mW
+SRAM clock rises a cycle, each bank    0.698 to 0.712                          0.701 to 0.714
+Tree-stage estimate                    57.28 mW                                57.41 mW
+Static drop, VDD and VSS               1.44%, 1.10%                            1.18%, 1.01%
+Current on each rail                   81.6 mA                                 81.6 mA
+Setup slack, func SS                   +53.2 ps                                +74.2 ps
+Hold slack, func FF and SS             +0.9 ps, +7.2 ps                        +7.9 ps, +24.3 ps
+Cells synthesized                      51,434                                  51,691, of which 13 tie cells
+Cells placed, design and spares        59,963                                  60,605 and 1,054 (61,659)
+Cell area, design and spares           10,364 um2                              10,426 um2 and 129 um2 (10,555 um2)
+Starting utilization                   46.5%                                   46.6% without spares, 47.0% with
+                                                                               them (at most 48%)
+Hold cells                             2,750: 1,830 register D, 737 SRAM       3,030: 1,884 register D, 907 SRAM
+                                       input, 155 scan link, 28 other          input, 207 scan link, 32 other, and
+                                                                               one ECO delay cell
+Scan chains                            chain 0 165 (``ring_clk``), chains 1    chain 0 169 (``ring_clk``), chains 1
+                                       to 30 458, chain 31 439                 to 30 462, chain 31 439
+Clock tree, ``clk``                    1,924 buffers, worst pin slew 36.2 ps   2,051 buffers, worst pin slew 35.2 ps
+                                       at TT, 48.0 ps at SS                    at TT, 47.8 ps at SS
+Clock skew, port registers off the     17.0 ps, 7.3 ps                         31.2 ps, 12.6 ps
+mean (sign-off, SS)
+Bank-branch arrival, SS                0.9 to 12.3 ps before the mean          11.0 ps before to 2.5 ps after the
+                                                                               mean
+DRC markers judged, router markers     0, 0                                    0, 0
+Samples a cycle, workload cycles       1.637, 31,370                           1.637, 31,370
+Latency, grant to bin                  9 cycles                                9 cycles
+=====================================  ======================================  ======================================
+
+The routed worst slack of each class of paths, setup at SS and hold at FF,
+is listed below for both releases (``make spare-classes``, each in a
+session of one corner). Release 1.4's hold figures are after the hold ECO.
+
+============  ===============  ===============  ===============  ===============
+Class         Setup 1.3 (ps)   Setup 1.4 (ps)   Hold 1.3 (ps)    Hold 1.4 (ps)
+============  ===============  ===============  ===============  ===============
+SRAM pins     +571.9           +566.3           +31.1            +30.4
+setup unit    +49.6            +62.4            +10.1            +10.9
+lanes         +45.0            +61.4            +11.3            +10.4
+sampler       +65.3            +84.2            +8.1             +11.7
+bin sum       +86.5            +85.6            +10.1            +11.2
+queue         +48.9            +85.7            +6.3             +9.4
+fetch         +80.6            +91.2            +1.1             +7.8
+tiles         +67.5            +126.6           +11.2            +11.3
+grant loop    +133.8           +114.0           +13.0            +9.2
+crossbar      +179.7           +250.7           +12.9            +12.7
+output        +101.1           +129.7           +9.8             +10.7
+ring          +554.7           +572.5           +13.6            +11.5
+ports         +270.0           +263.6           +29.6            +26.0
+other         +356.6           +353.6           +4.5             +8.0
+============  ===============  ===============  ===============  ===============
+
+The sized leaves arrive up to 3 ps later each, and the spares hang on their
+leaves, so the sign-off's skew figure doubles to 31.2 ps and the port
+registers spread 12.6 ps about the mean, both within what the port budgets
+and the slack allow. Every class ends at +7.8 ps or more of hold at FF. Before the hold ECO the
+grant loop class ended at -1.4 ps on the scan input of section 16.4, and
+every other class as above. The worst clock-pin slew of the tree is at the
+clock pin of a spare flip-flop (``spare_g57_dff1``) at the end of its 72 um
+route to the nearest ungated register leaf, within the 60 ps limit that the
+own clock check judges at TT.

@@ -35,6 +35,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 20   7868649  whole sign-off      +53.2      0       +0.9       0         0     10,364     release 1.3, 57.09 mW, PASS
 21   7868649  recovery trial      +33.7      -       -4.0       -         -     -          power recovery: 0.03 mW, unused
 22   02303b7  release sign-off    +53.2      0       +0.9       0         0     10,364     release 1.3, clean checkout
+23   843c07c  whole sign-off      +74.2      0       +7.9       0         0     10,555     release 1.4, 57.14 mW, PASS
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -61,8 +62,10 @@ Records:
 * 20_release13_first.rst
 * 21_power_recovery_trial.rst
 * 22_release13.rst
+* 23_release14_first.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)
-and of run 20 (rows rroi-lp, release 1.3), written by the sign-off's
+of run 20 (rows rroi-lp, release 1.3) and of run 23 (rows rroi-spare,
+release 1.4), written by the sign-off's
 ``--record``, against which later runs are held.
