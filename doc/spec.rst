@@ -1990,28 +1990,30 @@ Samples a cycle, workload cycles       1.637, 31,370                           1
 Latency, grant to bin                  9 cycles                                9 cycles
 =====================================  ======================================  ======================================
 
-The routed worst slack of each class of paths, setup at SS and hold at FF,
-is listed below for both releases (``make spare-classes``, each in a
-session of one corner). Release 1.4's hold figures are after the hold ECO.
+The routed worst slack of each class of paths, setup at SS and hold at FF
+and SS, is listed below for both releases (``make spare-classes``, each in
+a session of one corner). Release 1.4's hold figures are after the hold
+ECO.
 
-============  ===============  ===============  ===============  ===============
-Class         Setup 1.3 (ps)   Setup 1.4 (ps)   Hold 1.3 (ps)    Hold 1.4 (ps)
-============  ===============  ===============  ===============  ===============
-SRAM pins     +571.9           +566.3           +31.1            +30.4
-setup unit    +49.6            +62.4            +10.1            +10.9
-lanes         +45.0            +61.4            +11.3            +10.4
-sampler       +65.3            +84.2            +8.1             +11.7
-bin sum       +86.5            +85.6            +10.1            +11.2
-queue         +48.9            +85.7            +6.3             +9.4
-fetch         +80.6            +91.2            +1.1             +7.8
-tiles         +67.5            +126.6           +11.2            +11.3
-grant loop    +133.8           +114.0           +13.0            +9.2
-crossbar      +179.7           +250.7           +12.9            +12.7
-output        +101.1           +129.7           +9.8             +10.7
-ring          +554.7           +572.5           +13.6            +11.5
-ports         +270.0           +263.6           +29.6            +26.0
-other         +356.6           +353.6           +4.5             +8.0
-============  ===============  ===============  ===============  ===============
+============  =========  =========  =========  =========  =========  =========
+Class         Setup SS   Setup SS   Hold FF    Hold FF    Hold SS    Hold SS
+              1.3 (ps)   1.4 (ps)   1.3 (ps)   1.4 (ps)   1.3 (ps)   1.4 (ps)
+============  =========  =========  =========  =========  =========  =========
+SRAM pins     +571.9     +566.3     +31.1      +30.4      +111.1     +100.3
+setup unit    +49.6      +62.4      +10.1      +10.9      +32.8      +32.5
+lanes         +45.0      +61.4      +11.3      +10.4      +33.5      +28.8
+sampler       +65.3      +84.2      +8.1       +11.7      +15.2      +34.0
+bin sum       +86.5      +85.6      +10.1      +11.2      +32.1      +34.8
+queue         +48.9      +85.7      +6.3       +9.4       +24.9      +31.0
+fetch         +80.6      +91.2      +1.1       +7.8       +8.2       +28.5
+tiles         +67.5      +126.6     +11.2      +11.3      +32.6      +32.6
+grant loop    +133.8     +114.0     +13.0      +9.2       +34.2      +26.2
+crossbar      +179.7     +250.7     +12.9      +12.7      +37.3      +36.8
+output        +101.1     +129.7     +9.8       +10.7      +30.9      +26.4
+ring          +554.7     +572.5     +13.6      +11.5      +36.5      +33.2
+ports         +270.0     +263.6     +29.6      +26.0      +65.2      +54.5
+other         +356.6     +353.6     +4.5       +8.0       +24.6      +30.1
+============  =========  =========  =========  =========  =========  =========
 
 The sized leaves arrive up to 3 ps later each, and the spares hang on their
 leaves, so the sign-off's skew figure doubles to 31.2 ps and the port

@@ -161,6 +161,7 @@ $(SPARE_PLACE_REPORT): $(call stamps,flow/report_place_lp.tcl flow/report_place.
 	$(SPARE_RUN) flow/report_place_lp.tcl > $(SPARE_LAYOUT_DIR)/3_5_report.log 2>&1 || { tail -20 $(SPARE_LAYOUT_DIR)/3_5_report.log; exit 1; }
 	python3 scripts/timing_classes.py $(SPARE_REPORT_DIR)/3_5_setup_all_ends.rpt > $@
 	@cat $(SPARE_REPORT_DIR)/3_5_summary.rpt $@
+	@echo "spare cells  $$(grep -c '^ *- spare_g' $(SPARE_PLACED_DEF)), among the cells above"
 
 spare-place: $(SPARE_PLACE_REPORT)
 
@@ -314,11 +315,31 @@ $(SPARE_HOLD_CLASSES): $(call stamps,scripts/hold_ends.tcl scripts/timing_classe
 	    $(SPARE_RUN) scripts/hold_ends.tcl > $(SPARE_LAYOUT_DIR)/6_6_hold_classes.log 2>&1 || { tail -20 $(SPARE_LAYOUT_DIR)/6_6_hold_classes.log; exit 1; }
 	python3 scripts/timing_classes.py $(SPARE_REPORT_DIR)/6_6_hold_all_ends.rpt > $@
 
-spare-classes: $(SPARE_CLASSES) $(LP_CLASSES) $(SPARE_HOLD_CLASSES) $(LP_HOLD_CLASSES)
+# Hold at SS by class, for both releases; release 1.3's report is written
+# in this release's folder.
+SPARE_HOLD_SS_CLASSES = $(SPARE_REPORT_DIR)/6_6_hold_ss_classes.rpt
+LP_HOLD_SS_CLASSES    = $(SPARE_REPORT_DIR)/6_6_release13_hold_ss_classes.rpt
+
+# report, final folder, stage runner
+define hold_ss_classes
+	@mkdir -p $(SPARE_REPORT_DIR)
+	FINAL_DIR=$(2) ENDS_CORNER=slow ENDS_SDC=constraints/rroi_func.sdc ENDS_REPORT=$(basename $(1)).ends \
+	    $(3) scripts/hold_ends.tcl > $(basename $(1)).log 2>&1 || { tail -20 $(basename $(1)).log; exit 1; }
+	python3 scripts/timing_classes.py $(basename $(1)).ends > $(1)
+endef
+
+$(SPARE_HOLD_SS_CLASSES): $(call stamps,scripts/hold_ends.tcl scripts/timing_classes.py $(SPARE_COMMON) $(SPARE_FINAL_DIR)/rroi.odb)
+	$(call hold_ss_classes,$@,$(SPARE_FINAL_DIR),$(SPARE_RUN))
+$(LP_HOLD_SS_CLASSES): $(call stamps,scripts/hold_ends.tcl scripts/timing_classes.py $(LP_COMMON) $(LP_FINAL_DIR)/rroi.odb)
+	$(call hold_ss_classes,$@,$(LP_FINAL_DIR),$(call layout_run_netlist,$(SPARE_REPORT_DIR)/release13,$(LP_SYNTH_NETLIST)))
+
+spare-classes: $(SPARE_CLASSES) $(LP_CLASSES) $(SPARE_HOLD_CLASSES) $(LP_HOLD_CLASSES) $(SPARE_HOLD_SS_CLASSES) $(LP_HOLD_SS_CLASSES)
 	@echo "release 1.4, routed, setup at SS:"; cat $(SPARE_CLASSES)
 	@echo "release 1.3, routed, setup at SS:"; cat $(LP_CLASSES)
 	@echo "release 1.4, routed, hold at FF:"; cat $(SPARE_HOLD_CLASSES)
 	@echo "release 1.3, routed, hold at FF:"; cat $(LP_HOLD_CLASSES)
+	@echo "release 1.4, routed, hold at SS:"; cat $(SPARE_HOLD_SS_CLASSES)
+	@echo "release 1.3, routed, hold at SS:"; cat $(LP_HOLD_SS_CLASSES)
 
 # ---------------------------------------------------------------- pins
 # The release keeps release 1.1's pins: its abstract must list the same

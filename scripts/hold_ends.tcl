@@ -1,11 +1,14 @@
 # ============================================================================
-# hold_ends.tcl : worst hold slack of every endpoint, fast corner
+# hold_ends.tcl : worst hold slack of every endpoint, one corner
 # ============================================================================
 # Run in a layout session as timing_ends.tcl is, with FINAL_DIR, ENDS_SDC
-# and ENDS_REPORT set.
+# and ENDS_REPORT set. The corner is fast unless ENDS_CORNER names another.
 
 read_db $::env(FINAL_DIR)/rroi.odb
 set timing_corners {fast}
+if {[info exists ::env(ENDS_CORNER)]} {
+    set timing_corners [list $::env(ENDS_CORNER)]
+}
 source flow/settings.tcl
 set spef $::env(FINAL_DIR)/rroi.spef
 read_spef $spef
