@@ -1855,10 +1855,14 @@ every end under 4 ps, the 2 ps that each class must keep and 2 ps for the
 wires that the ECO itself changes, then routes the touched nets again and
 fills anew. On run 23's layout one end was under the floor: the scan input
 of the first flip-flop of chain 1 (``u_arbiter.g_bank[7].wdata[23]``), fed
-from ``scan_in[1]`` through its port buffer, whose clock arrives 25 ps after
-the mean behind a gate. The global route stage had repaired it to 10 ps on
-its own parasitics, and the extracted layout left -1.4 ps at FF, the same
-cause as release 1.3's +0.9 ps. One HB1xp67 took it to +9.2 ps.
+from ``scan_in[1]`` through its port buffer, whose clock arrives 24.6 ps
+after the port's reference arrival behind a gate. On the global route's
+parasitics the path had +15.6 ps at FF, and on the extracted layout
+-1.4 ps. Routing took the margin on the data side: the port buffer, which
+the stitch places at the flip-flop with the long wire from the pin at its
+input, switched in 25.8 ps against the estimated 40.3 ps, while the capture
+and reference clocks moved together to within 1 ps. Release 1.3's +0.9 ps
+path has the same form. One HB1xp67 took it to +9.2 ps.
 
 16.5 Power
 ----------

@@ -95,9 +95,24 @@ extracted layout then ended the grant loop class at -1.4 ps at FF, on the
 scan input of ``u_arbiter.g_bank[7].wdata[23]``, the first flip-flop of
 chain 1, fed from ``scan_in[1]`` through its port buffer. Its clock arrives
 at 172.3 ps behind a gate, 24.6 ps after the 147.7 ps from which the port's
-input delay counts. Release 1.3's +0.9 ps path has the same form. The hold
-ECO stage (flow/hold_eco.tcl) found one end under its 4 ps floor and gave
-it one HB1xp67::
+input delay counts. The path timed on the global route database and on the
+routed one, at FF, is listed below.
+
+=================================  =============  ========
+Figure                             Global route   Routed
+=================================  =============  ========
+Reference arrival of the port      156.9 ps       147.7 ps
+Port buffer ``scan_in_buffer_1``   40.3 ps        25.8 ps
+Capture clock at the flip-flop     180.5 ps       172.3 ps
+Hold slack                         +15.6 ps       -1.4 ps
+=================================  =============  ========
+
+The clocks moved together to within 1 ps, and the margin went on the data
+side: the stitch places the port buffer at the first flip-flop, with the
+long wire from the pin at its input, whose estimate slowed the buffer by
+14.5 ps. Release 1.3's +0.9 ps path has the same form. The hold ECO stage
+(flow/hold_eco.tcl) found one end under its 4 ps floor and gave it one
+HB1xp67::
 
     end                                       hold FF  setup SS  after FF  cells
     u_arbiter.g_bank[7].wdata[23]$_DFF_P_/SI     -1.3     519.3       9.2      1
