@@ -655,7 +655,7 @@ judging a later metal-only fix. Its findings are listed below.
        after global placement and before the stitch, clocked from ``clk``
        (from ``ring_clk`` in the two groups nearest the ring station), with
        the scan enable on ``scan_en`` and only the data input tied, and
-       stitched like every other register (section 16.2).
+       stitched like every other register (section 16.3).
      - The stitch and the placement report on release 1.4, the own scan
        shift simulation through every chain, and the own spare check
        (``make spare-check-spares``)
@@ -667,7 +667,7 @@ judging a later metal-only fix. Its findings are listed below.
      - Serious
      - The revision byte and ``STATUS`` bits 3 to 7 are driven by kept tie
        cells in a wrapper (``rroi_tie_bits``), so that the multiplexer has
-       a term for each and a fix moves one input in metal (section 16.1).
+       a term for each and a fix moves one input in metal (section 16.2).
      - ``make spare-rtl-equivalence`` (release 1.4's RTL against release
        1.3's, which must fail with the revision at 0x03), the locked bench
        reading ``ID`` and ``STATUS``, and ``make spare-check-tie-bits`` on
@@ -679,7 +679,7 @@ judging a later metal-only fix. Its findings are listed below.
      - Moderate
      - The spare stage prints the start figure with the spares' area added
        to the floorplan's, and the floorplan check and the own target
-       check read that line (section 16.2).
+       check read that line (section 16.3).
      - ``make spare-check-floorplan``, which must fail on a copy of the
        line that records 48.1%
    * - S4
@@ -689,10 +689,10 @@ judging a later metal-only fix. Its findings are listed below.
        its share of the leaf buffers.
      - Serious
      - The tree-stage estimate names the spares' own share, cells and
-       leaf buffers (section 16.4). Balanced by the tree builder, the
+       leaf buffers (section 16.5). Balanced by the tree builder, the
        spares cost far more than the plan's 0.1 mW, and the release's tree
        finish keeps them out of the build and sizes the ungated leaves
-       (section 16.3).
+       (section 16.4).
      - The tree-stage estimate that routing waits for
        (``make spare-power-gate``), and the power goal of the sign-off
    * - S5
