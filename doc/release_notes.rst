@@ -22,6 +22,8 @@ Release  Content                                           Sign-off run,        
          read beats dropped
 1.2      speed grade 1067, at 1066.7 MHz                   18, 325de17          86784f3, 19
 1.3      power recovery, SRAM bank clocks gated            20, 7868649          02303b7, 22
+1.4      spare cells for metal-only fixes, constant read   23, 843c07c          e595481, 24
+         bits on tie cells
 =======  ================================================  ===================  ===================
 
 1. Release 1.0
@@ -244,7 +246,12 @@ The sign-off (signoff/rroi_spare.toml) applies release 1.3's limits and
 holds ports, pins, pin order and outline frozen against release 1.1. The
 whole sign-off ended ``SIGNOFF PASS`` at 57.14 mW (run 23, commit 843c07c),
 and the own checks passed on the release's build and refused their broken
-inputs.
+inputs. Release 1.4 is commit e595481. Rebuilt from a clean checkout with
+``make signoff SIGNOFF_FLAGS=--release``, which now rebuilds and signs off
+releases 1.0 to 1.4, it ended ``SIGNOFF PASS`` for each of the five. Every
+record check held its recorded figures, the final DEFs of releases 1.3 and
+1.4 came out byte for byte as in runs 20 and 23, and the own checks passed
+on all five builds and refused their broken inputs (run 24).
 
 .. figure:: images/rroi_spare_layout.png
    :width: 600px

@@ -36,6 +36,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 21   7868649  recovery trial      +33.7      -       -4.0       -         -     -          power recovery: 0.03 mW, unused
 22   02303b7  release sign-off    +53.2      0       +0.9       0         0     10,364     release 1.3, clean checkout
 23   843c07c  whole sign-off      +74.2      0       +7.9       0         0     10,555     release 1.4, 57.14 mW, PASS
+24   e595481  release sign-off    +74.2      0       +7.9       0         0     10,555     release 1.4, clean checkout
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -63,6 +64,7 @@ Records:
 * 21_power_recovery_trial.rst
 * 22_release13.rst
 * 23_release14_first.rst
+* 24_release14.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)

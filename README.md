@@ -31,9 +31,10 @@ against the grade's own limits (clock 0.9375 ns, crossings 0.9375 ns, SRAMs at
 3.42 mW). The release 1.3 figures come from its sign-off on the layout built
 from commit 7868649, against its own limits (power at most 58.0 mW, workload
 exactly 31,370 cycles). The release 1.4 figures come from its sign-off,
-run 23 (commit 843c07c), against release 1.3's limits.
+run 23 (commit 843c07c), against release 1.3's limits, and the release run
+24 (commit e595481) reproduced them.
 
-| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c) |
+| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) |
 |---|---|---|---|---|---|---|
 | core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift |
 | hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS | +7.9 ps (FF), +24.3 ps at SS; every class +7.8 ps or more at FF after the hold ECO |
@@ -70,8 +71,9 @@ passed its sign-off (run 18, commit 325de17) and its release sign-off (run
 and the release sign-off of all four passed (run 22, commit 02303b7). Each
 release sign-off ran from a clean checkout with `--release`. The own checks
 passed on all four builds and refused their broken inputs. Release 1.4
-passed its sign-off (run 23, commit 843c07c), and its own checks passed on
-its build and refused their broken inputs. signoff/pending is
+passed its sign-off (run 23, commit 843c07c), and the release sign-off of
+all five passed (run 24, commit e595481), with the own checks passing on
+all five builds and refusing their broken inputs. signoff/pending is
 empty, so no target is open. The items below stay listed without failing a
 check.
 
