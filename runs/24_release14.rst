@@ -61,7 +61,8 @@ The whole run took 201 minutes on 8 threads, with the bad inputs beside it,
 of which the gate-level workload runs of the two power estimates took
 about 28. CI (``.ci/run``) on a clean
 clone of commit 3267070 passed its 29 steps in 24.5 minutes beside this
-run.
+run, and on a clean clone of commit d563658, alone on the machine, in 18.0
+minutes.
 
 2. Not checked
 ==============
