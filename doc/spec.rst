@@ -1934,12 +1934,13 @@ Check                            Covers                                         
                                  the RTL
 ===============================  =============================================  ======================================
 
-The equivalence checker's own setting for spare registers (``unread:
-spare``) cannot be used on this design: it needs every register of the
-candidate to have a reset, and 14,342 of its 14,657 storage cells have
-none. The placed netlist is therefore proved with the spare flip-flops in
-it and registers free, which no compare point reads, and the 124 spare
-flip-flops are listed beside the checker's report. ``make
+The equivalence checker's own setting for spare registers cannot be used
+on this design: it needs every register of the candidate to have a reset,
+and 14,342 of its 14,657 storage cells have none (tools/README.rst, section
+9). The placed netlist is therefore proved with the spare flip-flops in it
+and the registers not paired one to one, so that no compare point needs to
+read them, and the 124 spare flip-flops are listed beside the checker's
+report. ``make
 spare-own-checks`` runs release 1.0's own checks on the release's build,
 among them the scan shift simulation through every chain, and then every
 check above but the placed netlist's equivalence. CI runs the RTL proof and

@@ -123,14 +123,14 @@ The routed hold classes at FF then ran from +7.8 ps (fetch) to +30.4 ps
 5. Equivalence with spares
 ==========================
 
-The placed netlist was first run with the equivalence checker's setting
-for spare registers, ``unread: spare``. The checker refused the job: the
-setting needs a ``resets`` rule, and each of ``all``, ``gates`` and
-``soft_gates`` refused the candidate because 14,342 of its 14,657 storage
-cells have no reset. The committed job proves the placed netlist with the
-124 spare flip-flops in it and registers free (EQUIVALENT, stores 14,565
-in the golden and 14,657 in the candidate), and lists the spare flip-flops
-beside the report.
+The placed netlist was first run with the equivalence checker's own setting
+for spare registers. The checker refused the job: the setting needs a rule
+on the reset of every register, and each of its three rules refused the
+candidate because 14,342 of its 14,657 storage cells have no reset
+(tools/README.rst, section 9). The committed job proves the placed netlist
+with the 124 spare flip-flops in it and the registers not paired one to one
+(equivalent, with 14,565 storage cells in the golden and 14,657 in the
+candidate), and lists the spare flip-flops beside the report.
 
 6. Not checked
 ==============

@@ -138,11 +138,12 @@ check.
   step's power recovery, tried on the tree stage (run 21), saved 0.03 mW and
   broke hold at FF, so it is not applied.
 - Release 1.4: the equivalence checker's own setting for spare registers
-  (`unread: spare`) is refused for this design, since it needs every
-  register of the candidate to have a reset and 14,342 of 14,657 have none.
-  The placed netlist is proved with the spare flip-flops in it and registers
-  free, and the 124 spare flip-flops are listed beside the report
-  (Specification, section 16.7).
+  is refused for this design, since it needs every register of the
+  candidate to have a reset and 14,342 of 14,657 have none
+  (tools/README.rst, section 9). The placed netlist is proved with the spare
+  flip-flops in it and the registers not paired one to one, and the 124
+  spare flip-flops are listed beside the report (Specification, section
+  16.7).
 - Release 1.4: the plan's 42 groups leave the strips of rows between and
   above the SRAMs up to 64 um from a spare, so 18 groups are added for an
   18 um reach: 62 groups, 1,054 cells and 129 um2 against the plan's 85 um2.
