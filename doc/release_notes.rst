@@ -42,6 +42,44 @@ run 13. The hold cell count of 3,454, down from 11,282 in run 08, follows
 the trial layouts of run 12 (commit f8c1ef9) and was measured in run 13.
 The release 1.0 column of the README's targets table gives the figures.
 
+The RTL was frozen at commit 3521602, which also fixed the outline
+(248.886 x 177.660 um, 44,217 um2, the L core at 46% utilization). The one
+later RTL change is the tracker's window prefetch of commit 41be421, made for
+the throughput goal and recorded in run 11. The outline was kept, and the
+first synthesis after the change starts at 46.7% of the same L core. Later
+releases leave rtl/ and tb/ as release 1.0's and change them only through
+the patches in eco/, which make applies to copies under build/ (sections 2,
+4 and 5).
+
+1.1 Listed items
+----------------
+
+The items below concern release 1.0 and every later release. None of them
+fails a check.
+
+- One drawn mutant survives the bench in every release. It holds a clock
+  gate's test pin high, in run 13 the gate of the crossbar's bank-word
+  register for bank 7. The register behind the gate then loads in cycles
+  where its content is never selected, so only power changes, and the
+  sign-off's bench may not look inside the design. Runs 15, 18 and 23 record
+  the same survivor (Design Review, section 2, W3).
+- The sign-off takes at most 12 bench runs, so the ring-reset and
+  both-reset tests share one run (``test=reset_ring,reset_both``), and the
+  cases of release 1.1 join existing runs (Specification, section 13).
+- The kit's technology LEF has no OVERLAP layer, so the LEF view states the
+  L by obstructions. A placer reserves the whole bounding rectangle, and the
+  Integration Notes, section 2.1, say how to place the NMS block in the
+  notch.
+- The sign-off's rtl check proves all but about 1,000 of the 43,844 compare
+  points of the synthesized netlist against the RTL, and checks those in
+  20,000 random cycles (1,082 points left in release 1.1 and 1,021 for the
+  grade, run 18). The own equivalence proof of the placed netlist against
+  the RTL (``make equivalence``, ``make g1067-equivalence``) is complete.
+- The block's current at the workload is known at TT only, where the
+  sign-off computes power (90.6 mA on each rail for release 1.1, 103.1 mA
+  for the grade). Currents at SS and FF were not computed for any release
+  (Integration Notes, section 10).
+
 2. Release 1.1 (functional ECO)
 ===============================
 
@@ -80,6 +118,31 @@ from the ECO's DEF.
    :alt: ECO gates beside the ring's read multiplexer
 
    ECO gates beside the ring's read multiplexer
+
+2.1 Listed items
+----------------
+
+The items below concern release 1.1, and the first two also the releases
+built on it. None of them fails a check.
+
+- The drop covers only an ID with no burst outstanding. A stale beat on an
+  ID that has been requested again is still taken, so the NPU must reset the
+  NoC port with ``rst_n`` or drain it before ``rst_n`` rises (Integration
+  Notes, section 5).
+- STATUS bit 2 is set by an error response, an ``axi_rlast`` mismatch and a
+  dropped beat alike, so software cannot tell the three apart. A dropped
+  beat is seen at the ports only as ``axi_rready`` taking it, with no other
+  sign while a fetch on another ID is pending (Interface Specification,
+  section 6.1).
+- A single equivalence proof of the routed ECO netlist against the patched
+  RTL ended undecided after 13 minutes. The change is proved in two steps
+  instead, the patched RTL against its synthesized netlist and then that
+  netlist against the routed ECO netlist, and both steps end equivalent
+  (``make eco-equivalence``, run 15).
+- The sign-off's frozen check leaves filler and decap cells out, and fails
+  on a listed name that matches no change. The 56 fill cells that the ECO
+  removed are therefore not in the frozen table, and run 15 records them
+  (Design Review, section 5, E2).
 
 3. Release 1.2 (speed grade 1067)
 =================================
@@ -154,6 +217,20 @@ address handshake, which is 93.75 ns at the grade. The cycle model predicts
 committed before the grade's sign-off (model/latency_1067.txt, ``make
 model-latency``).
 
+3.2 Listed items
+----------------
+
+The items below concern the grade. Neither fails a check.
+
+- The own four-state reset simulation runs the locked bench (tests/xprop/),
+  whose core period is fixed at 1.0667 ns, so on the grade it checks the
+  reset at release 1.0's clock ratio. The reset runs of the sign-off's bench
+  (``test=reset_core``, ``test=reset_ring,reset_both``) run at the grade's
+  0.9375 ns (Design Review, section 6, G3).
+- The rebuilt ``ring_clk`` tree arrives about 45 ps earlier at SS than
+  release 1.1's, and ``clk`` is within 1 ps of release 1.1's mean
+  (Integration Notes, section 11.2).
+
 4. Release 1.3 (power recovery)
 ===============================
 
@@ -223,6 +300,35 @@ DRC markers judged, router markers                   0, 0                      0
 Samples a cycle, workload cycles, latency            1.637, 31,370, 9 cycles   1.637, 31,370, 9 cycles
 ===================================================  ========================  ====================================
 
+4.2 Listed items
+----------------
+
+The items below concern release 1.3. None of them fails a check.
+
+- The worst hold slack is +0.9 ps at FF, on the path from ``scan_in[4]`` to
+  the scan input of a fetch buffer flip-flop whose clock arrives late behind
+  its clock gate. The tree stage repaired hold with a 5 ps margin, and
+  routing took 4 ps of it. The slack is positive in both modes
+  (Specification, section 15.8, and run 20).
+- The power goal has 0.9 mW of margin, little more than one bank's saving of
+  about 0.74 mW, so a bank gate held open would fail it. A mutant that holds
+  a gate's enable or test enable high changes only power and cannot be seen
+  at the ports. The bank gate testbench (tests/bank_gate/) sees it at the
+  SRAM pin, and the sign-off's power goal sees it on a layout
+  (Specification, sections 15.6 and 15.7).
+- The bank wrapper ``rroi_bank`` gains a ``scan_en`` input for the gate's
+  test enable, and the block's ports do not change. For the RTL proof
+  against release 1.1, release 1.1's copy gains that pin on the boxed
+  wrapper (tests/cases/bank_box_pin.patch). Both RTLs are compared with a
+  synthesized netlist of release 1.3's RTL, because the equivalence checker
+  takes only a gate netlist as the candidate (tool settings in tools/,
+  section 8).
+- Run 20's layout went through routing before the workload power estimate
+  existed. The estimate on the same tree database (57.28 mW) came
+  afterwards, and the flow now waits for it before routing. The repair
+  step's power recovery, tried on the tree stage (run 21), saved 0.03 mW and
+  broke hold at FF, so it is not applied (Specification, section 15.6).
+
 5. Release 1.4 (spare cells)
 ============================
 
@@ -284,3 +390,33 @@ Current on each rail                                 81.6 mA                   8
 DRC markers judged, router markers                   0, 0                      0, 0
 Samples a cycle, workload cycles, latency            1.637, 31,370, 9 cycles   1.637, 31,370, 9 cycles
 ===================================================  ========================  ====================================
+
+5.2 Listed items
+----------------
+
+The items below concern release 1.4. None of them fails a check.
+
+- The equivalence checker's own setting for spare registers is refused for
+  this design, because it needs every register of the candidate to have a
+  reset and 14,342 of 14,657 have none (tool settings in tools/, section 9).
+  The placed netlist is proved with the spare flip-flops in it and the
+  registers not paired one to one, and the 124 spare flip-flops are listed
+  beside the report (Specification, section 16.7).
+- The 44 tile groups leave the strips of rows between and above the SRAMs
+  up to 64 um from a spare, so 18 groups are added for an 18 um reach. The
+  62 groups hold 1,054 cells and 129 um2, against the plan's 42 groups and
+  85 um2. The spares cost 0.27 mW at the tree-stage estimate, not the plan's
+  0.1 mW. After the ungated leaf buffers were sized to their loads, the
+  estimate (57.41 mW) is 0.09 mW under the 57.5 mW that routing waits for
+  (Specification, sections 16.3 and 16.5).
+- The spare flip-flops are clocked from the nearest ungated register leaf
+  after the tree is built, and the tree builder does not balance them. The
+  farthest lies at the end of a 72 um route to its leaf and has the tree's
+  worst clock-pin slew, 35.2 ps at TT (limit 60 ps). The spare flip-flops
+  cannot be marked do-not-touch, because the stitch, the tree and hold
+  repair must connect their pins, and the own spare check finds them
+  unchanged (Specification, sections 16.4 and 16.8).
+- The spare check bounds each kind's reach at 20 um on cell centres, 1.3 um
+  above the worst (18.7 um), so the loss of a group in a crowded area is
+  seen by the group count (62) rather than by the reach (Specification,
+  section 16.7).

@@ -23,16 +23,12 @@ pictures.
 ## Targets and results
 
 The table gives each target of the requirements and the figures measured for
-it in each release (records in [runs/](runs/)). Each column names the run and
-commit of the sign-off that measured its figures, then those of the release
-run that rebuilt the release from a clean checkout and reproduced every
-figure. The grade 1067 figures come from its sign-off on the layout of run 17,
-against the grade's own limits (clock 0.9375 ns, crossings 0.9375 ns, SRAMs at
-3.42 mW). The release 1.3 figures come from its sign-off on the layout built
-from commit 7868649, against its own limits (power at most 58.0 mW, workload
-exactly 31,370 cycles). The release 1.4 figures come from its sign-off,
-run 23 (commit 843c07c), against release 1.3's limits, and the release run
-24 (commit e595481) reproduced them.
+it in each release (records in [runs/](runs/)). A column's header names the
+sign-off run and commit that measured its figures, then the release run and
+commit that rebuilt the release from a clean checkout and reproduced them.
+Grade 1067 is judged against its own limits (clock and crossings 0.9375 ns,
+SRAMs at 3.42 mW), release 1.3 against its own (power at most 58.0 mW,
+workload exactly 31,370 cycles), and release 1.4 against release 1.3's.
 
 | target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) |
 |---|---|---|---|---|---|---|
@@ -62,120 +58,42 @@ failing a check.
 
 ## Status
 
-Every sign-off passed each check that applies to it. Release 1.0 passed its
-closure sign-off (run 13, commit 123fc41) and its release sign-off (run 14,
-commit 95fbee4). Release 1.1 passed the ECO's sign-off (run 15, commit
-35ac23e) and its release sign-off (run 16, commit 2b5dfe7). Speed grade 1067
-passed its sign-off (run 18, commit 325de17) and its release sign-off (run
-19, commit 86784f3). Release 1.3 passed its sign-off (run 20, commit 7868649),
-and the release sign-off of all four passed (run 22, commit 02303b7). Each
-release sign-off ran from a clean checkout with `--release`. The own checks
-passed on all four builds and refused their broken inputs. Release 1.4
-passed its sign-off (run 23, commit 843c07c), and the release sign-off of
-all five passed (run 24, commit e595481), with the own checks passing on
-all five builds and refusing their broken inputs. signoff/pending is
-empty, so no target is open. The items below stay listed without failing a
-check.
+Every release passed its sign-off and its release sign-off from a clean
+checkout, and the own checks passed on every build and refused their broken
+inputs. The items below stay listed without failing a check. The Release
+Notes give the detail of each in the "Listed items" section of the release
+that it first concerns.
 
-- One drawn mutant survives in releases 1.0 and 1.1: a clock gate's test pin
-  stuck high. The register behind it then loads in cycles where its content
-  is never selected, so only power changes, and the sign-off's bench may not
-  look inside the design.
-- The sign-off takes at most 12 bench runs, so the ring-reset and both-reset
-  tests share one run, and the cases of release 1.1 join existing runs.
-- The kit's technology LEF has no OVERLAP layer, so the LEF view states the
-  L by obstructions. A placer reserves the bounding rectangle, and the
-  integration notes say how to place the NMS block in the notch.
-- The drop of release 1.1 covers only an ID with no burst outstanding. A
-  stale beat on an ID that has been requested again is still taken, so the
-  NPU must reset the NoC port with `rst_n` or drain it before `rst_n` rises
-  (Integration Notes, section 5).
-- STATUS bit 2 is set by an error response, an `axi_rlast` mismatch and a
-  dropped beat alike, so software cannot tell the three apart. A dropped
-  beat is seen at the ports only as `axi_rready` taking it, with no other
-  sign while a fetch on another ID is pending.
-- A single equivalence proof of the routed ECO netlist against the patched
-  RTL ended undecided after 13 minutes. It is proved in two steps instead
-  (patched RTL against its synthesized netlist, then that netlist against
-  the routed ECO netlist), each EQUIVALENT (`make eco-equivalence`).
-- The sign-off's frozen check leaves filler and decap cells out, and fails
-  on a listed name that matches no change. The 56 fill cells that the ECO
-  removed are therefore not in the frozen table, and run 15 records them.
-- Grade 1067: the own four-state reset simulation runs the locked bench
-  (tests/xprop/), whose core period is fixed at 1.0667 ns, so on the grade
-  it checks the reset at release 1.0's clock ratio. The reset runs of the
-  sign-off's bench (`test=reset_core`, `test=reset_ring,reset_both`) run at
-  the grade's 0.9375 ns.
-- The block's current at the workload is known at TT only, where the
-  sign-off computes power (103.1 mA a rail for the grade, 90.6 mA for
-  release 1.1). Currents at SS and FF were not computed.
-- Grade 1067: the rebuilt `ring_clk` tree arrives about 45 ps earlier at SS
-  than release 1.1's (Integration Notes, section 11.2). `clk` is within
-  1 ps of release 1.1's mean.
-- In every release, the sign-off's rtl check proves all but about 1,000 of
-  the 43,844 compare points of the synthesized netlist against the RTL, and
-  checks those in 20,000 random cycles. The own equivalence proof of the
-  placed netlist against the RTL (`make equivalence`, `make
-  g1067-equivalence`) is complete.
-- Release 1.3: the worst hold slack is +0.9 ps at FF, on the path from
-  `scan_in[4]` to the scan input of a fetch buffer flip-flop whose clock
-  arrives late behind its clock gate. The tree stage repaired hold with a
-  5 ps margin and routing took 4 ps of it. It is positive in both modes.
-- Release 1.3: the power goal has 0.9 mW of margin, little more than one
-  bank's saving of about 0.74 mW, so a bank gate held open would fail it. A
-  mutant that holds a gate's enable or test enable high changes only power
-  and cannot be seen at the ports. The bank gate testbench (tests/bank_gate/)
-  sees it at the SRAM pin, and the sign-off's power goal on a layout.
-- Release 1.3: the bank wrapper `rroi_bank` gains a `scan_en` input for the
-  gate's test enable (the block's ports do not change). For the RTL proof
-  against release 1.1, release 1.1's copy gains that pin on the boxed
-  wrapper (tests/cases/bank_box_pin.patch). Both RTLs are compared with a
-  synthesized netlist of release 1.3's RTL, since the equivalence checker
-  takes a gate netlist as the candidate only (tools/README.rst, section 8).
-- Release 1.3: run 20's layout went through routing before the workload
-  power estimate existed. The estimate on the same tree database (57.28 mW)
-  came afterwards, and the flow now waits for it before routing. The repair
-  step's power recovery, tried on the tree stage (run 21), saved 0.03 mW and
-  broke hold at FF, so it is not applied.
-- Release 1.4: the equivalence checker's own setting for spare registers
-  is refused for this design, since it needs every register of the
-  candidate to have a reset and 14,342 of 14,657 have none
-  (tools/README.rst, section 9). The placed netlist is proved with the spare
-  flip-flops in it and the registers not paired one to one, and the 124
-  spare flip-flops are listed beside the report (Specification, section
-  16.7).
-- Release 1.4: the plan's 42 groups leave the strips of rows between and
-  above the SRAMs up to 64 um from a spare, so 18 groups are added for an
-  18 um reach: 62 groups, 1,054 cells and 129 um2 against the plan's 85 um2.
-  The spares cost 0.27 mW at the tree-stage estimate, not the plan's
-  0.1 mW, and the estimate (57.41 mW) is 0.09 mW under the 57.5 mW that
-  routing waits for, after the ungated leaf buffers were sized to their
-  loads (Specification, section 16.5).
-- Release 1.4: the spare flip-flops are clocked from the nearest ungated
-  register leaf after the tree is built, not balanced by the tree builder.
-  The farthest hangs 72 um from its leaf's nearest register and has the
-  tree's worst clock-pin slew, 35.2 ps at TT (limit 60 ps). The spare
-  flip-flops cannot be marked do-not-touch, since the stitch, the tree and
-  hold repair must connect their pins; the own spare check finds them
-  unchanged.
-- Release 1.4: the spare check bounds each kind's reach at 20 um on cell
-  centres, 1.3 um above the worst (18.7 um), so the loss of a group in a
-  crowded area is seen by the group count (62) rather than by the reach.
+| release | item | explained in |
+|---|---|---|
+| every | A drawn mutant that holds a clock gate's test pin high survives, since it changes only power. | Design Review, section 2, W3 |
+| every | The sign-off takes at most 12 bench runs, so some tests and the cases of release 1.1 share runs. | Specification, section 13 |
+| every | The LEF view states the L by obstructions, because the kit has no OVERLAP layer. | Integration Notes, section 2.1 |
+| every | The sign-off's rtl check leaves about 1,000 compare points to random cycles. The own proof of the placed netlist is complete. | [run 18](runs/18_grade1067_signoff.rst) |
+| every | The block's current at the workload is known at TT only. | Integration Notes, section 10 |
+| 1.1 | A stale beat on an ID that is outstanding again is still taken, so the NPU resets or drains the NoC port. | Integration Notes, section 5 |
+| 1.1 | STATUS bit 2 does not tell an error response, an `axi_rlast` mismatch and a dropped beat apart. | Interface Specification, section 6.1 |
+| 1.1 | The routed ECO netlist is proved against the patched RTL in two steps, because one proof stayed undecided. | [run 15](runs/15_eco.rst) |
+| 1.1 | The 56 fill cells that the ECO removed are recorded in run 15, not in the frozen table. | Design Review, section 5, E2 |
+| 1.2, grade 1067 | The own four-state reset simulation runs at the locked bench's 1.0667 ns period. | Design Review, section 6, G3 |
+| 1.2, grade 1067 | `ring_clk` arrives about 45 ps earlier at SS than in release 1.1. | Integration Notes, section 11.2 |
+| 1.3 | The worst hold slack is +0.9 ps at FF, from `scan_in[4]` to a late-clocked scan input. | Specification, section 15.8 |
+| 1.3 | A bank gate held open changes only power and would fail the power goal, which has 0.9 mW of margin. | Specification, sections 15.6 and 15.7 |
+| 1.3 | `rroi_bank` gains a `scan_en` pin, which release 1.1's copy also gains for the RTL proof. | Specification, section 15.7 |
+| 1.3 | Run 20 was routed before the power estimate existed, and power recovery is not applied. | Specification, section 15.6 |
+| 1.4 | The checker's setting for spare registers is refused, so the spares stay in the proof of the placed netlist. | Specification, section 16.7 |
+| 1.4 | 62 spare groups, not the plan's 42, cost 0.27 mW, not 0.1 mW. | Specification, sections 16.3 and 16.5 |
+| 1.4 | The spare flip-flops are clocked after the tree is built and are not marked do-not-touch. | Specification, section 16.4 |
+| 1.4 | The spare check bounds the reach at 20 um, so a lost group is seen by the group count. | Specification, section 16.7 |
 
 The SRAM model has a typical view only, so every figure that rests on its
 timing or power is an estimate. Flat timing across a hierarchy does not
 apply, since the block is one flat level.
 
-The RTL was frozen at commit 3521602, with the outline that it set
-(248.886 x 177.660 um, 44,217 um2, the L core at 46% utilization). The one
-later RTL change, the tracker's window prefetch of commit 41be421, names its
-reason (the throughput goal) and has its record in run 11. The outline is
-kept, and the new netlist starts at 46.7% of the same L core. Release 1.1
-changes the RTL and bench only through the patches in [eco/](eco/), which
-make applies to a copy in build/eco/src, so the files in rtl/ and tb/ stay
-release 1.0's. Release 1.3 adds eco/bank_gate.patch, which make applies
-after release 1.1's patches to its copy in build/lp/src, and release 1.4
-adds eco/tie_bits.patch after those, in build/spare/src.
+The RTL in rtl/ and the bench in tb/ are release 1.0's, frozen at commit
+3521602 but for the tracker's window prefetch (commit 41be421, run 11). Later
+releases change them only through the patches in [eco/](eco/), which make
+applies to copies under build/ (Release Notes, section 1).
 
 ## Use
 
@@ -187,23 +105,18 @@ runs (`.ci/run`), is
 
     make ci
 
-For release 1.0 it runs the sign-off checks of the RTL and bench (lock,
-design, bench, coverage, mutants), the flow through placement, the
-equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF and the floorplan check. For release 1.1 it runs the bench on the
-patched copy (lock, design, bench of the ECO's configuration). For speed
-grade 1067 it runs the bench at 0.9375 ns, the flow through placement, the
-equivalence of the placed netlist with the grade's RTL, the early sign-off
-and the floorplan check with the 48% ceiling. For release 1.3 it runs the
-bank gate testbench and its late-enable copy, the proof of its RTL against
-release 1.1's with the bank wrappers boxed, the flow through placement, the
-equivalence of its placed netlist with its RTL, its early sign-off and its
-floorplan check. For release 1.4 it runs the proof of its RTL against
-release 1.3's, the flow through spare insertion and placement, the
-equivalence of its placed netlist with its RTL, its early sign-off, its
-floorplan check, and the tie-bit and spare checks with their broken inputs
-on the placed layout. It ends with a line `N passed, N failed`. The other
-targets are listed below.
+It runs the checks below for each release and ends with a line
+`N passed, N failed`.
+
+| release | checks in `make ci` |
+|---|---|
+| 1.0 | the sign-off checks of the RTL and bench (lock, design, bench, coverage, mutants), the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check |
+| 1.1 | the bench on the patched copy (lock, design, bench of the ECO's configuration) |
+| 1.2, grade 1067 | the bench at 0.9375 ns, the flow through placement, the equivalence of the placed netlist with the grade's RTL, the early sign-off, the floorplan check with the 48% ceiling |
+| 1.3 | the bank gate testbench and its late-enable copy, the proof of its RTL against release 1.1's with the bank wrappers boxed, the flow through placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check |
+| 1.4 | the proof of its RTL against release 1.3's, the flow through spare insertion and placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check, the tie-bit and spare checks with their broken inputs on the placed layout |
+
+The other targets are listed below.
 
 | target | result |
 |---|---|
@@ -254,7 +167,7 @@ Any open item goes in signoff/pending.
 | [doc/interface.rst](doc/interface.rst) | ports, descriptor, stream, AXI4, ring registers, ordering where requests meet |
 | [doc/integration.rst](doc/integration.rst) | integration notes: pins, budgets, clocks, resets, scan, power feed, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
-| [doc/release_notes.rst](doc/release_notes.rst) | release notes: each release, its commit, the runs that signed it off and rebuilt it, its pictures and its figures beside release 1.1 |
+| [doc/release_notes.rst](doc/release_notes.rst) | release notes: each release, its commit, the runs that signed it off and rebuilt it, its pictures, its figures beside an earlier release and its listed items |
 | [eco/](eco/) | the RTL and bench changes of release 1.1, as patches on release 1.0, the bank gate of release 1.3 (eco/bank_gate.patch) and the tie bits of release 1.4 (eco/tie_bits.patch), applied after them |
 | [model/latency_1067.txt](model/latency_1067.txt) | the cycle model's workload at three memory latencies, for grade 1067 (generated) |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
