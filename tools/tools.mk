@@ -345,3 +345,97 @@ spare-rtl-equivalence-bad: $(addprefix $(SPARE_RTL_EQ_DIR)/,in/spare_gates.v)
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|revision|g" tools/eqcheck_spare_rtl.yaml > $(SPARE_RTL_EQ_BAD)/job.yaml
 	@cd "$$(realpath $(SPARE_RTL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
 	    spare-rtl-equivalence-revision-0x03 ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
+
+# ---------------------------------------------------------------- release 1.5
+# The release's copy of the RTL, with the dropped-beat flag, synthesized
+# with the same script and constraints as release 1.4, to give the
+# reference netlist of the change (flow/metal.mk).
+$(METAL_SYNTH_NETLIST): $(call stamps,$(METAL_RTL_FILES) tools/synth.tcl $(SDC_FILES))
+	@mkdir -p $(METAL_SYNTH_DIR)
+	SYNTH_TOP=rroi SYNTH_RTL="$(METAL_RTL_FILES)" SYNTH_SDC=constraints/rroi_func.sdc \
+	SYNTH_OUT=$(METAL_SYNTH_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) RAM_LIB=$(RAM_LIB) \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	gatesyn tools/synth.tcl > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(METAL_SYNTH_DIR)/synth.log
+
+# eqcheck proves the fix's routed netlist equal to release 1.5's RTL in
+# capture mode (tools/eqcheck_metal.yaml), guided by release 1.4's
+# synthesis stages, whose structure the fix keeps.
+METAL_EQ_DIR = $(METAL_DIR)/eqcheck
+
+$(METAL_EQ_DIR)/in/ref.v: $(call stamps,$(METAL_RTL_FILES))
+	@mkdir -p $(METAL_EQ_DIR)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(METAL_EQ_DIR)/in/ref.findings -o $@ $(METAL_RTL_FILES) > $(METAL_EQ_DIR)/ref.log 2>&1
+
+$(METAL_EQ_DIR)/in/rroi.v: $(call stamps,$(METAL_FINAL_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(METAL_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(METAL_FINAL_NETLIST) $@
+
+$(METAL_EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck_metal.yaml $(SPARE_SYNTH_NETLIST))
+	@mkdir -p $(METAL_EQ_DIR)/in
+	rm -rf $(METAL_EQ_DIR)/in/stages && cp -r $(SPARE_SYNTH_DIR)/stages $(METAL_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck_metal.yaml > $@
+
+.PHONY: metal-equivalence metal-equivalence-bad metal-rtl-equivalence metal-rtl-equivalence-bad
+metal-equivalence: $(METAL_EQ_DIR)/job.yaml $(METAL_EQ_DIR)/in/ref.v $(METAL_EQ_DIR)/in/rroi.v
+	cd $(realpath $(METAL_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep -h "Verdict" eqcheck.log | tail -1; \
+	    python3 -c 'import json; print("stores, golden and candidate:", json.load(open("report.json"))["counted"]["stores"])'; \
+	    exit $$status
+
+# A copy of the fix's netlist with STATUS bit 3's term left on its TIELO
+# must fail.
+METAL_EQ_BAD = $(METAL_EQ_DIR)_bad
+
+metal-equivalence-bad: $(METAL_EQ_DIR)/job.yaml $(METAL_EQ_DIR)/in/ref.v $(METAL_EQ_DIR)/in/rroi.v
+	rm -rf $(METAL_EQ_BAD) && mkdir -p $(METAL_EQ_BAD)/in
+	cp -r $(METAL_EQ_DIR)/in/ref.v $(METAL_EQ_DIR)/in/ref.v.boxes $(METAL_EQ_DIR)/in/stages $(METAL_EQ_BAD)/in/
+	python3 scripts/move_pin.py $(METAL_EQ_DIR)/in/rroi.v $(METAL_EQ_BAD)/in/rroi.v $(METAL_STATUS3_TERM) $(METAL_STATUS3_TIE)
+	cp $(METAL_EQ_DIR)/job.yaml $(METAL_EQ_BAD)/job.yaml
+	@cd "$$(realpath $(METAL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    metal-equivalence-bit3-on-tie ../eqcheck_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
+
+# Release 1.5's RTL with the bit 3 term tied to 0 and the revision at 0x02
+# against release 1.4's synthesized netlist, and release 1.4's RTL against
+# the same netlist (tools/eqcheck_spare_rtl.yaml): 1.5 tied = 1.4.
+METAL_RTL_EQ_DIR = $(METAL_DIR)/eqcheck_rtl
+
+$(METAL_RTL_EQ_DIR)/tied/copied: $(METAL_COPIED) scripts/tie_release15.py
+	rm -rf $(METAL_RTL_EQ_DIR)/tied && mkdir -p $(METAL_RTL_EQ_DIR)/tied
+	cp $(METAL_RTL_FILES) $(METAL_RTL_EQ_DIR)/tied/
+	python3 scripts/tie_release15.py $(METAL_RTL_EQ_DIR)/tied/rroi_ring_station.v
+	touch $@
+
+$(METAL_RTL_EQ_DIR)/in/tied.v: $(METAL_RTL_EQ_DIR)/tied/copied
+	$(call spare_golden,tied,$(addprefix $(METAL_RTL_EQ_DIR)/tied/,$(notdir $(METAL_RTL_FILES))),$(METAL_RTL_EQ_DIR))
+
+$(METAL_RTL_EQ_DIR)/in/spare.v: $(call stamps,$(SPARE_RTL_FILES))
+	$(call spare_golden,spare,$(SPARE_RTL_FILES),$(METAL_RTL_EQ_DIR))
+
+$(METAL_RTL_EQ_DIR)/in/spare_gates.v: $(call stamps,$(SPARE_SYNTH_NETLIST))
+	@mkdir -p $(METAL_RTL_EQ_DIR)/in
+	rm -rf $(METAL_RTL_EQ_DIR)/in/stages && cp -r $(SPARE_SYNTH_DIR)/stages $(METAL_RTL_EQ_DIR)/in/stages
+	cp $(SPARE_SYNTH_NETLIST) $@
+
+$(METAL_RTL_EQ_DIR)/job_%.yaml: $(call stamps,tools/eqcheck_spare_rtl.yaml)
+	@mkdir -p $(METAL_RTL_EQ_DIR)
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|$*|g" tools/eqcheck_spare_rtl.yaml > $@
+
+metal-rtl-equivalence: $(addprefix $(METAL_RTL_EQ_DIR)/,in/tied.v in/spare.v in/spare_gates.v job_tied.yaml job_spare.yaml)
+	@cd $(realpath $(METAL_RTL_EQ_DIR)) && status=0; \
+	for job in tied spare; do \
+	    eqcheck --config job_$$job.yaml > $$job.eqcheck.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.eqcheck.log | cut -c1-160)"; \
+	done; exit $$status
+
+# Release 1.5's RTL without the ties must fail: it reads bit 3 and 0x03.
+METAL_RTL_EQ_BAD = $(METAL_RTL_EQ_DIR)_bad
+
+metal-rtl-equivalence-bad: $(addprefix $(METAL_RTL_EQ_DIR)/,in/spare_gates.v)
+	rm -rf $(METAL_RTL_EQ_BAD) && mkdir -p $(METAL_RTL_EQ_BAD)/in
+	$(call spare_golden,untied,$(METAL_RTL_FILES),$(METAL_RTL_EQ_BAD))
+	cp -r $(METAL_RTL_EQ_DIR)/in/spare_gates.v $(METAL_RTL_EQ_DIR)/in/stages $(METAL_RTL_EQ_BAD)/in/
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|untied|g" tools/eqcheck_spare_rtl.yaml > $(METAL_RTL_EQ_BAD)/job.yaml
+	@cd "$$(realpath $(METAL_RTL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    metal-rtl-equivalence-untied ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
