@@ -358,9 +358,13 @@ $(METAL_SYNTH_NETLIST): $(call stamps,$(METAL_RTL_FILES) tools/synth.tcl $(SDC_F
 	gatesyn tools/synth.tcl > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(METAL_SYNTH_DIR)/synth.log
 
-# eqcheck proves the fix's routed netlist equal to release 1.5's RTL in
-# capture mode (tools/eqcheck_metal.yaml), guided by release 1.4's
-# synthesis stages, whose structure the fix keeps.
+# eqcheck proves the fix's routed netlist equal to release 1.5's RTL in two
+# steps, as release 1.1's: the RTL against its synthesized netlist, guided
+# by that synthesis run's stages (tools/eqcheck.yaml), and that netlist
+# against the fix's, with the used spare flip-flops named as the RTL
+# registers they hold (tools/eqcheck_metal.yaml). A single job of the fix's
+# netlist against the RTL, guided by release 1.4's stages, ended
+# INCONCLUSIVE after 30 minutes.
 METAL_EQ_DIR = $(METAL_DIR)/eqcheck
 
 $(METAL_EQ_DIR)/in/ref.v: $(call stamps,$(METAL_RTL_FILES))
@@ -368,33 +372,45 @@ $(METAL_EQ_DIR)/in/ref.v: $(call stamps,$(METAL_RTL_FILES))
 	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(METAL_EQ_DIR)/in/ref.findings -o $@ $(METAL_RTL_FILES) > $(METAL_EQ_DIR)/ref.log 2>&1
 
-$(METAL_EQ_DIR)/in/rroi.v: $(call stamps,$(METAL_FINAL_NETLIST) tools/drop_output.tcl)
+$(METAL_EQ_DIR)/in/synth.v: $(call stamps,$(METAL_SYNTH_NETLIST) tools/drop_output.tcl)
 	@mkdir -p $(METAL_EQ_DIR)/in
-	tclsh tools/drop_output.tcl scan_out $(METAL_FINAL_NETLIST) $@
+	tclsh tools/drop_output.tcl scan_out $(METAL_SYNTH_NETLIST) $@
 
-$(METAL_EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck_metal.yaml $(SPARE_SYNTH_NETLIST))
+$(METAL_EQ_DIR)/in/rroi.v: $(call stamps,$(METAL_FINAL_NETLIST) $(METAL_SYNTH_NETLIST) flow/metal_edit.txt scripts/name_registers.py tools/drop_output.tcl)
 	@mkdir -p $(METAL_EQ_DIR)/in
-	rm -rf $(METAL_EQ_DIR)/in/stages && cp -r $(SPARE_SYNTH_DIR)/stages $(METAL_EQ_DIR)/in/stages
+	python3 scripts/name_registers.py $(METAL_FINAL_NETLIST) $(METAL_SYNTH_NETLIST) flow/metal_edit.txt $(METAL_EQ_DIR)/named.v
+	tclsh tools/drop_output.tcl scan_out $(METAL_EQ_DIR)/named.v $@
+
+$(METAL_EQ_DIR)/reference.yaml: $(call stamps,tools/eqcheck.yaml $(METAL_SYNTH_NETLIST))
+	@mkdir -p $(METAL_EQ_DIR)/in
+	rm -rf $(METAL_EQ_DIR)/in/stages && cp -r $(METAL_SYNTH_DIR)/stages $(METAL_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|in/rroi.v|in/synth.v|; s|'report\.json'|'report_reference.json'|" tools/eqcheck.yaml > $@
+
+$(METAL_EQ_DIR)/fix.yaml: $(call stamps,tools/eqcheck_metal.yaml)
+	@mkdir -p $(METAL_EQ_DIR)
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck_metal.yaml > $@
 
-.PHONY: metal-equivalence metal-equivalence-bad metal-rtl-equivalence metal-rtl-equivalence-bad
-metal-equivalence: $(METAL_EQ_DIR)/job.yaml $(METAL_EQ_DIR)/in/ref.v $(METAL_EQ_DIR)/in/rroi.v
-	cd $(realpath $(METAL_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; grep -h "Verdict" eqcheck.log | tail -1; \
-	    python3 -c 'import json; print("stores, golden and candidate:", json.load(open("report.json"))["counted"]["stores"])'; \
-	    exit $$status
+METAL_EQ_INPUTS = $(addprefix $(METAL_EQ_DIR)/,reference.yaml fix.yaml in/ref.v in/synth.v in/rroi.v)
 
-# A copy of the fix's netlist with STATUS bit 3's term left on its TIELO
-# must fail.
+.PHONY: metal-equivalence metal-equivalence-bad metal-rtl-equivalence metal-rtl-equivalence-bad
+metal-equivalence: $(METAL_EQ_INPUTS)
+	@cd $(realpath $(METAL_EQ_DIR)) && status=0; \
+	for job in reference fix; do \
+	    eqcheck --config $$job.yaml > $$job.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.log | cut -c1-160)"; \
+	done; exit $$status
+
+# The fix step on a copy of the fix's netlist with STATUS bit 3's term left
+# on its TIELO must fail.
 METAL_EQ_BAD = $(METAL_EQ_DIR)_bad
 
-metal-equivalence-bad: $(METAL_EQ_DIR)/job.yaml $(METAL_EQ_DIR)/in/ref.v $(METAL_EQ_DIR)/in/rroi.v
+metal-equivalence-bad: $(METAL_EQ_INPUTS)
 	rm -rf $(METAL_EQ_BAD) && mkdir -p $(METAL_EQ_BAD)/in
-	cp -r $(METAL_EQ_DIR)/in/ref.v $(METAL_EQ_DIR)/in/ref.v.boxes $(METAL_EQ_DIR)/in/stages $(METAL_EQ_BAD)/in/
+	cp $(METAL_EQ_DIR)/in/synth.v $(METAL_EQ_DIR)/in/ref.v.boxes $(METAL_EQ_BAD)/in/
 	python3 scripts/move_pin.py $(METAL_EQ_DIR)/in/rroi.v $(METAL_EQ_BAD)/in/rroi.v $(METAL_STATUS3_TERM) $(METAL_STATUS3_TIE)
-	cp $(METAL_EQ_DIR)/job.yaml $(METAL_EQ_BAD)/job.yaml
+	cp $(METAL_EQ_DIR)/fix.yaml $(METAL_EQ_BAD)/fix.yaml
 	@cd "$$(realpath $(METAL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
-	    metal-equivalence-bit3-on-tie ../eqcheck_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
+	    metal-equivalence-bit3-on-tie ../eqcheck_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config fix.yaml
 
 # Release 1.5's RTL with the bit 3 term tied to 0 and the revision at 0x02
 # against release 1.4's synthesized netlist, and release 1.4's RTL against
