@@ -80,6 +80,14 @@ step spare_floorplan       make spare-check-floorplan
 step spare_tie_bits        make spare-check-tie-bits spare-check-tie-bits-bad SPARE_TIE_NETLIST=build/spare/layout/3_4_detail_place.v
 step spare_groups          make spare-check-spares spare-check-spares-bad SPARE_CHECK_DEF=build/spare/layout/3_4_detail_place.def
 
+# ---------------------------------------------------------------- release 1.5
+# The release's lock, design and bench on its copy, and the proof of its
+# RTL, with the new bits tied, against release 1.4's, with its untied bad
+# input.
+step metal_source          make metal-source
+step metal_function        signoff run signoff/rroi_metal.toml --only lock,design,bench --out build/signoff/ci_metal
+step metal_rtl_equivalence make metal-rtl-equivalence metal-rtl-equivalence-bad
+
 # ---------------------------------------------------------------- verdict
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
