@@ -703,3 +703,123 @@ judging a later metal-only fix. Its findings are listed below.
      - Each group holds two of the delay cells that hold repair uses, the
        shortest (HB1xp67) and the longest (HB4xp67).
      - The own spare check's kinds
+
+9. Release 1.5 review
+=====================
+
+Release 1.5 (Specification, section 17) was reviewed against the requirements,
+the plan with the metal-only fix, the released fetch, commit, ring station and
+synchronizer RTL, the patches of releases 1.1 and 1.4, the constraints, and
+release 1.4's sign-off configuration, spare stage, tree finish and documents,
+by working cases through the fix by reading. No tool was run for the review.
+
+The review found the following sound. A dropped beat in the same cycle as an
+applied commit leaves both sticky bits set, and release 1.5's bench must check
+that case, since a clear-first slip would otherwise go unseen. ``rst_n`` alone
+clears the drop event and the sticky, and the synchronizer follows in two to
+three ring cycles. ``ring_rst_n`` alone leaves bit 3, and a drop after
+``rst_n`` ends is flagged once ``axi_rready`` rises. A first stage that also
+feeds a scan input makes no live path while ``scan_en`` is held at 0. Release
+1.4's netlist already has the nets that the fix reads (the data input of
+``beat_valid``, the enable of the beat registers' clock gate, and the core
+reset), and one spare group each covers the drop event, the sticky, and the
+synchronizer with its inverters. The drop event's data comes through the fetch
+class, which has +91.2 ps of setup at SS in release 1.4 (section 16.8). The
+new crossing is bounded by the existing clock-to-clock maximum delay and its
+hold false path. The frozen items judge instances and drivers, and power
+should not change, because the spare flip-flops are already clocked. Both
+proofs as planned can pass, and the proof of release 1.5's RTL against release
+1.4's would fail without the ties of bit 3 and the revision.
+
+The fix maps each new register of the RTL to a spare flip-flop of release 1.4.
+The drop event and the sticky take ``clk`` spares of the groups beside
+``axi_error_event`` and ``error_sticky``, whose instances the fix record
+names. The synchronizer's stages are planned on the spares listed below, and
+the findings name them by role only.
+
+========================================  ==========================  ===================
+RTL register                              Role                        Spare instance
+========================================  ==========================  ===================
+``u_ring.u_station.u_drop_sync.meta``     first synchronizer stage    ``spare_g26_dff0``
+``u_ring.u_station.u_drop_sync.stable``   second synchronizer stage   ``spare_g26_dff1``
+========================================  ==========================  ===================
+
+Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Finding
+     - Fix
+     - Cover
+   * - M1
+     - The drop event sits beside the fetch unit near the south edge and
+       the sticky beside the commit unit near the ring station, 120 to 160
+       um apart. An x1 spare flip-flop's output reaches the 320 ps
+       transition limit at SS at about 27 fF, which is about 140 um of wire
+       with its loads, and a metal-only fix cannot add a buffer.
+     - The link runs through spare buffers and inverters of the groups
+       along its way. The fix stage reports transition, capacitance and
+       slack at SS, and hold at FF, on every changed net. A new link that
+       misses hold at FF takes a spare delay cell.
+     - The sign-off's electrical and timing checks on release 1.5's
+       layout, and the fix stage's per-net report (transition,
+       capacitance and slack at SS, hold at FF, on every changed net),
+       recorded in the release's run record
+   * - M2
+     - A synchronizer's first stage may be its chain's tail. Chain 0 holds
+       the ``ring_clk`` registers with the four spares of groups 16 and
+       26, and the stitch ran while their data inputs were tied, so nothing
+       kept a spare off the chain's end. A first stage at the tail also
+       drives ``scan_out[0]``, which the crossings check refuses.
+     - The stage order is chosen from release 1.4's chain list, and
+       neither stage is the last flip-flop of its chain. Both planned
+       stages are in chain 0. In release 1.4's final netlist the first
+       stage's output feeds the second stage's scan input, and the second
+       stage's output feeds the scan input of a further flip-flop.
+     - The sign-off's crossings check on release 1.5's layout, and the
+       own scan shift simulation on the fix's netlist
+   * - M3
+     - The spare scan flip-flop has an inverted output only (QN). Done
+       literally, the plan makes ``STATUS`` bit 3 read 1 after reset and 0
+       after a drop, and a net named after a register would carry its
+       inverse.
+     - Each spare register holds its RTL value, and a spare inverter of
+       its group turns QN back where the logic reads the true value. The
+       fix record gives the polarity of each new net and maps each RTL
+       register to its spare instance, which the crossing entry of the
+       release's sign-off configuration also names. No net is renamed
+       after a register.
+     - The fix record and the crossing entry naming the spare instance,
+       the bench on the fix's netlist in the sign-off's gate simulation,
+       and the own proof of the fix's netlist against release 1.5's RTL
+       (``make metal-equivalence``), which must fail on a copy with the
+       bit 3 term left on its tie cell
+   * - M4
+     - The changed layers cannot be a sign-off goal. The frozen check
+       measures cells added, removed, resized and moved and nets routed
+       again, and a goal on a figure that no check measures fails the
+       goals check.
+     - Nets routed again is the only goal taken from the fix's trial. The
+       frozen table's layers list holds the power layers and every routing
+       layer that the trial left untouched, so the layers are held by that
+       list and not by a goal.
+     - The sign-off's frozen check (ports, pins, pin order, outline,
+       placement, clock tree, base layers, and the layers list of
+       untouched routing layers and the power layers) and its goals check
+       (nets routed again, the only goal from the trial)
+   * - M5
+     - Bits 2 and 3 can disagree for one read. One dropped beat sets both
+       sticky bits on the same ``clk`` edge, but they pass separate
+       synchronizers, so a ``ring_clk`` edge between their arrivals shows
+       the failed-burst reading for a dropped beat for one ring cycle. The
+       sign-off does not judge reconvergence, the bench cannot show it,
+       and a metal-only fix cannot add a qualified crossing.
+     - The Interface Specification states that bits 2 and 3 agree within
+       three ring cycles of a change, and that software reads ``STATUS``
+       twice before it tells a dropped beat from a failed burst. The
+       Integration Notes (section 14.1) give the reading of both bits.
+     - The statement in the Interface Specification (section 6.1), and a
+       listed weakness in the README (Status)

@@ -117,8 +117,9 @@ becomes outstanding inside the block a few cycles before ``axi_arvalid`` rises
 for it, from the cycle after the fetch unit accepts the request (Specification,
 section 3.2), so every beat that follows the address handshake is in time. A
 beat taken on an ID with no burst outstanding is dropped. It changes no tile
-and no bin, and it sets STATUS bit 2. ``axi_rready`` follows the same rule for
-it as for any other beat, so such a beat never stalls the channel. A beat
+and no bin, and it sets STATUS bit 2. In release 1.5 it also sets STATUS bit
+3, which nothing else sets (section 6.1). ``axi_rready`` follows the same rule
+for it as for any other beat, so such a beat never stalls the channel. A beat
 after beat 63 of a burst, such as the extra beat of a burst whose
 ``axi_rlast`` was low on beat 63, is dropped in the same way, and the next
 burst on that ID is counted from its first beat. Release 1.0 counted such
@@ -227,33 +228,61 @@ Addr   Name          Access  Bits                                        Reset
 0x04   ``COMMIT``    W, R    write [0] = 1 requests a commit,            pending 0 after ``ring_rst_n``
                              read [0] commit pending
 0x05   ``STATUS``    R       [0] commit pending, [1] map applied,        [0] 0 after ``ring_rst_n``,
-                             [2] read error seen (sticky)                [1] and [2] 0 after ``rst_n``
-0x06   ``ID``        R       0x524F4902 (0x524F4901 in release 1.0)      constant
+                             [2] read error seen (sticky),               [1] to [3] 0 after ``rst_n``
+                             [3] dropped beat seen (sticky, release      and kept by ``ring_rst_n``
+                             1.5, read as 0 before)
+0x06   ``ID``        R       0x524F4903 in release 1.5, 0x524F4902       constant
+                             in releases 1.1 to 1.4, 0x524F4901 in
+                             release 1.0
 =====  ============  ======  ==========================================  ==================================
 
 Registers 0x00 to 0x03 are the held configuration. Neither reset changes them,
-so all four must be written after power-up. STATUS bits 1 and 2 are core flags
-seen through two-flop synchronizers, and a read shows them two to three ring
-cycles late. Bit 2 is set by an error response, by a burst whose ``axi_rlast``
-disagrees with the beat count and by a dropped beat (section 3). It is
-cleared by an applied commit and by ``rst_n``. The low byte of ``ID`` is the
-revision, 0x01 for release 1.0 and 0x02 for release 1.1.
+so all four must be written after power-up. STATUS bits 1 to 3 are core flags,
+each seen through a two-flop synchronizer of its own, and a read shows a change
+two to three ring cycles after the core makes it. ``ring_rst_n`` alone leaves
+them as they are. The low byte of ``ID`` is the revision, 0x01 for release
+1.0, 0x02 for releases 1.1 to 1.4 and 0x03 for release 1.5.
+
+Bit 2 is set by an error response, by a burst whose ``axi_rlast`` disagrees
+with the beat count and by a dropped beat (section 3). In release 1.5, bit 3
+is set by a dropped beat and by nothing else, so a dropped beat sets both
+bits in the core on the same ``clk`` edge. Both bits are sticky and are
+cleared by an applied commit and by ``rst_n``. When a bit is set in the same
+cycle as a commit is applied, the set wins and the bit stays set. The core
+reset clears both bits whatever else happens in that cycle.
+
+Because bits 2 and 3 pass separate synchronizers, a ``ring_clk`` edge can
+fall between their arrivals at the ring, and for one ring cycle after a
+change a read can show one bit changed and the other not. A read in that
+cycle can show bit 2 alone for a dropped beat, or bit 3 alone. The two bits
+agree within three ring cycles of a change. Software therefore reads
+``STATUS`` twice, the second time after the first read's response has
+returned, and takes bits 2 and 3 from the second read before it tells a
+dropped beat from a failed burst. Bit 3 set with bit 2 clear is never a
+settled state.
 
 Releases 1.2, 1.3 and 1.4 read as release 1.1 does. In release 1.4 the bits
-below are each driven by a tie cell of their own, which a metal-only fix can
-move to the other tie or to new logic, so that these bits can change
-without new base masks. Every other bit of the map is fixed by the logic.
+listed below are each driven by a tie cell of their own, which a metal-only
+fix can move to the other tie or to new logic without new base masks.
+Release 1.5 is such a fix and used ``STATUS`` bit 3 and revision bit 0.
+Every other bit of the map is fixed by the logic. The bits that remain on
+their own tie cells in release 1.5 are ``STATUS`` bits 4 to 7 and revision
+bits 1 to 7.
 
-============  ========  ===============  ============================================
-Register      Bits      Value read       Use in a metal-only fix
-============  ========  ===============  ============================================
-``ID``        [7:0]     0x02             the revision of the fixed part, such as 0x03
-``STATUS``    [7:3]     0                a new flag, such as a sticky error from a
-                                         spare flip-flop
-============  ========  ===============  ============================================
+============  =====  ========================  ==========================================
+Register      Bits   Release 1.4               Release 1.5
+============  =====  ========================  ==========================================
+``ID``        [0]    0, on its own tie cell    1, moved in metal to a tie-high cell
+``ID``        [7:1]  bit 1 at 1, bits 2 to 7   unchanged, free for a later fix
+                     at 0, on own tie cells
+``STATUS``    [3]    0, on its own tie cell    dropped beat seen, from a synchronizer of
+                                               spare flip-flops
+``STATUS``    [7:4]  0, on own tie cells       unchanged, free for a later fix
+============  =====  ========================  ==========================================
 
 A new ``STATUS`` flag from the core domain needs two spare flip-flops as its
-synchronizer in the ring domain (Specification, section 16).
+synchronizer in the ring domain (Specification, section 16). Bit 3 of release
+1.5 is built in that way (Specification, section 17).
 
 6.2 Commit
 ----------
@@ -289,11 +318,15 @@ Event                                            Ports
                                                  ``bin_tvalid`` are low from the fourth ``clk`` rising edge on.
                                                  Inputs of these interfaces are ignored from then on, and a
                                                  transfer at the first three edges is lost with the core state.
+``rst_n`` low, ``STATUS`` read                   The core clears ``STATUS`` bits 1 and 2, and bit 3 in release
+                                                 1.5. A read shows them at 0 two to three ring cycles later.
 ``rst_n`` rises                                  The four outputs stay low for at least two more cycles.
                                                  ``roi_ready`` rises only after a commit has been applied, so
                                                  a descriptor offered in the first cycle after the reset is
                                                  not taken.
 ``ring_rst_n`` low                               ``ring_out_valid`` is low and ring words are dropped.
+                                                 ``STATUS`` bits 1 and 2, and bit 3 in release 1.5, keep their
+                                                 values, because their synchronizers have no reset.
 ``ring_rst_n`` rises                             Words at the first three ``ring_clk`` rising edges after the
                                                  release are dropped, because the release passes a two-stage
                                                  synchronizer and a fan-out stage. Words from the fourth edge
@@ -304,10 +337,10 @@ A core reset alone leaves the ring working and its registers unchanged, and a
 pending commit is served when the core is out of reset. After the reset no map
 is applied, and the ring master commits again when STATUS bit 1 reads 0. No
 beat of an earlier burst may arrive after the reset (section 3). If one does,
-it is dropped when its ID has no burst outstanding, which sets STATUS bit 2,
-and it is taken as a beat of the new burst when its ID has been requested
-again. A ring
-reset alone leaves ROI, AXI4 and stream traffic running with the applied map.
+it is dropped when its ID has no burst outstanding, which sets STATUS bit 2
+(and bit 3 in release 1.5), and it is taken as a beat of the new burst when
+its ID has been requested again. A ring reset alone leaves ROI, AXI4 and
+stream traffic running with the applied map.
 
 8. Latency and throughput
 =========================
@@ -356,8 +389,9 @@ Read data of different IDs                 free order, each beat steered by ``ax
 Two read-address requests                  one at a time on the address channel, in the tracker's fetch order,
                                            up to eight outstanding, one for each ID
 ``axi_rlast`` against the beat count       the count wins, and a disagreeing burst is errored (section 3)
-Beat on an ID with no burst outstanding    taken and dropped, STATUS bit 2 set, no tile or bin changed
-                                           (section 3). Release 1.0 counted it into the slot of its ID
+Beat on an ID with no burst outstanding    taken and dropped, STATUS bit 2 set (and bit 3 in release 1.5), no
+                                           tile or bin changed (section 3). Release 1.0 counted it into the
+                                           slot of its ID
 Beat after beat 63 of a burst, same ID     dropped in the same way, and the next burst on the ID is counted
                                            from its first beat
 Stale beat after ``rst_n``, ID reused      taken as a beat of the new burst, which the reset rule of
@@ -368,6 +402,9 @@ Commit against ROI traffic                 intake stops, accepted ROIs and fetch
                                            applied and the port reopens. ROIs accepted before
                                            ``roi_ready`` falls use the old map and all their bins leave
                                            before any bin of a later ROI
+STATUS set and applied commit, one cycle   the set wins, and bit 2 (and bit 3 in release 1.5) stays set
+``STATUS`` read as a change reaches it     bits 2 and 3 can disagree in that read for one ring cycle, and agree
+                                           within three ring cycles (section 6.1)
 Held-register write, commit pending        ignored
 ``COMMIT`` write, commit pending           no effect
 Ring read, commit pending                  returns the held value, which cannot change
