@@ -364,7 +364,7 @@ $(METAL_SYNTH_NETLIST): $(call stamps,$(METAL_RTL_FILES) tools/synth.tcl $(SDC_F
 # against the fix's, with the used spare flip-flops named as the RTL
 # registers they hold (tools/eqcheck_metal.yaml). A single job of the fix's
 # netlist against the RTL, guided by release 1.4's stages, ended
-# INCONCLUSIVE after 30 minutes.
+# INCONCLUSIVE after about ten minutes.
 METAL_EQ_DIR = $(METAL_DIR)/eqcheck
 
 $(METAL_EQ_DIR)/in/ref.v: $(call stamps,$(METAL_RTL_FILES))
