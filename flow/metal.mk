@@ -239,7 +239,7 @@ metal-own-checks:
 
 metal-own-checks-bad:
 	@$(MAKE) --no-print-directory own-checks-bad $(METAL_CHECK_VARS)
-	$(call summary,$(addsuffix -bad,$(METAL_OWN_CHECKS)),release 1.5 bad-input demonstrations)
+	$(call summary,$(addsuffix -bad,$(METAL_OWN_CHECKS)) metal-bench-release14,release 1.5 bad-input demonstrations)
 
 # ---------------------------------------------------------------- picture
 # Release 1.4's layout with the fix's spares and read terms ringed and its
@@ -251,3 +251,24 @@ metal-picture: $(METAL_FINAL_DEF)
 	@mkdir -p $(dir $(METAL_PICTURE))
 	$(KLAYOUT) -zz -r scripts/metal_picture.py -rd start=$(SPARE_FINAL_DEF) -rd final=$(METAL_FINAL_DEF) \
 	    -rd edit=flow/metal_edit.txt -rd lefs="$(SPARE_PICTURE_LEFS)" -rd scripts=$(CURDIR)/scripts -rd out=$(METAL_PICTURE)
+
+# ---------------------------------------------------------------- bench on release 1.4
+# Release 1.5's bench on release 1.4's RTL, which lacks the flag and reads
+# revision 0x02: the errors and ring runs must fail on STATUS bit 3 and on
+# the ID.
+METAL_OLD_SRC = $(METAL_DIR)/src_release14
+METAL_OLD_LOG = $(CHECK_DIR)/metal/bench_release14/signoff.log
+
+.PHONY: metal-bench-release14
+metal-bench-release14:
+	rm -rf $(METAL_OLD_SRC)
+	mkdir -p $(METAL_OLD_SRC)
+	cp -r rtl tb design.json $(METAL_OLD_SRC)/
+	for patch in rtl tb bank_gate tie_bits tb_drop; do patch -p1 -s -d $(METAL_OLD_SRC) < eco/$$patch.patch || exit 1; done
+	python3 scripts/eco_design.py $(METAL_OLD_SRC)
+	@$(RUN_CHECK) --expect-fail 'fail run/test=errors: BENCH FAIL .*ring register 05 reads 00000006, expected 0000000c' metal-bench-release14 \
+	    $(METAL_OLD_LOG) 1200 '^SIGNOFF PASS' \
+	    signoff run signoff/rroi_metal.toml -D src=$(METAL_OLD_SRC) --only design,bench -j 4 --out build/signoff/metal-bench-release14
+	@grep -q "fail run/test=ring: BENCH FAIL .*reads 524f4902, expected 524f4903" $(METAL_OLD_LOG) \
+	    || { echo "FAIL metal-bench-release14: test=ring did not fail ($(METAL_OLD_LOG))"; exit 1; }
+	@echo "PASS metal-bench-release14: test=ring failed as expected"
