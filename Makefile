@@ -7,6 +7,7 @@ include flow/eco.mk
 include flow/grade_1067.mk
 include flow/lp.mk
 include flow/spare.mk
+include flow/metal.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/bank_gate.mk
@@ -59,11 +60,32 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of release 1.0, of release 1.1, of speed grade 1067
-# (release 1.2), of release 1.3 and of release 1.4, from the layout onward,
+# (release 1.2) and of releases 1.3, 1.4 and 1.5, from the layout onward,
 # each followed by the checks that the sign-off command does not make.
-.PHONY: signoff model eco
+.PHONY: signoff model eco release-build
 SIGNOFF_FLAGS ?=
-signoff: layout eco g1067-layout lp-layout spare-layout
+
+# Release builds
+# Releases 1.1 and 1.5 start from the final layouts of releases 1.0 and
+# 1.4, and the others from their own synthesis, so make builds
+# RELEASE_JOBS of their targets side by side. Each job runs its tools at
+# TOOL_THREADS (8), so two jobs fill the 15 cores. A layout stage peaks at
+# 1.7 GB, so memory sets no limit.
+RELEASE_JOBS ?= 2
+
+release-build: layout eco g1067-layout lp-layout spare-layout metal-layout
+
+# The simulator's cell models are made before the power gates of releases
+# 1.3 and 1.4, because each gate runs its estimate in a make of its own and
+# side by side both would write the models at once.
+$(LP_POWER_GATE) $(SPARE_POWER_GATE): | $(KIT_MODELS)
+
+# Sign-offs
+# The sign-offs run one at a time after the build, each at -j 8. Beside
+# the build they would slow the gate-level runs of the power estimates
+# towards their 30-minute limit.
+signoff:
+	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) --output-sync=target release-build
 	signoff run signoff/rroi.toml -j 8 --out build/signoff/rroi $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SIGNOFF_REPORTS=build/signoff/rroi/report.json
 	signoff run signoff/rroi_eco.toml -j 8 --out build/signoff/rroi-eco $(SIGNOFF_FLAGS)
@@ -74,6 +96,8 @@ signoff: layout eco g1067-layout lp-layout spare-layout
 	$(MAKE) lp-own-checks
 	signoff run signoff/rroi_spare.toml -j 8 --out build/signoff/rroi-spare $(SIGNOFF_FLAGS)
 	$(MAKE) spare-own-checks
+	signoff run signoff/rroi_metal.toml -j 8 --out build/signoff/rroi-metal $(SIGNOFF_FLAGS)
+	$(MAKE) metal-own-checks
 
 # The cycle model's prediction of the sustained workload at three memory
 # latencies: the bench's 100 cycles (93.75 ns at grade 1067), 107 and 114
