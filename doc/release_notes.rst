@@ -24,6 +24,8 @@ Release  Content                                           Sign-off run,        
 1.3      power recovery, SRAM bank clocks gated            20, 7868649          02303b7, 22
 1.4      spare cells for metal-only fixes, constant read   23, 843c07c          e595481, 24
          bits on tie cells
+1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          pending
+         flags a dropped beat, revision 0x03
 =======  ================================================  ===================  ===================
 
 1. Release 1.0
@@ -328,6 +330,10 @@ The items below concern release 1.3. None of them fails a check.
   afterwards, and the flow now waits for it before routing. The repair
   step's power recovery, tried on the tree stage (run 21), saved 0.03 mW and
   broke hold at FF, so it is not applied (Specification, section 15.6).
+- ``make lp-layout`` does not build release 1.3's bank-branch timing reports
+  (``make lp-branch-timing`` does), because flow/lp.mk names their list in
+  the layout target before it sets the list. Release 1.3's make file is
+  released and stays as it is.
 
 5. Release 1.4 (spare cells)
 ============================
@@ -420,3 +426,86 @@ The items below concern release 1.4. None of them fails a check.
   above the worst (18.7 um), so the loss of a group in a crowded area is
   seen by the group count (62) rather than by the reach (Specification,
   section 16.7).
+
+6. Release 1.5 (metal-only fix)
+===============================
+
+Release 1.5 is release 1.4's routed layout with ``STATUS`` bit 3, a sticky
+flag set by a dropped beat alone, and the revision of ``ID`` at 0x03
+(0x524F4903), made in the metal and via layers alone from release 1.4's
+spare cells and tie cells. Every cell, place and base layer, the fill and
+the clock tree of release 1.4 are kept. The RTL change is eco/drop_flag.patch
+and the bench change eco/tb_drop.patch, which make applies after release
+1.4's patches to the release's copy in build/metal/src. The layout is one
+scripted stage on release 1.4's final database (flow/metal.tcl), driven by
+an edit list (flow/metal_edit.txt) that names every pin it moves and maps
+each new RTL register to its spare flip-flop. Specification section 17
+describes the release, and the Interface Specification, section 6.1, the
+new bit.
+
+The sign-off (signoff/rroi_metal.toml) applies release 1.3's limits and
+holds ports, pins, pin order, outline, placement, clock tree and base layers
+frozen against release 1.4, with M7, V6 and the power layers, and bounds the
+nets routed again at 26, as the fix's trial gave. The whole sign-off ended
+``SIGNOFF PASS`` at 57.14 mW (run 25, commit 16b3ac9), and the own checks
+passed on the release's build and refused their broken inputs.
+
+.. figure:: images/rroi_metal_fix.png
+   :width: 600px
+   :alt: Release 1.5, the metal fix
+
+   Release 1.5 on release 1.4's layout, with the spare cells and read terms
+   that the fix uses ringed and its added wires in red (``make
+   metal-picture``)
+
+6.1 Figures beside release 1.4
+------------------------------
+
+The figures of release 1.5 are listed below beside release 1.4's. Power,
+current and drop are at the workload's activity at TT.
+
+===================================================  ========================  ====================================
+Figure                                               Release 1.4 (run 23)      Release 1.5 (run 25)
+===================================================  ========================  ====================================
+Power at the workload                                57.14 mW                  57.14 mW
+Setup slack SS, hold slack FF and SS                 +74.2, +7.9, +24.3 ps     +74.2, +8.2, +25.2 ps
+New paths, setup SS and hold FF                      -                         +190.5 ps and +16.1 ps or more
+Placed cells, design and spares                      60,605 and 1,054          the same, 12 spares and one spare
+                                                                               TIEHI in use
+Cells added, removed, resized, moved                 -                         0, 0, 0, 0
+Nets routed again                                    -                         26
+Layers changed                                       -                         M1 to M6, V1 to V5
+Static drop VDD, VSS                                 1.18%, 1.01%              1.18%, 1.01%
+Current on each rail                                 81.6 mA                   81.6 mA
+DRC markers judged, router markers                   0, 0                      0, 0
+Samples a cycle, workload cycles, latency            1.637, 31,370, 9 cycles   1.637, 31,370, 9 cycles
+===================================================  ========================  ====================================
+
+6.2 Listed items
+----------------
+
+The items below concern release 1.5. None of them fails a check.
+
+- Bits 2 and 3 of ``STATUS`` pass separate synchronizers, so for one ring
+  cycle after a change a read can show one changed and not the other. They
+  agree within three ring cycles, and software reads ``STATUS`` twice
+  before it tells a dropped beat from a failed burst (Interface
+  Specification, section 6.1).
+- One job of the equivalence checker, the fix's routed netlist against the
+  RTL, stayed undecided after about ten minutes. The fix is proved in two
+  steps, the RTL against its synthesized netlist and that netlist against
+  the fix's, with the four used spare flip-flops named as their RTL
+  registers (tool settings in tools/, section 10, and run 25).
+- The global router is held to M2 to M5, and the detailed router took one
+  via of the drop link up to M6, so the fix changes M1 to M6 and V1 to V5.
+  Holding the detailed router under M7 made it report every upper-layer
+  wire of the block (run 25).
+- The bench cannot see in which cycle a commit applies, so the case of a
+  drop in the commit's cycle rests on a sweep of 40 offsets in which bits 2
+  and 3 must end alike. Drops are injected only while the read port is
+  quiet, and the drop after ``rst_n`` is taken when ``axi_rready`` rises,
+  6 cycles after the reset, which no check bounds (run 25).
+- A second draw of the sign-off's mutants (seed 2) caught 24 of 30. Its 10
+  survivors lie in logic older than release 1.5, and release 1.4's bench
+  leaves them too. The sign-off's own draw catches 29 of 30 (run 25).
+

@@ -2029,3 +2029,287 @@ every other class as above. The worst clock-pin slew of the tree is at the
 clock pin of a spare flip-flop (``spare_g57_dff1``) at the end of its 72 um
 route to the nearest ungated register leaf, within the 60 ps limit that the
 own clock check judges at TT.
+
+17. Release 1.5: metal-only fix, a dropped-beat flag
+====================================================
+
+Release 1.5 adds ``STATUS`` bit 3, a sticky flag set by a dropped beat
+alone, and reads revision 0x03 in ``ID`` (0x524F4903). It is made on
+release 1.4's routed layout in the metal and via layers alone, from release
+1.4's spare cells and tie cells, with every cell, place and base layer of
+release 1.4 kept. Bit 2 keeps its meaning and is still set by a dropped
+beat, so software tells a dropped beat from a failed burst by bit 3
+(Interface Specification, section 6.1). Releases 1.0 to 1.4 stay as they
+are. The figures of this section name the run that made them.
+
+17.1 What stays and what changes
+--------------------------------
+
+Release 1.5 keeps the ports, cycle counts, outline, pins and pin order of
+release 1.4. What stays and what changes is listed below.
+
+=====================================  ===================================  ===================================
+Item                                   Release 1.4                          Release 1.5
+=====================================  ===================================  ===================================
+``STATUS`` bit 3                       0, on its own TIELO                  dropped beat seen (sticky)
+``ID``                                 0x524F4902                           0x524F4903
+Function, cycle counts, workload       release 1.3's, 31,370 cycles         the same
+Cells, places, base layers, fill       its own                              release 1.4's, unchanged
+Layers changed                         -                                    M1 to M6 and V1 to V5
+Layers kept                            -                                    M7, V6 and the power layers V7,
+                                                                            M8, V8 and M9
+Sign-off configuration                 rroi-spare                           rroi-metal
+=====================================  ===================================  ===================================
+
+The RTL change is a patch (eco/drop_flag.patch) that make applies after
+release 1.4's patches to the release's copy of the sources in
+build/metal/src. The bench change is a patch of its own (eco/tb_drop.patch)
+applied after eco/tb.patch. The release's synthesis gives the reference
+netlist of the change. The layout is one scripted stage on release 1.4's
+final database (flow/metal.tcl), driven by an edit list
+(flow/metal_edit.txt), in its own folder (flow/metal.mk). The sign-off
+configuration (signoff/rroi_metal.toml) takes release 1.3's limits
+unchanged, with power at most 58.0 mW and the workload in exactly 31,370
+cycles, and a frozen table against release 1.4's final layout.
+
+17.2 RTL
+--------
+
+The patch adds two registers in the core domain and two in the ring domain,
+and no other logic. They are listed below.
+
+====================================  ============  ==============================================
+Register                              Clock         Next value
+====================================  ============  ==============================================
+``u_fetch.drop_event``                ``clk``       0 in reset, else a beat taken with no burst
+                                                    outstanding on its ID (``beat_take`` and not
+                                                    ``beat_kept``), beside ``axi_error_event``
+``u_ring.u_commit.drop_sticky``       ``clk``       0 in reset, 1 on ``drop_event``, else 0 on an
+                                                    applied commit, else held, beside
+                                                    ``error_sticky``
+``u_ring.u_station.u_drop_sync``      ``ring_clk``  a two-flop synchronizer (``rroi_sync``, stages
+                                                    ``meta`` and ``stable``) of ``drop_sticky``
+====================================  ============  ==============================================
+
+``STATUS`` bit 3 reads ``u_drop_sync`` in place of its tie bit, and the
+revision tie holds 0x03. The reserved ``STATUS`` bits 4 to 7 and revision
+bits 1 to 7 stay on their own tie cells.
+
+17.3 Realization in metal
+-------------------------
+
+Each new register is one spare flip-flop of release 1.4 and each new gate
+a spare gate, so that the netlist's new registers pair one to one with the
+RTL's. The spare flip-flop has QN only. Every spare register holds the
+value that its RTL register holds, so its QN carries the complement, and a
+group inverter turns it back where the logic reads the true value. The
+spares used are listed below, with the polarity of each new net.
+
+=====  ============  =========================  =================================================
+Group  Cell          Function                   Inputs (release 1.4 nets) and output net
+=====  ============  =========================  =================================================
+08     ``nand0``     not (taken and dropped)    ``_016074_`` (``beat_take``), ``_056201_``
+                                                (not ``beat_kept``), out ``metal_drop_taken_n``
+08     ``nor0``      drop event's next value    ``metal_drop_taken_n``, ``_037678_`` (fetch
+                                                ``rst``), out ``metal_drop_next``
+08     ``dff0``      ``u_fetch.drop_event``     D ``metal_drop_next``, QN not ``drop_event``
+18     ``inv0``      repeater, true polarity    out ``metal_drop_event`` (``drop_event``)
+27     ``nor0``      hold term                  ``_016220_`` (applied commit), QN of ``dff0``,
+                                                out ``metal_drop_hold``
+27     ``ao0``       sticky's next value        ``_014279_`` (not ``rst``) with
+                                                ``metal_drop_event`` and with ``metal_drop_hold``,
+                                                out ``metal_drop_sticky_next``
+27     ``dff0``      ``u_ring.u_commit.         D ``metal_drop_sticky_next``, QN not
+                     drop_sticky``              ``drop_sticky``
+27     ``inv0``      first stage's input        out ``metal_drop_sticky`` (``drop_sticky``)
+26     ``dff0``      ``u_drop_sync.meta``       D ``metal_drop_sticky``, QN not ``meta``
+26     ``inv0``      second stage's input       out ``metal_drop_meta`` (``meta``)
+26     ``dff1``      ``u_drop_sync.stable``     D ``metal_drop_meta``, QN not ``stable``
+26     ``inv1``      bit 3's term               out ``metal_drop_seen`` (``stable``), to the
+                                                read multiplexer's AO222 ``_088089_`` pin C2
+26     ``tiehi``     revision bit 0             ``spare_g26_high``, to the AO221 ``_088075_`` pin
+                                                B1
+=====  ============  =========================  =================================================
+
+Group 08 lies about 6 um from ``axi_error_event``, group 27 about 9 um
+from ``error_sticky``, and group 26 is one of the two ``ring_clk`` groups
+beside the ring station. Its flip-flops are the 112th and 113th of the 169
+in chain 0, ``dff0`` feeding ``dff1``'s scan input, so neither is the
+chain's last flip-flop and the first stage feeds the second alone. The synchronizer's inverters stand
+between the stages as in the block's other synchronizers, which the
+crossings check accepts. The freed TIELOs of ``STATUS`` bit 3 and revision
+bit 0 stay in place with no load. The 12 spare cells and the TIEHI come from
+four groups. The other 1,041 spare cells and every other tie are connected
+as in release 1.4.
+
+The plan put the drop event and the sticky 120 to 160 um apart. In release
+1.4's layout they are about 75 um apart (group 08 to group 27), so the link
+takes one repeater, the inverter of group 18, 25 um from the event, which
+also restores the event's true polarity. The flip-flop's QN drives 25 um
+(4.7 fF, 71 ps at SS) and the inverter 50 um (7.0 fF, 95 ps). No new link
+misses hold at FF, so no spare delay cell is used.
+
+17.4 Routing
+------------
+
+The stage reconnects the pins in the edit list, takes the wires off every
+net that lost a pin, and routes the changed nets incrementally, with the
+global router held to M2 to M5. A net that only gains a pin keeps its wires,
+and the router adds a branch. Release 1.4's 264 markers between port pins
+and the notch of the die stay as they were. The nets routed again are
+listed below (build/metal/layout/reports/7_3_layers.rpt).
+
+==============================  =====  ===========================================================
+Nets                            Count  Names
+==============================  =====  ===========================================================
+New                             8      ``metal_drop_*``
+Lost a pin, wires taken off     8      the tie nets of groups 08 (both), 18, 27 (both) and 26
+                                       (TIELO), ``_050807_`` and ``_050786_``
+Gained a pin, wires kept        10     ``_016074_``, ``_056201_``, ``_037678_``, ``_016220_``,
+                                       ``_014279_``, ``spare_g26_high`` and the QN nets of
+                                       ``spare_g08_dff0``, ``spare_g27_dff0``, ``spare_g26_dff0``
+                                       and ``spare_g26_dff1``
+==============================  =====  ===========================================================
+
+No other net was moved by the router. The changed wires and vias lie on
+M1 to M6 and V1 to V5, where M1 and V1 change only at the new pin accesses
+and M6 and V5 at one via of ``metal_drop_event``. M7, V6 and the power
+layers are untouched, and the sign-off's frozen check holds them with the
+cells, places, clock tree and base layers.
+
+17.5 New paths
+--------------
+
+Every changed net is timed on the fix's extracted parasitics at SS for
+setup and at FF for hold, each corner in a session of its own
+(build/metal/layout/reports/7_4_nets_slow.rpt and 7_4_nets_fast.rpt). The
+nets that carry a new path are listed below. The tie nets carry no path.
+
+==========================  ======  ========  =========  =========
+Net                         Cap SS  Slew SS   Setup SS   Hold FF
+                            (fF)    (ps)      (ps)       (ps)
+==========================  ======  ========  =========  =========
+``metal_drop_taken_n``      0.99    34.4      +190.5     +25.8
+``metal_drop_next``         0.84    37.4      +190.5     +25.8
+``spare_g08_dff0`` QN       4.73    70.7      +795.2     +24.9
+``metal_drop_event``        6.95    95.0      +795.2     +53.1
+``metal_drop_hold``         0.63    22.2      +820.5     +37.9
+``metal_drop_sticky_next``  1.07    23.2      +795.2     +37.6
+``spare_g27_dff0`` QN       2.53    44.2      +839.4     +18.0
+``metal_drop_sticky``       5.80    76.8      +839.4     -
+``spare_g26_dff0`` QN       1.47    31.8      +9593.2    +16.1
+``metal_drop_meta``         0.96    20.7      +9593.2    +23.7
+``spare_g26_dff1`` QN       2.78    47.2      +9433.5    +16.8
+``metal_drop_seen``         2.23    37.9      +9433.5    +62.9
+``_016074_``                11.97   85.9      +295.4     +17.5
+``_056201_``                2.56    34.1      +185.8     +43.3
+==========================  ======  ========  =========  =========
+
+The drop event's data starts at the read-channel ports, with 470 ps of
+input delay, and keeps +190.5 ps at SS. The crossing from the sticky to the
+first stage is timed by the constraints' 1 ns clock-to-clock maximum delay
+(+839.4 ps) and has no hold check. Every transition is under 100 ps against
+the 320 ps limit.
+
+17.6 Verification
+-----------------
+
+The bench on release 1.5's RTL covers the cases of the change in the runs
+``errors``, ``ring``, ``reset_core`` and ``reset_ring,reset_both``, which
+keep the bench at 12 runs. A dropped beat sets bits 2 and 3, an error
+response and two ``axi_rlast`` faults that drop no beat set bit 2 alone, a
+commit written 0 to 39 cycles before a dropped beat leaves both bits set
+from the cycle in which the commit applies, an applied commit and ``rst_n``
+alone in mid-traffic clear both, ``ring_rst_n`` alone keeps bit 3, a beat
+offered in the first cycle after ``rst_n`` is flagged once it is taken, and
+``ID`` reads 0x524F4903. The sign-off runs the bench on the RTL and on the
+fix's netlist. Each own check below is also run on a bad input that it must
+refuse.
+
+================================  ==============================================  ==========================================
+Check                             Covers                                          Bad input
+================================  ==============================================  ==========================================
+``make metal-rtl-equivalence``    release 1.5's RTL with bit 3's term at 0 and    the RTL untied
+                                  the revision at 0x02 against release 1.4's
+                                  synthesized netlist, and release 1.4's RTL
+                                  against the same netlist
+``make metal-equivalence``        release 1.5's RTL against its synthesized       a copy of the fix's netlist with bit 3's
+                                  netlist, and that netlist against the fix's     term on its TIELO
+                                  routed netlist with the used spare flip-flops
+                                  named as their RTL registers
+``make metal-check-spares``       every pin that the edit moves on its net, and   a used spare input left on its tie, and
+                                  every other pin of the 1,054 spare cells on     an unused spare input moved
+                                  its release 1.4 net
+                                  (scripts/check_fix_cells.py)
+``make metal-check-tie-bits``     the same for every tie cell and the read        bit 3's term left on its TIELO, and
+                                  terms that the ties drive                       revision bit 1's term moved
+``make metal-check-pins``         the abstract's pins against release 1.1's       ``ring_out_data[3]`` moved by one track
+``make metal-bench-release14``    release 1.5's bench on release 1.4's RTL        (itself a bad input: must fail test=errors
+                                                                                  on bit 3 and test=ring on the ID)
+================================  ==============================================  ==========================================
+
+``make metal-own-checks`` runs release 1.0's own checks on the release's
+build, the scan shift simulation through every chain and the four-state
+reset simulation on the fix's routed netlist among them, and then every
+check above but the bench. CI runs the release's lock, design and bench,
+and the RTL proof with its bad input.
+
+17.7 Results
+------------
+
+Release 1.5's figures are listed below beside release 1.4's. Power, current
+and drop are at the sustained workload's activity at TT and 0.70 V, with
+3 mW added for each SRAM, and are estimates.
+
+=====================================  ======================================  ======================================
+Figure                                 Release 1.4 (run 23)                    Release 1.5 (run 25)
+=====================================  ======================================  ======================================
+Power at the workload                  57.14 mW                                57.14 mW (at most 58.0 mW)
+Static drop, VDD and VSS               1.18%, 1.01%                            1.18%, 1.01%
+Current on each rail                   81.6 mA                                 81.6 mA
+Setup slack, func SS                   +74.2 ps                                +74.2 ps
+Hold slack, func FF and SS             +7.9 ps, +24.3 ps                       +8.2 ps, +25.2 ps
+Cells placed, design and spares        60,605 and 1,054                        the same cells, of which 12 spare cells
+                                                                               and one spare TIEHI now in use
+Spare groups used                      -                                       08, 18, 27 and 26
+Nets routed again                      -                                       26 (goal at most 26)
+Cells added, removed, resized, moved   -                                       0, 0, 0, 0
+Layers changed                         -                                       M1 to M6, V1 to V5
+Crossings                              63                                      64
+Clock skew, port registers off the     31.2 ps, 12.6 ps                        31.2 ps, 12.6 ps
+mean (sign-off, SS)
+DRC markers judged, router markers     0, 0                                    0, 0
+Samples a cycle, workload cycles       1.637, 31,370                           1.637, 31,370
+Latency, grant to bin                  9 cycles                                9 cycles
+Mutants caught, all and control        96.7%, 100%                             96.7%, 100%
+=====================================  ======================================  ======================================
+
+The routed worst slack of each class of paths, setup at SS and hold at FF
+and SS, is listed below for both releases (``make metal-classes``, each in
+a session of one corner). The new registers fall in the class "other".
+
+============  =========  =========  =========  =========  =========  =========
+Class         Setup SS   Setup SS   Hold FF    Hold FF    Hold SS    Hold SS
+              1.4 (ps)   1.5 (ps)   1.4 (ps)   1.5 (ps)   1.4 (ps)   1.5 (ps)
+============  =========  =========  =========  =========  =========  =========
+SRAM pins     +566.3     +566.3     +30.4      +30.4      +100.3     +100.3
+setup unit    +62.4      +62.4      +10.9      +10.9      +32.5      +32.5
+lanes         +61.4      +61.4      +10.4      +10.4      +28.8      +28.8
+sampler       +84.2      +84.2      +11.7      +11.7      +34.0      +34.0
+bin sum       +85.6      +85.6      +11.2      +11.2      +34.8      +34.8
+queue         +85.7      +86.1      +9.4       +9.4       +31.0      +31.1
+fetch         +91.2      +91.3      +7.8       +7.8       +28.5      +28.6
+tiles         +126.6     +126.6     +11.3      +11.3      +32.6      +32.6
+grant loop    +114.0     +114.0     +9.2       +9.3       +26.2      +26.4
+crossbar      +250.7     +250.7     +12.7      +12.7      +36.8      +36.8
+output        +129.7     +129.9     +10.7      +10.7      +26.4      +26.5
+ring          +572.5     +572.5     +11.5      +11.4      +33.2      +33.2
+ports         +263.6     +260.3     +26.0      +26.1      +54.5      +61.5
+other         +353.6     +190.5     +8.0       +8.0       +30.1      +30.2
+============  =========  =========  =========  =========  =========  =========
+
+The ``other`` class now ends at the drop event's data input. The ports
+class loses 3.3 ps at the ``axi_rready`` output, whose data arrives as in
+release 1.4. Its required time, which the constraints take from the
+register clocked nearest the mean arrival, moved by 3.3 ps. Power is unchanged to 0.001 mW, since the spare flip-flops were
+clocked in release 1.4 and the workload drops no beat.

@@ -37,6 +37,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 22   02303b7  release sign-off    +53.2      0       +0.9       0         0     10,364     release 1.3, clean checkout
 23   843c07c  whole sign-off      +74.2      0       +7.9       0         0     10,555     release 1.4, 57.14 mW, PASS
 24   e595481  release sign-off    +74.2      0       +7.9       0         0     10,555     release 1.4, clean checkout
+25   16b3ac9  whole sign-off      +74.2      0       +8.2       0         0     10,555     release 1.5 metal fix, PASS
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -65,9 +66,11 @@ Records:
 * 22_release13.rst
 * 23_release14_first.rst
 * 24_release14.rst
+* 25_release15.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)
-of run 20 (rows rroi-lp, release 1.3) and of run 23 (rows rroi-spare,
-release 1.4), written by the sign-off's
+of run 20 (rows rroi-lp, release 1.3), of run 23 (rows rroi-spare,
+release 1.4) and of run 25 (rows rroi-metal, release 1.5), written by the
+sign-off's
 ``--record``, against which later runs are held.

@@ -72,6 +72,24 @@ rroi-lp,setup_slack_ns,0.053226
 rroi-lp,synth_cells,51434
 rroi-lp,timed_endpoints,59364
 rroi-lp,wire_length_um,481886
+rroi-metal,bench_bin_latency_cycles,9
+rroi-metal,bench_cycles,31370
+rroi-metal,bench_reach_cycles,37539
+rroi-metal,bench_reach_samples_per_cycle,0.501
+rroi-metal,bench_samples_per_cycle,1.637
+rroi-metal,cell_area_um2,10554.9
+rroi-metal,core_area_um2,43300.4
+rroi-metal,die_area_um2,44217.1
+rroi-metal,excepted_endpoints,256
+rroi-metal,exceptions,7
+rroi-metal,hold_slack_ns,0.008165
+rroi-metal,max_delays_ns,1
+rroi-metal,period_ns,1.0666
+rroi-metal,power_mw,57.1361
+rroi-metal,setup_slack_ns,0.074207
+rroi-metal,synth_cells,51385
+rroi-metal,timed_endpoints,59620
+rroi-metal,wire_length_um,489539
 rroi-spare,bench_bin_latency_cycles,9
 rroi-spare,bench_cycles,31370
 rroi-spare,bench_reach_cycles,37539

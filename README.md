@@ -11,12 +11,14 @@ quarter left to the NMS block.
 
 <img src="doc/images/rroi_layout.png" alt="Routed rroi block" width="360">
 
-Releases 1.0 to 1.4 are signed off, in one outline and one set of pins.
+Releases 1.0 to 1.5 are signed off, in one outline and one set of pins.
 Release 1.1 drops a read beat whose ID has no burst outstanding, release 1.2
 is speed grade 1067 at 1066.7 MHz, release 1.3 gates the clock of each SRAM
 bank to save power, and release 1.4 is release 1.3 built anew with 62 spare
 groups and its constant read bits on tie cells, for fixes in the metal
-layers alone. The [release notes](doc/release_notes.rst) give each
+layers alone. Release 1.5 is such a fix of release 1.4's layout: STATUS
+bit 3 flags a dropped beat and `ID` reads revision 0x03, made from 12 spare
+cells in the metal and via layers M1 to M6. The [release notes](doc/release_notes.rst) give each
 release's commit, the runs that signed it off and rebuilt it, and its
 pictures.
 
@@ -28,29 +30,30 @@ sign-off run and commit that measured its figures, then the release run and
 commit that rebuilt the release from a clean checkout and reproduced them.
 Grade 1067 is judged against its own limits (clock and crossings 0.9375 ns,
 SRAMs at 3.42 mW), release 1.3 against its own (power at most 58.0 mW,
-workload exactly 31,370 cycles), and release 1.4 against release 1.3's.
+workload exactly 31,370 cycles), and releases 1.4 and 1.5 against release
+1.3's.
 
-| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) |
-|---|---|---|---|---|---|---|
-| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift |
-| hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS | +7.9 ps (FF), +24.3 ps at SS; every class +7.8 ps or more at FF after the hold ECO |
-| ring clock `ring_clk` | 100 MHz, asynchronous | met; 63 crossings of listed schemes, each bounded to 1 ns | met; the same 63 crossings | met; the same 63 crossings, each bounded to 0.9375 ns | met; the same 63 crossings, each bounded to 1 ns | met; the same 63 crossings, each bounded to 1 ns |
-| scan shift mode | both clocks 100 MHz | +573 ps setup; 32 chains shifted by the own scan simulation | +573 ps; 32 chains shifted | +551 ps; 32 chains shifted | +630 ps; 32 chains shifted | +625 ps; 32 chains shifted, spares included (chain 0: 169, chains 1 to 30: 462, chain 31: 439) |
-| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 7.0 ps of the mean | met; within 7.0 ps | met, same budgets in ns; port registers within 5.3 ps of the mean | met; port registers within 7.3 ps of the mean | met; port registers within 12.6 ps of the mean |
-| SLVT share | at most 35% of cells | met (own Vt check) | met (own Vt check) | 5.2% (own Vt check) | 3.2% (own Vt check) | 4.1% (own Vt check) |
-| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2, goal at most 44,220), frozen at the RTL freeze; 46.6% start on the new netlist | unchanged (frozen check) | unchanged (frozen against release 1.1); 46.8% start, at most 48% (floorplan check) | unchanged (frozen against release 1.1); 46.5% start, at most 48% (floorplan check) | unchanged (frozen against release 1.1); 47.0% start with the spares, 46.6% without, at most 48% (floorplan check) |
-| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.0's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's |
-| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 1.60% VDD, 1.59% VSS | 1.41% VDD, 1.35% VSS, SRAMs at 3.42 mW | 1.44% VDD, 1.10% VSS | 1.18% VDD, 1.01% VSS |
-| latency, grant to bin | at most 14 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
-| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) in runs 11 (7c843cb) and 13 | 1.637 (31,370 cycles) | 1.637 (31,370 cycles), 1.746 samples per ns; model 1.628 at 114 cycles of memory latency | 1.637 (exactly 31,370 cycles, goal 31,370) | 1.637 (exactly 31,370 cycles, goal 31,370) |
-| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) in runs 11 (7c843cb) and 13 | 0.501 | 0.501 | 0.501 | 0.501 |
-| size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 61,250 placed | 52,278 synthesized, 61,797 placed | 51,434 synthesized, 59,963 placed | 51,691 synthesized (13 tie cells), 60,605 placed and 1,054 spare cells (62 groups) |
-| hold cells | broken down by class | 3,454 (5.6% of cells) in runs 12 (f8c1ef9) and 13, from 11,282 in run 08 | none added by the ECO | 3,460, by class in run 17 | 2,750 (737 on SRAM inputs, 770 in release 1.1) | 3,030 (907 on SRAM inputs) and one ECO delay cell |
-| ECO bounds | goals from the trial run | - | 37 cells added, 7 removed, 0 moved, 102 nets re-routed (at most 37, 7, 0, 102) | - | - | - |
-| frozen layout | ports, pins, pin order, outline, clock tree, placement | - | 0 changes beyond the 7 removed gates | ports, pins, pin order, outline: 0 changes | ports, pins, pin order, outline: 0 changes | ports, pins, pin order, outline: 0 changes |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) |
-| power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 63.5 mW | 72.17 mW (51.50 mW in the SRAMs with 3.42 mW each added, typical corner) | 57.09 mW, goal at most 58.0 mW (39.49 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, of which spare cells 0.14 mW (39.44 mW in the SRAMs with 3 mW each added, typical corner) |
+| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9) |
+|---|---|---|---|---|---|---|---|
+| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift; the new paths +190.5 ps or more |
+| hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS | +7.9 ps (FF), +24.3 ps at SS; every class +7.8 ps or more at FF after the hold ECO | +8.2 ps (FF), +25.2 ps at SS; the new paths +16.1 ps or more at FF |
+| ring clock `ring_clk` | 100 MHz, asynchronous | met; 63 crossings of listed schemes, each bounded to 1 ns | met; the same 63 crossings | met; the same 63 crossings, each bounded to 0.9375 ns | met; the same 63 crossings, each bounded to 1 ns | met; the same 63 crossings, each bounded to 1 ns | met; 64 crossings, the drop sticky through its own two spare stages, each bounded to 1 ns |
+| scan shift mode | both clocks 100 MHz | +573 ps setup; 32 chains shifted by the own scan simulation | +573 ps; 32 chains shifted | +551 ps; 32 chains shifted | +630 ps; 32 chains shifted | +625 ps; 32 chains shifted, spares included (chain 0: 169, chains 1 to 30: 462, chain 31: 439) | +626 ps; 32 chains shifted on the fix's netlist |
+| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 7.0 ps of the mean | met; within 7.0 ps | met, same budgets in ns; port registers within 5.3 ps of the mean | met; port registers within 7.3 ps of the mean | met; port registers within 12.6 ps of the mean | met; port registers within 12.6 ps of the mean |
+| SLVT share | at most 35% of cells | met (own Vt check) | met (own Vt check) | 5.2% (own Vt check) | 3.2% (own Vt check) | 4.1% (own Vt check) | 4.1% (own Vt check) |
+| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2, goal at most 44,220), frozen at the RTL freeze; 46.6% start on the new netlist | unchanged (frozen check) | unchanged (frozen against release 1.1); 46.8% start, at most 48% (floorplan check) | unchanged (frozen against release 1.1); 46.5% start, at most 48% (floorplan check) | unchanged (frozen against release 1.1); 47.0% start with the spares, 46.6% without, at most 48% (floorplan check) | unchanged (frozen against release 1.4) |
+| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.0's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen against release 1.4); LEF pins equal release 1.1's |
+| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 1.60% VDD, 1.59% VSS | 1.41% VDD, 1.35% VSS, SRAMs at 3.42 mW | 1.44% VDD, 1.10% VSS | 1.18% VDD, 1.01% VSS | 1.18% VDD, 1.01% VSS |
+| latency, grant to bin | at most 14 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) in runs 11 (7c843cb) and 13 | 1.637 (31,370 cycles) | 1.637 (31,370 cycles), 1.746 samples per ns; model 1.628 at 114 cycles of memory latency | 1.637 (exactly 31,370 cycles, goal 31,370) | 1.637 (exactly 31,370 cycles, goal 31,370) | 1.637 (exactly 31,370 cycles, goal 31,370) |
+| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) in runs 11 (7c843cb) and 13 | 0.501 | 0.501 | 0.501 | 0.501 | 0.501 |
+| size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 61,250 placed | 52,278 synthesized, 61,797 placed | 51,434 synthesized, 59,963 placed | 51,691 synthesized (13 tie cells), 60,605 placed and 1,054 spare cells (62 groups) | release 1.4's cells and places, of which 12 spare cells and a spare TIEHI of groups 08, 18, 27 and 26 are now in use |
+| hold cells | broken down by class | 3,454 (5.6% of cells) in runs 12 (f8c1ef9) and 13, from 11,282 in run 08 | none added by the ECO | 3,460, by class in run 17 | 2,750 (737 on SRAM inputs, 770 in release 1.1) | 3,030 (907 on SRAM inputs) and one ECO delay cell | release 1.4's; no spare delay cell needed |
+| ECO bounds | goals from the trial run | - | 37 cells added, 7 removed, 0 moved, 102 nets re-routed (at most 37, 7, 0, 102) | - | - | - | 0 cells added, removed, resized or moved; 26 nets routed again (goal at most 26); M1 to M6 and V1 to V5 changed |
+| frozen layout | ports, pins, pin order, outline, clock tree, placement | - | 0 changes beyond the 7 removed gates | ports, pins, pin order, outline: 0 changes | ports, pins, pin order, outline: 0 changes | ports, pins, pin order, outline: 0 changes | against release 1.4: ports, pins, pin order, outline, placement, clock tree, base layers, and M7, V6 and the power layers: 0 changes |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
+| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) |
+| power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 63.5 mW | 72.17 mW (51.50 mW in the SRAMs with 3.42 mW each added, typical corner) | 57.09 mW, goal at most 58.0 mW (39.49 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, of which spare cells 0.14 mW (39.44 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, as release 1.4's |
 
 Open: no target. Every target above is met in each release, and
 signoff/pending is empty. The Status section lists what stays open without
@@ -72,7 +75,7 @@ that it first concerns.
 | every | The sign-off's rtl check leaves about 1,000 compare points to random cycles. The own proof of the placed netlist is complete. | [run 18](runs/18_grade1067_signoff.rst) |
 | every | The block's current at the workload is known at TT only. | Integration Notes, section 10 |
 | 1.1 | A stale beat on an ID that is outstanding again is still taken, so the NPU resets or drains the NoC port. | Integration Notes, section 5 |
-| 1.1 | STATUS bit 2 does not tell an error response, an `axi_rlast` mismatch and a dropped beat apart. | Interface Specification, section 6.1 |
+| 1.1 to 1.4 | STATUS bit 2 does not tell an error response, an `axi_rlast` mismatch and a dropped beat apart; release 1.5's bit 3 does. | Interface Specification, section 6.1 |
 | 1.1 | The routed ECO netlist is proved against the patched RTL in two steps, because one proof stayed undecided. | [run 15](runs/15_eco.rst) |
 | 1.1 | The 56 fill cells that the ECO removed are recorded in run 15, not in the frozen table. | Design Review, section 5, E2 |
 | 1.2, grade 1067 | The own four-state reset simulation runs at the locked bench's 1.0667 ns period. | Design Review, section 6, G3 |
@@ -85,6 +88,12 @@ that it first concerns.
 | 1.4 | 62 spare groups, not the plan's 42, cost 0.27 mW, not 0.1 mW. | Specification, sections 16.3 and 16.5 |
 | 1.4 | The spare flip-flops are clocked after the tree is built and are not marked do-not-touch. | Specification, section 16.4 |
 | 1.4 | The spare check bounds the reach at 20 um, so a lost group is seen by the group count. | Specification, section 16.7 |
+| 1.5 | STATUS bits 2 and 3 pass separate synchronizers and can disagree for one ring cycle, so software reads STATUS twice. | Interface Specification, section 6.1 |
+| 1.5 | The fix's routed netlist is proved against the RTL in two steps, with the used spares named as their RTL registers, because one proof stayed undecided. | [run 25](runs/25_release15.rst) |
+| 1.5 | One via of the drop link reaches M6, so the fix changes M1 to M6 and V1 to V5, and only M7, V6 and the power layers are kept. | Specification, section 17.4 |
+| 1.5 | The bench cannot see the cycle in which a commit applies, so the same-cycle case rests on a sweep of 40 offsets, and drops are injected only while the read port is quiet. | [run 25](runs/25_release15.rst) |
+| every | A second draw of mutants (seed 2) leaves 10 survivors, all in logic older than release 1.5, which release 1.4's bench also leaves; the sign-off's own draw passes. | [run 25](runs/25_release15.rst) |
+| 1.3 | Release 1.3's layout target does not build its bank-branch timing reports, because its make file uses their list before it sets it; `make lp-branch-timing` builds them. | Release Notes, section 4.2 |
 
 The SRAM model has a typical view only, so every figure that rests on its
 timing or power is an estimate. Flat timing across a hierarchy does not
@@ -115,6 +124,7 @@ It runs the checks below for each release and ends with a line
 | 1.2, grade 1067 | the bench at 0.9375 ns, the flow through placement, the equivalence of the placed netlist with the grade's RTL, the early sign-off, the floorplan check with the 48% ceiling |
 | 1.3 | the bank gate testbench and its late-enable copy, the proof of its RTL against release 1.1's with the bank wrappers boxed, the flow through placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check |
 | 1.4 | the proof of its RTL against release 1.3's, the flow through spare insertion and placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check, the tie-bit and spare checks with their broken inputs on the placed layout |
+| 1.5 | the lock, design and bench of its copy, and the proof of its RTL with the new bits tied against release 1.4's, with the untied RTL as its broken input |
 
 The other targets are listed below.
 
@@ -122,9 +132,9 @@ The other targets are listed below.
 |---|---|
 | `make synth`, `make place` | synthesized netlist, placed database |
 | `make layout` | clock tree, routing, fill, final DEF and GDS, and the views |
-| `make views` | hand-off views in build/views (release 1.0), build/views/eco (release 1.1), build/views/1067 (grade 1067), build/views/lp (release 1.3) and build/views/spare (release 1.4): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode |
+| `make views` | hand-off views in build/views (release 1.0), build/views/eco (release 1.1), build/views/1067 (grade 1067), build/views/lp (release 1.3), build/views/spare (release 1.4) and build/views/metal (release 1.5): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode |
 | `make eco` | release 1.1: the patched copy of RTL and bench (eco/), its reference synthesis, the derived netlist edit, the ECO on the routed release 1.0 database (flow/eco.tcl), GDS and views |
-| `make signoff` | from a clean checkout, the layouts and views of releases 1.0, 1.1, 1.2 (grade 1067), 1.3 and 1.4, the sign-off of release 1.0 (signoff/rroi.toml), its own checks, the sign-off of release 1.1 (signoff/rroi_eco.toml) and its own checks, the sign-off of the grade (signoff/rroi_1067.toml) and its own checks, the sign-off of release 1.3 (signoff/rroi_lp.toml) and its own checks, the sign-off of release 1.4 (signoff/rroi_spare.toml) and its own checks; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | from a clean checkout, the layouts and views of releases 1.0, 1.1, 1.2 (grade 1067), 1.3, 1.4 and 1.5, built side by side (`RELEASE_JOBS`, 2 by default), then one after another the sign-off of each release with its own checks: signoff/rroi.toml, rroi_eco.toml, rroi_1067.toml, rroi_lp.toml, rroi_spare.toml and rroi_metal.toml; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
 | `make g1067` | grade 1067: its copy of release 1.1's sources (build/1067/src, `clk` at 0.9375 ns), synthesis, layout, reports, GDS and views; `make g1067-place` stops at placement and prints the slack by class |
 | `make g1067-own-checks` | the own checks on the grade's build, its RTL against release 1.1's, its LEF pins against release 1.1's, and its floorplan check with the 48% ceiling; `make g1067-own-checks-bad` runs each on a broken input |
 | `make g1067-classes`, `make g1067-congestion` | routed slack by class beside release 1.1's; the crossbar's global-route usage beside release 1.0's |
@@ -138,6 +148,9 @@ The other targets are listed below.
 | `make spare-own-checks` | the own checks on release 1.4's build, its LEF pins against release 1.1's, its floorplan check, the bank-branch check, the RTL proof against release 1.3, the power gate, the tie-bit check and the spare check; `make spare-own-checks-bad` runs each on a broken input |
 | `make spare-classes`, `make spare-picture` | routed slack by class beside release 1.3's; the layout picture with the spare groups marked |
 | `make spare-equivalence`, `make spare-early` | release 1.4's placed netlist, spares included, against its RTL; its early sign-off on the placed DEF |
+| `make metal` | release 1.5: its copy of release 1.4's sources with eco/drop_flag.patch and eco/tb_drop.patch (build/metal/src), its reference synthesis, the fix on release 1.4's final layout (flow/metal.tcl with flow/metal_edit.txt), the records of nets, layers and new paths (`make metal-record`), reports, GDS and views |
+| `make metal-own-checks` | the own checks on release 1.5's build, its LEF pins against release 1.1's, the two-step proof of the fix's netlist, the RTL proof against release 1.4, and the spare and tie-cell checks against release 1.4's layout; `make metal-own-checks-bad` runs each on a broken input, and release 1.5's bench on release 1.4's RTL (`make metal-bench-release14`) |
+| `make metal-classes`, `make metal-picture` | routed slack by class beside release 1.4's; the picture of the fix on release 1.4's layout |
 | `make model-latency` | the cycle model's workload at 100, 107 and 114 cycles of memory latency (model/latency_1067.txt) |
 | `make own-checks` | scan shift through every chain, four-state reset, Vt share, clock tree, outline and bench figures, view read-back |
 | `make own-checks-bad` | each own check run once on a broken input, which it must refuse |
@@ -156,6 +169,7 @@ Each release has its own sign-off configuration, which includes its limits.
 | 1.2, grade 1067 | [signoff/rroi_1067.toml](signoff/rroi_1067.toml) | the grade's, signoff/rroi_1067.limits.toml |
 | 1.3 | [signoff/rroi_lp.toml](signoff/rroi_lp.toml) | its own, signoff/rroi_lp.limits.toml |
 | 1.4 | [signoff/rroi_spare.toml](signoff/rroi_spare.toml) | release 1.3's, signoff/rroi_lp.limits.toml |
+| 1.5 | [signoff/rroi_metal.toml](signoff/rroi_metal.toml), with its frozen table against release 1.4 and the goal on nets routed again | release 1.3's, signoff/rroi_lp.limits.toml |
 
 Any open item goes in signoff/pending.
 
@@ -168,6 +182,6 @@ Any open item goes in signoff/pending.
 | [doc/integration.rst](doc/integration.rst) | integration notes: pins, budgets, clocks, resets, scan, power feed, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [doc/release_notes.rst](doc/release_notes.rst) | release notes: each release, its commit, the runs that signed it off and rebuilt it, its pictures, its figures beside an earlier release and its listed items |
-| [eco/](eco/) | the RTL and bench changes of release 1.1, as patches on release 1.0, the bank gate of release 1.3 (eco/bank_gate.patch) and the tie bits of release 1.4 (eco/tie_bits.patch), applied after them |
+| [eco/](eco/) | the RTL and bench changes of release 1.1, as patches on release 1.0, the bank gate of release 1.3 (eco/bank_gate.patch), the tie bits of release 1.4 (eco/tie_bits.patch) and the dropped-beat flag of release 1.5 (eco/drop_flag.patch, eco/tb_drop.patch), applied after them |
 | [model/latency_1067.txt](model/latency_1067.txt) | the cycle model's workload at three memory latencies, for grade 1067 (generated) |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
