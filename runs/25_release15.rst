@@ -34,7 +34,9 @@ to ports, pins, pin order, outline, placement, clock tree and base layers,
 0 changes on M7, V6, V7, M8, V8 and M9, and 26 nets routed again against
 the goal of at most 26. Power is 57.14 mW against at most 58.0 mW, and the
 workload took exactly 31,370 cycles. The own checks on the release's build
-(``make metal-own-checks``) passed 6 of 6 and 5 of 5.
+(``make metal-own-checks``) passed 6 of 6 and 5 of 5, and each of their bad
+inputs (``make metal-own-checks-bad``) was refused, 6 of 6 and 6 of 6, the
+last being release 1.5's bench on release 1.4's RTL.
 
 2. Trials
 =========
