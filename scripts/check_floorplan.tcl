@@ -41,12 +41,14 @@ proc setting {file pattern} {
     }
     return $value
 }
+# Signals route from M2 up to M7 at most; a fix stage may hold its routes
+# lower.
 set problems {}
 foreach script [glob flow/*.tcl] {
     set layers [setting $script {set_routing_layers -signal (\S+)}]
-    if {$layers ne "" && $layers ne "M2-M7"} { lappend problems "$script routes signals on $layers" }
+    if {$layers ne "" && ![regexp {^M2-M[2-7]$} $layers]} { lappend problems "$script routes signals on $layers" }
 }
-verdict "flow settings (signals on M2-M7)" $problems
+verdict "flow settings (signals from M2 to M7 at most)" $problems
 
 # ---------------------------------------------------------------- outline
 set die [$block getDieArea]
