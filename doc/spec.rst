@@ -2208,8 +2208,9 @@ Net                         Cap SS  Slew SS   Setup SS   Hold FF
 The drop event's data starts at the read-channel ports, with 470 ps of
 input delay, and keeps +190.5 ps at SS. The crossing from the sticky to the
 first stage is timed by the constraints' 1 ns clock-to-clock maximum delay
-(+839.4 ps) and has no hold check. Every transition is under 100 ps against
-the 320 ps limit.
+(+839.4 ps) and has no hold check. Every new net's transition is under
+100 ps at SS, and the worst on a changed net is 140.1 ps on the fetch reset
+``_037678_``, against the 320 ps limit.
 
 17.6 Verification
 -----------------
