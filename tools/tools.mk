@@ -438,9 +438,13 @@ $(METAL_RTL_EQ_DIR)/job_%.yaml: $(call stamps,tools/eqcheck_spare_rtl.yaml)
 	@mkdir -p $(METAL_RTL_EQ_DIR)
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|$*|g" tools/eqcheck_spare_rtl.yaml > $@
 
-metal-rtl-equivalence: $(addprefix $(METAL_RTL_EQ_DIR)/,in/tied.v in/spare.v in/spare_gates.v job_tied.yaml job_spare.yaml)
+# CI runs the tied job alone (METAL_RTL_JOBS=tied), since its step before
+# proves release 1.4's RTL against the same netlist.
+METAL_RTL_JOBS ?= tied spare
+
+metal-rtl-equivalence: $(addprefix $(METAL_RTL_EQ_DIR)/,in/spare_gates.v $(foreach job,$(METAL_RTL_JOBS),in/$(job).v job_$(job).yaml))
 	@cd $(realpath $(METAL_RTL_EQ_DIR)) && status=0; \
-	for job in tied spare; do \
+	for job in $(METAL_RTL_JOBS); do \
 	    eqcheck --config job_$$job.yaml > $$job.eqcheck.log 2>&1 || status=1; \
 	    echo "$$job: $$(grep -h 'Verdict' $$job.eqcheck.log | cut -c1-160)"; \
 	done; exit $$status
