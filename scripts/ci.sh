@@ -82,11 +82,12 @@ step spare_groups          make spare-check-spares spare-check-spares-bad SPARE_
 
 # ---------------------------------------------------------------- release 1.5
 # The release's lock, design and bench on its copy, and the proof of its
-# RTL, with the new bits tied, against release 1.4's, with its untied bad
-# input.
+# RTL, with the new bits tied, against release 1.4's synthesized netlist,
+# which the release 1.4 step has proved equal to release 1.4's RTL. The
+# untied bad input runs with the release's own checks.
 step metal_source          make metal-source
 step metal_function        signoff run signoff/rroi_metal.toml --only lock,design,bench --out build/signoff/ci_metal
-step metal_rtl_equivalence make metal-rtl-equivalence metal-rtl-equivalence-bad
+step metal_rtl_equivalence make metal-rtl-equivalence METAL_RTL_JOBS=tied
 
 # ---------------------------------------------------------------- verdict
 echo "failed steps:${failures:- none}"
