@@ -2253,7 +2253,8 @@ Check                             Covers                                        
 build, the scan shift simulation through every chain and the four-state
 reset simulation on the fix's routed netlist among them, and then every
 check above but the bench. CI runs the release's lock, design and bench,
-and the RTL proof with its bad input.
+and the proof of the tied RTL against release 1.4's synthesized netlist,
+which CI's release 1.4 step proves equal to release 1.4's RTL.
 
 17.7 Results
 ------------

@@ -124,7 +124,7 @@ It runs the checks below for each release and ends with a line
 | 1.2, grade 1067 | the bench at 0.9375 ns, the flow through placement, the equivalence of the placed netlist with the grade's RTL, the early sign-off, the floorplan check with the 48% ceiling |
 | 1.3 | the bank gate testbench and its late-enable copy, the proof of its RTL against release 1.1's with the bank wrappers boxed, the flow through placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check |
 | 1.4 | the proof of its RTL against release 1.3's, the flow through spare insertion and placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check, the tie-bit and spare checks with their broken inputs on the placed layout |
-| 1.5 | the lock, design and bench of its copy, and the proof of its RTL with the new bits tied against release 1.4's, with the untied RTL as its broken input |
+| 1.5 | the lock, design and bench of its copy, and the proof of its RTL with the new bits tied against release 1.4's synthesized netlist |
 
 The other targets are listed below.
 
