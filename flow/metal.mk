@@ -136,7 +136,10 @@ $(METAL_VIEWS_DIR)/rroi_%.spef: $(METAL_FINAL_DIR)/rroi_%.spef
 	cp $< $@
 
 metal-views: $(METAL_VIEWS)
-metal-layout: metal-final metal-reports metal-gds metal-views
+
+# The sign-off reads the release's copy of the sources and its reference
+# synthesis, which the fix itself does not need.
+metal-layout: metal-synth metal-final metal-reports metal-gds metal-views
 metal: metal-layout
 
 # ---------------------------------------------------------------- slack by class
