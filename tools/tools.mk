@@ -401,7 +401,9 @@ metal-equivalence: $(METAL_EQ_INPUTS)
 	done; exit $$status
 
 # The fix step on a copy of the fix's netlist with STATUS bit 3's term left
-# on its TIELO must fail.
+# on its TIELO must fail. eqcheck finds a difference on this copy and
+# answers NOT-EQUIVALENT in some runs and INCONCLUSIVE (exit 2, no relation
+# between the registers) in others, with the same inputs; either fails.
 METAL_EQ_BAD = $(METAL_EQ_DIR)_bad
 
 metal-equivalence-bad: $(METAL_EQ_INPUTS)
@@ -409,7 +411,8 @@ metal-equivalence-bad: $(METAL_EQ_INPUTS)
 	cp $(METAL_EQ_DIR)/in/synth.v $(METAL_EQ_DIR)/in/ref.v.boxes $(METAL_EQ_BAD)/in/
 	python3 scripts/move_pin.py $(METAL_EQ_DIR)/in/rroi.v $(METAL_EQ_BAD)/in/rroi.v $(METAL_STATUS3_TERM) $(METAL_STATUS3_TIE)
 	cp $(METAL_EQ_DIR)/fix.yaml $(METAL_EQ_BAD)/fix.yaml
-	@cd "$$(realpath $(METAL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	@cd "$$(realpath $(METAL_EQ_BAD))" && $(realpath scripts/run_check.sh) \
+	    --expect-fail 'Found difference.*|Verdict: NOT-EQUIVALENT' \
 	    metal-equivalence-bit3-on-tie ../eqcheck_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config fix.yaml
 
 # Release 1.5's RTL with the bit 3 term tied to 0 and the revision at 0x02
