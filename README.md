@@ -33,7 +33,7 @@ SRAMs at 3.42 mW), release 1.3 against its own (power at most 58.0 mW,
 workload exactly 31,370 cycles), and releases 1.4 and 1.5 against release
 1.3's.
 
-| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9) |
+| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9; run 26, f1bb35d, see Status) |
 |---|---|---|---|---|---|---|---|
 | core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift; the new paths +190.5 ps or more |
 | hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS | +7.9 ps (FF), +24.3 ps at SS; every class +7.8 ps or more at FF after the hold ECO | +8.2 ps (FF), +25.2 ps at SS; the new paths +16.1 ps or more at FF |
@@ -61,9 +61,14 @@ failing a check.
 
 ## Status
 
-Every release passed its sign-off and its release sign-off from a clean
-checkout, and the own checks passed on every build and refused their broken
-inputs. The items below stay listed without failing a check. The Release
+Every release passed its sign-off and its release sign-off, and the own
+checks passed on every build and refused their broken inputs. Run 26 rebuilt
+releases 1.0 to 1.4 from a clean checkout of b430a92 and signed them off at
+the release bars, in about three hours for six releases with the layouts
+built side by side. Its release 1.5 sign-off found the reference synthesis
+missing from the build and passed after the fix of commit f1bb35d on the
+same build, so a release run of all six from one clean checkout is still to
+be made. The items below stay listed without failing a check. The Release
 Notes give the detail of each in the "Listed items" section of the release
 that it first concerns.
 
@@ -90,6 +95,7 @@ that it first concerns.
 | 1.4 | The spare check bounds the reach at 20 um, so a lost group is seen by the group count. | Specification, section 16.7 |
 | 1.5 | STATUS bits 2 and 3 pass separate synchronizers and can disagree for one ring cycle, so software reads STATUS twice. | Interface Specification, section 6.1 |
 | 1.5 | The fix's routed netlist is proved against the RTL in two steps, with the used spares named as their RTL registers, because one proof stayed undecided. | [run 25](runs/25_release15.rst) |
+| 1.5 | On the bad copy with bit 3's term on its TIELO the proof answers NOT-EQUIVALENT in some runs and INCONCLUSIVE in others, so its demonstration takes the found difference. | [run 26](runs/26_release_run.rst) |
 | 1.5 | One via of the drop link reaches M6, so the fix changes M1 to M6 and V1 to V5, and only M7, V6 and the power layers are kept. | Specification, section 17.4 |
 | 1.5 | The bench cannot see the cycle in which a commit applies, so the same-cycle case rests on a sweep of 40 offsets, and drops are injected only while the read port is quiet. | [run 25](runs/25_release15.rst) |
 | every | A second draw of mutants (seed 2) leaves 10 survivors, all in logic older than release 1.5, which release 1.4's bench also leaves; the sign-off's own draw passes. | [run 25](runs/25_release15.rst) |
