@@ -102,3 +102,15 @@ layout, so ``metal-layout`` never needed them, and the development build
 had them from ``make metal-synth``. The clean build showed the gap. Release
 1.1's layout target needs its synthesis for the netlist edit, which is why
 the same gap did not appear there.
+
+4. Continuous integration
+=========================
+
+CI (``.ci/run``) on a clean clone of commit 873f1cd, with an empty HOME and
+nothing else running, passed its 32 steps in 20.7 minutes, 0.7 minutes over
+the 20 that it aims at. Release 1.5's three steps took 87 seconds. The
+proof of release 1.5's untied RTL and the repeat of release 1.4's RTL proof
+stay out of CI, which runs the tied proof alone against the netlist that its
+release 1.4 step proves, and the untied bad input runs with the release's
+own bad inputs. The longest steps are release 1.0's RTL checks (166 s) and
+the four early sign-offs (99 to 120 s each).
