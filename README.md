@@ -56,7 +56,10 @@ workload exactly 31,370 cycles), and releases 1.4 and 1.5 against release
 | power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 63.5 mW | 72.17 mW (51.50 mW in the SRAMs with 3.42 mW each added, typical corner) | 57.09 mW, goal at most 58.0 mW (39.49 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, of which spare cells 0.14 mW (39.44 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, as release 1.4's |
 
 Open: no target. Every target above is met in each release, and
-signoff/pending is empty. The Status section lists what stays open without
+signoff/pending is empty. Still to be made is a release run of all six
+releases from one clean checkout: run 26 signed off releases 1.0 to 1.4
+from a clean checkout of b430a92, and release 1.5 on the same build after
+the fix of commit f1bb35d. The Status section lists what stays open without
 failing a check.
 
 ## Status
