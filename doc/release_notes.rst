@@ -24,9 +24,8 @@ Release  Content                                           Sign-off run,        
 1.3      power recovery, SRAM bank clocks gated            20, 7868649          02303b7, 22
 1.4      spare cells for metal-only fixes, constant read   23, 843c07c          e595481, 24
          bits on tie cells
-1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          f1bb35d, 26 (not
-         flags a dropped beat, revision 0x03                                    yet from one clean
-                                                                                checkout)
+1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          9292499, 27
+         flags a dropped beat, revision 0x03
 =======  ================================================  ===================  ===================
 
 1. Release 1.0
@@ -450,13 +449,15 @@ frozen against release 1.4, with M7, V6 and the power layers, and bounds the
 nets routed again at 26, as the fix's trial gave. The whole sign-off ended
 ``SIGNOFF PASS`` at 57.14 mW (run 25, commit 16b3ac9), and the own checks
 passed on the release's build and refused their broken inputs. The release
-run of all six from a clean checkout of b430a92 (run 26) signed off
-releases 1.0 to 1.4 at the release bars, but built release 1.5's layout
-without its reference synthesis, so its sign-off stopped. With commit
-f1bb35d, which adds it, release 1.5 passed its sign-off at the release bars
-and its own checks on the same build, with every recorded figure held. A
-release run of all six from one clean checkout of a commit after f1bb35d
-remains to be made.
+run from a clean checkout of b430a92 (run 26) built release 1.5's layout
+without its reference synthesis, so its sign-off stopped; commit f1bb35d
+adds it. Release 1.5 is commit 9292499. Rebuilt from one clean checkout with
+``make signoff SIGNOFF_FLAGS=--release``, with releases 1.0 to 1.4 (run 27),
+it ended ``SIGNOFF PASS`` for each of the six, every recorded figure held,
+and each release's own checks passed and refused their broken inputs. The
+run took 4 hours 22 minutes, above the four hours aimed at, on a machine
+where each phase took about 1.5 times as long as in run 26 (run 27,
+section 2).
 
 .. figure:: images/rroi_metal_fix.png
    :width: 600px

@@ -39,6 +39,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 24   e595481  release sign-off    +74.2      0       +7.9       0         0     10,555     release 1.4, clean checkout
 25   16b3ac9  whole sign-off      +74.2      0       +8.2       0         0     10,555     release 1.5 metal fix, PASS
 26   b430a92  release sign-off    +74.2      0       +8.2       0         0     10,555     1.0-1.4 PASS; 1.5 after f1bb35d
+27   9292499  release sign-off    +74.2      0       +8.2       0         0     10,555     1.0-1.5 PASS, one checkout
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -69,6 +70,7 @@ Records:
 * 24_release14.rst
 * 25_release15.rst
 * 26_release_run.rst
+* 27_release_run.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)

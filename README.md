@@ -33,7 +33,7 @@ SRAMs at 3.42 mW), release 1.3 against its own (power at most 58.0 mW,
 workload exactly 31,370 cycles), and releases 1.4 and 1.5 against release
 1.3's.
 
-| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9; run 26, f1bb35d, see Status) |
+| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9; run 27, 9292499) |
 |---|---|---|---|---|---|---|---|
 | core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift; the new paths +190.5 ps or more |
 | hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS | +7.9 ps (FF), +24.3 ps at SS; every class +7.8 ps or more at FF after the hold ECO | +8.2 ps (FF), +25.2 ps at SS; the new paths +16.1 ps or more at FF |
@@ -56,24 +56,19 @@ workload exactly 31,370 cycles), and releases 1.4 and 1.5 against release
 | power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 63.5 mW | 72.17 mW (51.50 mW in the SRAMs with 3.42 mW each added, typical corner) | 57.09 mW, goal at most 58.0 mW (39.49 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, of which spare cells 0.14 mW (39.44 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, as release 1.4's |
 
 Open: no target. Every target above is met in each release, and
-signoff/pending is empty. Still to be made is a release run of all six
-releases from one clean checkout: run 26 signed off releases 1.0 to 1.4
-from a clean checkout of b430a92, and release 1.5 on the same build after
-the fix of commit f1bb35d. The Status section lists what stays open without
+signoff/pending is empty. The Status section lists what stays open without
 failing a check.
 
 ## Status
 
 Every release passed its sign-off and its release sign-off, and the own
-checks passed on every build and refused their broken inputs. Run 26 rebuilt
-releases 1.0 to 1.4 from a clean checkout of b430a92 and signed them off at
-the release bars, in about three hours for six releases with the layouts
-built side by side. Its release 1.5 sign-off found the reference synthesis
-missing from the build and passed after the fix of commit f1bb35d on the
-same build, so a release run of all six from one clean checkout is still to
-be made. The items below stay listed without failing a check. The Release
-Notes give the detail of each in the "Listed items" section of the release
-that it first concerns.
+checks passed on every build and refused their broken inputs. Run 27 rebuilt
+all six releases from one clean checkout of 9292499 and signed them off at
+the release bars in 4 hours 22 minutes, above the four hours aimed at, on a
+machine where each phase took about 1.5 times as long as in run 26
+([run 27](runs/27_release_run.rst), section 2). The items below stay listed
+without failing a check. The Release Notes give the detail of each in the
+"Listed items" section of the release that it first concerns.
 
 | release | item | explained in |
 |---|---|---|
@@ -102,6 +97,7 @@ that it first concerns.
 | 1.5 | One via of the drop link reaches M6, so the fix changes M1 to M6 and V1 to V5, and only M7, V6 and the power layers are kept. | Specification, section 17.4 |
 | 1.5 | The bench cannot see the cycle in which a commit applies, so the same-cycle case rests on a sweep of 40 offsets, and drops are injected only while the read port is quiet. | [run 25](runs/25_release15.rst) |
 | every | A second draw of mutants (seed 2) leaves 10 survivors, all in logic older than release 1.5, which release 1.4's bench also leaves; the sign-off's own draw passes. | [run 25](runs/25_release15.rst) |
+| every | The release run of all six took 4 h 22 min on run 27's machine, above the four hours aimed at; the sign-offs, one at a time, are 83% of it. | [run 27](runs/27_release_run.rst) |
 | 1.3 | Release 1.3's layout target does not build its bank-branch timing reports, because its make file uses their list before it sets it; `make lp-branch-timing` builds them. | Release Notes, section 4.2 |
 
 The SRAM model has a typical view only, so every figure that rests on its
@@ -124,7 +120,10 @@ runs (`.ci/run`), is
     make ci
 
 It runs the checks below for each release and ends with a line
-`N passed, N failed`.
+`N passed, N failed`. After the source copies, its steps run in five lanes
+side by side, each lane in order, and it fails unless all 32 steps ended.
+On a clean clone with nothing else running it took 16.0 minutes
+([run 27](runs/27_release_run.rst), section 3).
 
 | release | checks in `make ci` |
 |---|---|
