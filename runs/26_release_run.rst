@@ -43,7 +43,7 @@ run stays to be made on a commit after f1bb35d. Its results were::
     levels, faults (commit f1bb35d, same build)
 
 Each release's own checks passed after its sign-off (release 1.0's six on
-every build, and 2, 3, 7, 7 and 5 release checks for releases 1.1 to 1.5).
+every build, and 2, 3, 6, 7 and 5 release checks for releases 1.1 to 1.5).
 The lock check passed in each sign-off, and the record check held every
 recorded figure: 20 of 20 for release 1.0 (run 13), 20 of 20 for release
 1.1 (run 15), 21 of 21 for the grade (run 18), 20 of 20 for release 1.3
