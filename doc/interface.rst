@@ -244,9 +244,12 @@ them as they are. The low byte of ``ID`` is the revision, 0x01 for release
 1.0, 0x02 for releases 1.1 to 1.4 and 0x03 for release 1.5.
 
 Bit 2 is set by an error response, by a burst whose ``axi_rlast`` disagrees
-with the beat count and by a dropped beat (section 3). In release 1.5, bit 3
-is set by a dropped beat and by nothing else, so a dropped beat sets both
-bits in the core on the same ``clk`` edge. Both bits are sticky and are
+with the beat count and by a dropped beat (section 3). The core sets bit 2 two
+``clk`` cycles after it takes the beat that shows an error response or an
+``axi_rlast`` that disagrees with the count, whatever follows in the burst. It
+sets bit 2 one ``clk`` cycle after it takes a dropped beat. In release 1.5,
+bit 3 is set by a dropped beat and by nothing else, so a dropped beat sets
+both bits in the core on the same ``clk`` edge. Both bits are sticky and are
 cleared by an applied commit and by ``rst_n``. When a bit is set in the same
 cycle as a commit is applied, the set wins and the bit stays set. The core
 reset clears both bits whatever else happens in that cycle.
@@ -324,9 +327,12 @@ Event                                            Ports
                                                  ``roi_ready`` rises only after a commit has been applied, so
                                                  a descriptor offered in the first cycle after the reset is
                                                  not taken.
-``ring_rst_n`` low                               ``ring_out_valid`` is low and ring words are dropped.
-                                                 ``STATUS`` bits 1 and 2, and bit 3 in release 1.5, keep their
-                                                 values, because their synchronizers have no reset.
+``ring_rst_n`` low                               ``ring_out_valid`` is low and ring words are dropped. Words at
+                                                 the first three ``ring_clk`` rising edges after ``ring_rst_n``
+                                                 falls may still be handled, and words from the fourth edge on
+                                                 are dropped. ``STATUS`` bits 1 and 2, and bit 3 in release
+                                                 1.5, keep their values, because their synchronizers have no
+                                                 reset.
 ``ring_rst_n`` rises                             Words at the first three ``ring_clk`` rising edges after the
                                                  release are dropped, because the release passes a two-stage
                                                  synchronizer and a fan-out stage. Words from the fourth edge

@@ -421,9 +421,10 @@ the map is presented as ready with no slot.
 At the start of a pass the sampler requests the pass's window. When quad A
 needs a tile outside the presented window, the sampler stalls and requests a
 window that takes A in, moving the origin on each axis only as far as A needs
-and keeping it where A already fits. The pass goes on once that window is
-resident. Any legal ROI is thus pooled, however far its
-bilinear reach goes. An ROI whose reach fits the first window does not move it.
+and keeping it where A already fits. The pass goes on once the tiles that A
+reads are ready (section 4.1), while the window's other tiles of the reach
+are fetched. Any legal ROI is thus pooled, however far its bilinear reach
+goes. An ROI whose reach fits the first window does not move it.
 
 For example, an ROI at angle 0 centred at (21.9375, 16) and 20 pixels square
 has its first window at tile columns 0 and 1. Its last sample column, at
@@ -659,10 +660,12 @@ are those that the reach of its entries in the queue at the commit covers,
 the first four in arrival order. When the running batch's last pass has
 been handed out, the next batch takes up to 4 entries of the committed
 window in arrival order, including entries that arrived after the commit.
-An ROI of the running batch's window that arrives after the commit waits for
-the window's next visit, because the tiles of the committed window may
-already be filling. If no entry lay outside the batch when its last group
-began, the next batch is chosen by the same ranking once the batch ends.
+When the committed window is another window, an ROI of the running batch's
+window that arrives after the commit waits for its window's next visit,
+because the tiles of the committed window may already be filling. When the
+committed window is the running batch's own window, such an ROI joins the
+next batch by the rule above. If no entry lay outside the batch when its
+last group began, the next batch is chosen by the same ranking once the batch ends.
 
 The later window sent to the tracker is the batch's window in the next group
 while the batch has one, else the window committed during this batch in
@@ -749,28 +752,31 @@ rate down, and the model computes both budgets for the workload.
 ----------------------
 
 The sustained workload is a dense aerial scene at the finest level. Its ROIs
-are parked vehicles and moored boats, eight or more to each occupied 2x2-tile
-window, which is the lean end of such scenes: a proposal stage keeps about
-1,000 ROIs an image after NMS, mostly on the finest levels, and a 256x256 map
-holds 64 disjoint windows. Every footprint, the four corners of the rotated
-rectangle, lies inside one 2x2-tile window whose origin is the footprint's
-smallest tile on each axis, as the upstream level assignment guarantees. A
-footprint can still leave its bilinear reach one pixel past the window, and
-such ROIs stay in the set. The ROIs arrive sorted by window key, each slipped
-back by at most eight places, which the 12-entry queue absorbs. The workload
-is fixed here, with the model's prediction in section 8.4, before its first
-run on the RTL, and it is not changed to meet the target. Its parameters are
-listed below.
+are parked vehicles and moored boats, 6 to 11 to each occupied 2x2-tile
+window. A proposal stage keeps about 1,000 ROIs an image after NMS, mostly on
+the finest levels, and a 256x256 map holds 64 disjoint windows, so this is the
+lean end of such scenes. The windows of the parking lot lie one tile apart, so
+that neighbouring windows share tiles. Every footprint, the four corners of
+the rotated rectangle, lies inside one 2x2-tile window whose origin is the
+footprint's smallest tile on each axis, as the upstream level assignment
+guarantees. A footprint can still leave its bilinear reach one pixel past the
+window, and such ROIs stay in the set. The ROIs arrive sorted by window key,
+each slipped back by at most eight places, which the 12-entry queue absorbs.
+The workload is fixed here, with the model's prediction in section 8.4, before
+its first run on the RTL, and it is not changed to meet the target. Its
+parameters are listed below.
 
 =========================  ==================================================================
 Parameter                  Value
 =========================  ==================================================================
 Map                        216 x 136 pixels (14 x 9 tiles, last column and row partial),
                            2 channel groups
-ROIs                       131 in 16 windows, 8.2 a window: a parking lot of 5 x 2 windows,
-                           a quay of 5 windows along the bottom and right edges, one lone
-                           window
-ROI size                   length 8 to 24 pixels, breadth 5 pixels up to the length
+ROIs                       131, from 6 to 11 in each window and 8.2 on average
+Windows                    16, given by origin (tile column, tile row). A parking lot of 10
+                           at (2, 1) to (6, 1) and (2, 2) to (6, 2). A quay of 5 at (8, 7)
+                           to (12, 7) along the bottom edge. A lone window at (10, 4).
+ROI size                   length 8 to 24 pixels, breadth 5 to 13.7 pixels, drawn up to
+                           the smaller of the length and 14 pixels
 Angles                     drawn over all 512 codes, every multiple of 32 (22.5 degrees)
                            included, 118 codes in all
 Reach past the window      2 ROIs
