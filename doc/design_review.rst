@@ -323,8 +323,10 @@ below with its cover and its outcome.
        current window needs.
      - Fetches go in window order, the next batch is committed before its
        window is fetched, a late ROI of the running window waits for the
-       window's next visit, and the spare-slot conditions keep a filling
-       slot from being the only place for the current or next pass.
+       window's next visit when another window is committed (and joins the
+       next batch when its own window is), and the spare-slot conditions
+       keep a filling slot from being the only place for the current or
+       next pass.
      - Fixed. ``test=groups`` sends a late ROI of the running window after the
        next batch's window starts to fill, and the Murphi model's
        counterexample with the rule removed is listed in section 5.5.

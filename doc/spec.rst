@@ -665,7 +665,8 @@ window that arrives after the commit waits for its window's next visit,
 because the tiles of the committed window may already be filling. When the
 committed window is the running batch's own window, such an ROI joins the
 next batch by the rule above. If no entry lay outside the batch when its
-last group began, the next batch is chosen by the same ranking once the batch ends.
+last group began, the next batch is chosen by the same ranking once the
+batch ends.
 
 The later window sent to the tracker is the batch's window in the next group
 while the batch has one, else the window committed during this batch in

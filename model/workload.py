@@ -136,8 +136,8 @@ def generate_reach():
 # ---------------------------------------------------------------- sustained workload
 
 # A dense aerial scene on a map of 14 x 9 tiles whose last column and row
-# are partial: a parking lot of 5 x 2 windows, a quay of 5 windows along the
-# bottom and right edges, and one lone window.
+# are partial: a parking lot of 5 x 2 windows one tile apart, a quay of 5
+# windows along the bottom edge, and one lone window.
 WORKLOAD_WIDTH     = 216
 WORKLOAD_HEIGHT    = 136
 WORKLOAD_GROUPS    = 2
