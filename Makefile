@@ -8,6 +8,7 @@ include flow/grade_1067.mk
 include flow/lp.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/port.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/bank_gate.mk
@@ -60,20 +61,20 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of release 1.0, of release 1.1, of speed grade 1067
-# (release 1.2) and of releases 1.3, 1.4 and 1.5, from the layout onward,
+# (release 1.2) and of releases 1.3 to 1.6, from the layout onward,
 # each followed by the checks that the sign-off command does not make.
 .PHONY: signoff model eco release-build
 SIGNOFF_FLAGS ?=
 
 # Release builds
-# Releases 1.1 and 1.5 start from the final layouts of releases 1.0 and
-# 1.4, and the others from their own synthesis, so make builds
+# Releases 1.1, 1.5 and 1.6 start from the final layouts of releases 1.0,
+# 1.4 and 1.5, and the others from their own synthesis, so make builds
 # RELEASE_JOBS of their targets side by side. Each job runs its tools at
 # TOOL_THREADS (8), so two jobs fill the 15 cores. A layout stage peaks at
 # 1.7 GB, so memory sets no limit.
 RELEASE_JOBS ?= 2
 
-release-build: layout eco g1067-layout lp-layout spare-layout metal-layout
+release-build: layout eco g1067-layout lp-layout spare-layout metal-layout port-layout
 
 # The simulator's cell models are made before the power gates of releases
 # 1.3 and 1.4, because each gate runs its estimate in a make of its own and
@@ -98,6 +99,8 @@ signoff:
 	$(MAKE) spare-own-checks
 	signoff run signoff/rroi_metal.toml -j 8 --out build/signoff/rroi-metal $(SIGNOFF_FLAGS)
 	$(MAKE) metal-own-checks
+	signoff run signoff/rroi_port.toml -j 8 --out build/signoff/rroi-port $(SIGNOFF_FLAGS)
+	$(MAKE) port-own-checks
 
 # The cycle model's prediction of the sustained workload at three memory
 # latencies: the bench's 100 cycles (93.75 ns at grade 1067), 107 and 114

@@ -172,3 +172,15 @@ diff -ruN a/rtl/rroi_out.v b/rtl/rroi_out.v
              out_almost_full <= (occupancy_next >= ALMOST_FULL);
              if (head_load) begin
                  bin_tlast <= head_next[ENTRY-1];
+diff -ruN a/rtl/rroi_ring_station.v b/rtl/rroi_ring_station.v
+--- a/rtl/rroi_ring_station.v
++++ b/rtl/rroi_ring_station.v
+@@ -40,7 +40,7 @@
+     localparam [7:0]  ADDR_STATUS   = 8'h05;
+     localparam [7:0]  ADDR_ID       = 8'h06;
+ 
+-    localparam [31:0] ID_VALUE      = 32'h524F_4903;
++    localparam [31:0] ID_VALUE      = 32'h524F_4904;
+ 
+     // ------------------------------------------------------------------------
+     // Input register

@@ -42,6 +42,7 @@ step g1067_source   make g1067-source
 step lp_source      make lp-source
 step spare_source   make spare-source
 step metal_source   make metal-source
+step port_source    make port-source
 
 # ---------------------------------------------------------------- lanes
 # Release 1.0's RTL and bench checks.
@@ -50,12 +51,16 @@ lane_function() {
 }
 
 # The benches of the patched copies: release 1.1's on its RTL, release
-# 1.1's at 937.5 ps on the grade's copy, and release 1.5's lock, design and
-# bench on its copy.
+# 1.1's at 937.5 ps on the grade's copy, and the lock, design and bench of
+# releases 1.5 and 1.6 on their copies. Then release 1.6's RTL with the port
+# clear tied, and release 1.5's RTL, each against release 1.5's synthesized
+# netlist.
 lane_benches() {
-    step eco_function   signoff run signoff/rroi_eco.toml --only lock,design,bench --out build/signoff/ci_eco
-    step g1067_function signoff run signoff/rroi_1067.toml --only lock,design,bench --out build/signoff/ci_1067
-    step metal_function signoff run signoff/rroi_metal.toml --only lock,design,bench --out build/signoff/ci_metal
+    step eco_function         signoff run signoff/rroi_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+    step g1067_function       signoff run signoff/rroi_1067.toml --only lock,design,bench --out build/signoff/ci_1067
+    step metal_function       signoff run signoff/rroi_metal.toml --only lock,design,bench --out build/signoff/ci_metal
+    step port_function        signoff run signoff/rroi_port.toml --only lock,design,bench --out build/signoff/ci_port
+    step port_rtl_equivalence make port-rtl-equivalence
 }
 
 # Release 1.0's flow through placement with its equivalence, early
@@ -114,8 +119,8 @@ for lane in $lanes; do
 done
 
 # ---------------------------------------------------------------- verdict
-# 32 steps: six before the lanes and 26 in them.
-expected=32
+# 35 steps: seven before the lanes and 28 in them.
+expected=35
 passed=$(grep -c "^passed " "$RESULTS")
 failed=$(grep -c "^FAILED " "$RESULTS")
 failures=$(grep "^FAILED " "$RESULTS" | cut -d' ' -f2 | tr '\n' ' ')

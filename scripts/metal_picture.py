@@ -9,6 +9,10 @@ import sys
 import pya
 
 arguments = {name: globals().get(name) for name in ("start", "final", "edit", "lefs", "out", "scripts")}
+# Optional: "names" labels the design's own cells one by one
+# (INSTANCE=LABEL,...), and "own" names them in the legend.
+cell_names = dict(entry.split("=", 1) for entry in (globals().get("names") or "").split(",") if entry)
+own_text = globals().get("own") or "read cell"
 missing = [name for name, value in arguments.items() if not value]
 if missing:
     print(f"FAIL metal picture: missing -rd {', '.join(missing)}")
@@ -145,7 +149,7 @@ for name in sorted(used):
     box = outline(name).enlarged(um(0.6), um(0.6))
     top.shapes(layers["used"]).insert(box)
     found = re.match(r"^spare_g(\d+)_", name)
-    key = f"g{found.group(1)}" if found else "read"
+    key = f"g{found.group(1)}" if found else cell_names.get(name, "read")
     groups[key] = groups.get(key, pya.Box()) + box
 for key, box in groups.items():
     label(key, box.center().x, box.top + um(LABEL_HEIGHT), LABEL_HEIGHT)
@@ -158,7 +162,7 @@ if room is None or room.bbox().height() < um(10 * LEGEND_TEXT):
     fail("no room for the legend in the notch")
 start = pya.Point(room.bbox().left + um(8), room.bbox().top - um(8))
 entries = [("added", "wire added by the fix"), ("removed", "wire removed by the fix"),
-           ("used", "spare or read cell used"), ("ram", "SRAM"), ("cell", "standard cell")]
+           ("used", f"spare or {own_text} used"), ("ram", "SRAM"), ("cell", "standard cell")]
 for row, (layer, text) in enumerate(entries):
     centre = pya.Point(start.x + um(MARKER_SIZE / 2), start.y - row * um(2.4 * LEGEND_TEXT))
     half = um(MARKER_SIZE / 2)
