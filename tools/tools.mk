@@ -462,3 +462,116 @@ metal-rtl-equivalence-bad: $(addprefix $(METAL_RTL_EQ_DIR)/,in/spare_gates.v)
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|untied|g" tools/eqcheck_spare_rtl.yaml > $(METAL_RTL_EQ_BAD)/job.yaml
 	@cd "$$(realpath $(METAL_RTL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
 	    metal-rtl-equivalence-untied ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
+
+# ---------------------------------------------------------------- release 1.6
+# The release's copy of the RTL, with the port flops cleared from the reset
+# synchronizer, synthesized with the same script and constraints as
+# release 1.5, to give the reference netlist of the change (flow/port.mk).
+$(PORT_SYNTH_NETLIST): $(call stamps,$(PORT_RTL_FILES) tools/synth.tcl $(SDC_FILES))
+	@mkdir -p $(PORT_SYNTH_DIR)
+	SYNTH_TOP=rroi SYNTH_RTL="$(PORT_RTL_FILES)" SYNTH_SDC=constraints/rroi_func.sdc \
+	SYNTH_OUT=$(PORT_SYNTH_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) RAM_LIB=$(RAM_LIB) \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) \
+	gatesyn tools/synth.tcl > $(PORT_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(PORT_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(PORT_SYNTH_DIR)/synth.log
+
+# eqcheck proves the fix's routed netlist equal to release 1.6's RTL in the
+# two steps of release 1.5: the RTL against its synthesized netlist, and
+# that netlist against the fix's, with release 1.5's spare flip-flops named
+# as the RTL registers they hold (tools/eqcheck_metal.yaml).
+PORT_EQ_DIR = $(PORT_DIR)/eqcheck
+
+$(PORT_EQ_DIR)/in/ref.v: $(call stamps,$(PORT_RTL_FILES))
+	@mkdir -p $(PORT_EQ_DIR)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(PORT_EQ_DIR)/in/ref.findings -o $@ $(PORT_RTL_FILES) > $(PORT_EQ_DIR)/ref.log 2>&1
+
+$(PORT_EQ_DIR)/in/synth.v: $(call stamps,$(PORT_SYNTH_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(PORT_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(PORT_SYNTH_NETLIST) $@
+
+$(PORT_EQ_DIR)/in/rroi.v: $(call stamps,$(PORT_FINAL_NETLIST) $(PORT_SYNTH_NETLIST) flow/port_edit.txt scripts/name_registers.py tools/drop_output.tcl)
+	@mkdir -p $(PORT_EQ_DIR)/in
+	python3 scripts/name_registers.py $(PORT_FINAL_NETLIST) $(PORT_SYNTH_NETLIST) flow/port_edit.txt $(PORT_EQ_DIR)/named.v
+	tclsh tools/drop_output.tcl scan_out $(PORT_EQ_DIR)/named.v $@
+
+$(PORT_EQ_DIR)/reference.yaml: $(call stamps,tools/eqcheck.yaml $(PORT_SYNTH_NETLIST))
+	@mkdir -p $(PORT_EQ_DIR)/in
+	rm -rf $(PORT_EQ_DIR)/in/stages && cp -r $(PORT_SYNTH_DIR)/stages $(PORT_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|in/rroi.v|in/synth.v|; s|'report\.json'|'report_reference.json'|" tools/eqcheck.yaml > $@
+
+$(PORT_EQ_DIR)/fix.yaml: $(call stamps,tools/eqcheck_metal.yaml)
+	@mkdir -p $(PORT_EQ_DIR)
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck_metal.yaml > $@
+
+PORT_EQ_INPUTS = $(addprefix $(PORT_EQ_DIR)/,reference.yaml fix.yaml in/ref.v in/synth.v in/rroi.v)
+
+.PHONY: port-equivalence port-equivalence-bad port-rtl-equivalence port-rtl-equivalence-bad
+port-equivalence: $(PORT_EQ_INPUTS)
+	@cd $(realpath $(PORT_EQ_DIR)) && status=0; \
+	for job in reference fix; do \
+	    eqcheck --config $$job.yaml > $$job.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.log | cut -c1-160)"; \
+	done; exit $$status
+
+# The fix step on a copy of the fix's netlist with bin_tvalid's flop back on
+# its old next value, as in release 1.5, must end NOT-EQUIVALENT
+# (PORT_BAD_FLOP, flow/port.mk).
+PORT_EQ_BAD = $(PORT_EQ_DIR)_bad
+
+port-equivalence-bad: $(PORT_EQ_INPUTS)
+	rm -rf $(PORT_EQ_BAD) && mkdir -p $(PORT_EQ_BAD)/in
+	cp $(PORT_EQ_DIR)/in/synth.v $(PORT_EQ_DIR)/in/ref.v.boxes $(PORT_EQ_BAD)/in/
+	python3 scripts/move_pin.py $(PORT_EQ_DIR)/in/rroi.v $(PORT_EQ_BAD)/in/rroi.v '$(PORT_BAD_FLOP)' D $(PORT_BAD_NEXT)
+	cp $(PORT_EQ_DIR)/fix.yaml $(PORT_EQ_BAD)/fix.yaml
+	@cd "$$(realpath $(PORT_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    port-equivalence-old-next ../eqcheck_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config fix.yaml
+
+# Release 1.6's RTL with port_rst tied to 0 and the revision at 0x03
+# against release 1.5's synthesized netlist, and release 1.5's RTL against
+# the same netlist (tools/eqcheck_metal_rtl.yaml): 1.6 tied = 1.5.
+PORT_RTL_EQ_DIR = $(PORT_DIR)/eqcheck_rtl
+
+$(PORT_RTL_EQ_DIR)/tied/copied: $(PORT_COPIED) scripts/tie_release16.py
+	rm -rf $(PORT_RTL_EQ_DIR)/tied && mkdir -p $(PORT_RTL_EQ_DIR)/tied
+	cp $(PORT_RTL_FILES) $(PORT_RTL_EQ_DIR)/tied/
+	python3 scripts/tie_release16.py $(PORT_RTL_EQ_DIR)/tied
+	touch $@
+
+$(PORT_RTL_EQ_DIR)/in/tied.v: $(PORT_RTL_EQ_DIR)/tied/copied
+	$(call spare_golden,tied,$(addprefix $(PORT_RTL_EQ_DIR)/tied/,$(notdir $(PORT_RTL_FILES))),$(PORT_RTL_EQ_DIR))
+
+$(PORT_RTL_EQ_DIR)/in/metal.v: $(call stamps,$(METAL_RTL_FILES))
+	$(call spare_golden,metal,$(METAL_RTL_FILES),$(PORT_RTL_EQ_DIR))
+
+$(PORT_RTL_EQ_DIR)/in/metal_gates.v: $(call stamps,$(METAL_SYNTH_NETLIST))
+	@mkdir -p $(PORT_RTL_EQ_DIR)/in
+	rm -rf $(PORT_RTL_EQ_DIR)/in/stages && cp -r $(METAL_SYNTH_DIR)/stages $(PORT_RTL_EQ_DIR)/in/stages
+	cp $(METAL_SYNTH_NETLIST) $@
+
+$(PORT_RTL_EQ_DIR)/job_%.yaml: $(call stamps,tools/eqcheck_metal_rtl.yaml)
+	@mkdir -p $(PORT_RTL_EQ_DIR)
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|$*|g" tools/eqcheck_metal_rtl.yaml > $@
+
+# CI runs both jobs, since no other step proves release 1.5's synthesized
+# netlist equal to its RTL.
+PORT_RTL_JOBS ?= tied metal
+
+port-rtl-equivalence: $(addprefix $(PORT_RTL_EQ_DIR)/,in/metal_gates.v $(foreach job,$(PORT_RTL_JOBS),in/$(job).v job_$(job).yaml))
+	@cd $(realpath $(PORT_RTL_EQ_DIR)) && status=0; \
+	for job in $(PORT_RTL_JOBS); do \
+	    eqcheck --config job_$$job.yaml > $$job.eqcheck.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.eqcheck.log | cut -c1-160)"; \
+	done; exit $$status
+
+# Release 1.6's RTL without the ties must fail: its port flops clear a cycle
+# earlier and it reads revision 0x04.
+PORT_RTL_EQ_BAD = $(PORT_RTL_EQ_DIR)_bad
+
+port-rtl-equivalence-bad: $(addprefix $(PORT_RTL_EQ_DIR)/,in/metal_gates.v)
+	rm -rf $(PORT_RTL_EQ_BAD) && mkdir -p $(PORT_RTL_EQ_BAD)/in
+	$(call spare_golden,untied,$(PORT_RTL_FILES),$(PORT_RTL_EQ_BAD))
+	cp -r $(PORT_RTL_EQ_DIR)/in/metal_gates.v $(PORT_RTL_EQ_DIR)/in/stages $(PORT_RTL_EQ_BAD)/in/
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|untied|g" tools/eqcheck_metal_rtl.yaml > $(PORT_RTL_EQ_BAD)/job.yaml
+	@cd "$$(realpath $(PORT_RTL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    port-rtl-equivalence-untied ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
