@@ -252,8 +252,9 @@ PORT_PICTURE_NAMES = u_intake.roi_ready$$_DFF_P_=roi_ready,u_fetch.axi_rready$$_
 # ---------------------------------------------------------------- bench on release 1.5
 # Release 1.6's bench on release 1.5's RTL, whose port flops clear with
 # their units: the core reset run must fail on the ports at the fourth edge.
-PORT_OLD_SRC = $(PORT_DIR)/src_release15
-PORT_OLD_LOG = $(CHECK_DIR)/port/bench_release15/signoff.log
+PORT_OLD_SRC     = $(PORT_DIR)/src_release15
+PORT_OLD_LOG     = $(CHECK_DIR)/port/bench_release15/signoff.log
+PORT_OLD_FAILURE = fail run/test=reset_core: BENCH FAIL .*rising edge 4 after rst_n fell samples roi_ready, axi_arvalid, axi_rready, bin_tvalid high
 
 .PHONY: port-bench-release15
 port-bench-release15:
