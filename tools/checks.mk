@@ -67,12 +67,14 @@ check-xprop: $(KIT_MODELS)
 	$(call xprop_run,xprop-rtl,$(XPROP_DIR)/rtl,$(XPROP_RTL))
 	$(if $(XPROP_NETLIST),$(call xprop_run,xprop-netlist,$(XPROP_DIR)/netlist,$(XPROP_NETLIST)))
 
-# The reset of bin_tvalid taken out of a copy of the RTL. The copy's files
-# are listed by the shell, since make would list them before the copy exists.
-XPROP_BAD_SRC ?= rtl
+# The reset of bin_tvalid taken out of a copy of the RTL, whose line
+# XPROP_BAD_LINE gives as that copy writes it. The copy's files are listed
+# by the shell, since make would list them before the copy exists.
+XPROP_BAD_SRC  ?= rtl
+XPROP_BAD_LINE ?= bin_tvalid      <= 1'b0;
 
 check-xprop-bad: $(KIT_MODELS)
-	python3 scripts/drop_reset.py $(XPROP_BAD_SRC) $(XPROP_DIR)_bad/rtl rroi_out.v "bin_tvalid      <= 1'b0;"
+	python3 scripts/drop_reset.py $(XPROP_BAD_SRC) $(XPROP_DIR)_bad/rtl rroi_out.v "$(XPROP_BAD_LINE)"
 	$(call xprop_run,xprop-no-reset,$(XPROP_DIR)_bad,$(XPROP_DIR)_bad/rtl/*.v,^FAIL bin_tvalid)
 
 # ---------------------------------------------------------------- threshold voltage
