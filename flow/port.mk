@@ -220,6 +220,7 @@ port-check-tie-bits-bad:
 PORT_CHECK_VARS = CHECK_DIR=build/checks/port ROUTED=$(PORT_FINAL_DIR)/rroi SCAN_ORDER=$(SPARE_LAYOUT_DIR)/scan_chains.txt \
                   PLACED_DEF=$(SPARE_PLACED_DEF) FLOORPLAN_LOG=$(SPARE_START_LOG) \
                   XPROP_NETLIST=$(PORT_FINAL_NETLIST) XPROP_RTL="$(PORT_RTL_FILES)" XPROP_BAD_SRC=$(PORT_SRC)/rtl \
+                  XPROP_BAD_LINE="bin_tvalid <= 1'b0;" \
                   VIEWS_DIR=$(PORT_VIEWS_DIR) VIEW_CHECK_DIR=build/checks/port/views \
                   SIGNOFF_REPORTS=build/signoff/rroi-port/report.json
 
