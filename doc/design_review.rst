@@ -825,3 +825,109 @@ Its findings are listed below.
        Integration Notes (section 14.1) give the reading of both bits.
      - The statement in the Interface Specification (section 6.1), and a
        listed weakness in the README (Status)
+
+10. Release 1.6 review
+======================
+
+Release 1.6 (Specification, section 18) was reviewed after the fix stage's
+first trial, against the requirements, the RTL patch, the edit list, the fix
+record and reports of the trial, the sign-off configuration and the
+documents. Cases were worked through by reading, the layouts' netlists and
+DEFs were compared pin by pin, and release 1.5's and release 1.6's RTL were
+simulated side by side over 8 seeds of 12 core resets at random phases in
+mid-traffic, with commits pending across some resets and ``STATUS`` reads.
+
+The review found the following sound. In release 1.6 the four port outputs
+are low at the fourth edge and every later one, and in the side-by-side
+runs release 1.5 took 2 to 8 handshakes a run at or after the fourth edge
+and release 1.6 none. Outside the window between the third and fourth
+edges no output, ring word or descriptor count differed. A transfer at the
+third edge, and the early fall of a port flop, leave nothing past the
+reset at the fourth edge: the FIFO pointers, stickies, commit state and
+valid bits all clear there, and the data flops that still load at the
+fourth edge sit behind cleared valid bits. On ``rst_n`` rising the ports
+rise at the same edge as in release 1.5, since the units' resets hold them
+until the units leave reset. The synchronizer's QN net carries
+``port_rst``, each AND gives the old next value with ``core_reset_n``, the
+address flop's old next value is taken after its hold buffers, every other
+spare pin stays on its tie, and no scan input, scan enable or chain moved.
+Transitions, capacitances and hold at FF on the changed nets are within
+their limits, and the extra load on the synchronizer's QN costs the reset
+fan-out under 10 ps of setup.
+
+Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Finding
+     - Fix
+     - Cover
+   * - P1
+     - The release's bench patch was not yet in the tree, so its copy of
+       the sources, and with it the synthesis, the proofs and the
+       sign-off, could not be made from a clean checkout, and the bench
+       demonstration on release 1.5 named no expected failure.
+     - The bench patch (eco/tb_port_reset.patch) was added, and the
+       demonstration expects the core reset run to fail on the ports at
+       the fourth edge.
+     - CI's release 1.6 steps, ``make port-bench-release15``
+   * - P2
+     - No test judged the edge at which the port flops clear. The bench
+       judged the ports on the falling edge after the fourth rising edge,
+       which release 1.5 passes. The proofs check the netlist against the
+       RTL, not the RTL against the rule, so an RTL and edit that both
+       left ``axi_rready`` on its unit's reset would pass every check.
+     - The bench judges the four outputs as the fourth and every later
+       edge samples them while ``rst_n`` is low, and counts handshakes
+       there, with a descriptor offered from the third edge, a beat
+       offered and a bin waiting.
+     - The bench on release 1.6's RTL and netlists in the sign-off, and on
+       release 1.5's RTL, where it must fail
+   * - P3
+     - The sign-off's frozen layers held M7 and V6, which the trial
+       changed, and the goal on nets routed again was release 1.5's 26.
+     - The frozen layers are the power layers alone, and the goal is the
+       trial's 24.
+     - The sign-off's frozen and goals checks
+   * - P4
+     - Release 1.6 read release 1.5's ``ID``, so software and the reset
+       controller could not tell whether a part carries the fault, and
+       several statements of ``STATUS`` bit 3 named release 1.5 alone.
+     - Release 1.6 reads revision 0x04, moved in metal between tie cells,
+       and the statements name releases 1.5 and 1.6.
+     - The bench's ``ID`` read, the tie-cell check, and the proof of the
+       fix's netlist
+   * - P5
+     - The Integration Notes told integrators of releases 1.0 to 1.5 to
+       reset the NoC port with ``rst_n``, while the next paragraph allows
+       reset or drain, and implied that release 1.6 loses no transfer.
+     - Section 5 says that transfers at the first three edges are lost in
+       every release, that a descriptor at the fourth is also lost in
+       releases 1.0 to 1.5, and that the reset or drain covers an address
+       taken at the fourth edge.
+     - Integration Notes, section 5
+   * - P6
+     - Specification section 18 gave a wire length of about 150 um where
+       the layout has 128 um, named no run, and had no verification or
+       results.
+     - The figures are the layout's and the trial's, and sections 18.7 and
+       18.8 give the verification and the results with their run.
+     - Specification, section 18, and the release's run record
+   * - P7
+     - Edges counted at the pins differ from edges at the synchronizer:
+       the clock's insertion delay is longer than the reset's path to the
+       first stage, so a reset that falls shortly after a clock edge at
+       the pins is sampled by that edge. "Fall at the third edge" then
+       holds only as counted at the synchronizer.
+     - The documents count edges from the first edge that samples the
+       reset low at the synchronizer's first stage.
+     - Interface Specification, section 7
+   * - P8
+     - A comment said CI runs the tied RTL proof alone, while CI runs both
+       jobs.
+     - The comment says that CI runs both, since no other CI step proves
+       release 1.5's synthesized netlist equal to its RTL.
+     - The make file of the tools

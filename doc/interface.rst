@@ -117,8 +117,8 @@ becomes outstanding inside the block a few cycles before ``axi_arvalid`` rises
 for it, from the cycle after the fetch unit accepts the request (Specification,
 section 3.2), so every beat that follows the address handshake is in time. A
 beat taken on an ID with no burst outstanding is dropped. It changes no tile
-and no bin, and it sets STATUS bit 2. In release 1.5 it also sets STATUS bit
-3, which nothing else sets (section 6.1). ``axi_rready`` follows the same rule
+and no bin, and it sets STATUS bit 2. In releases 1.5 and 1.6 it also sets
+STATUS bit 3, which nothing else sets (section 6.1). ``axi_rready`` follows the same rule
 for it as for any other beat, so such a beat never stalls the channel. A beat
 after beat 63 of a burst, such as the extra beat of a burst whose
 ``axi_rlast`` was low on beat 63, is dropped in the same way, and the next
@@ -229,11 +229,11 @@ Addr   Name          Access  Bits                                        Reset
                              read [0] commit pending
 0x05   ``STATUS``    R       [0] commit pending, [1] map applied,        [0] 0 after ``ring_rst_n``,
                              [2] read error seen (sticky),               [1] to [3] 0 after ``rst_n``
-                             [3] dropped beat seen (sticky, release      and kept by ``ring_rst_n``
-                             1.5, read as 0 before)
-0x06   ``ID``        R       0x524F4903 in release 1.5, 0x524F4902       constant
-                             in releases 1.1 to 1.4, 0x524F4901 in
-                             release 1.0
+                             [3] dropped beat seen (sticky, releases     and kept by ``ring_rst_n``
+                             1.5 and 1.6, read as 0 before)
+0x06   ``ID``        R       0x524F4904 in release 1.6, 0x524F4903       constant
+                             in release 1.5, 0x524F4902 in releases
+                             1.1 to 1.4, 0x524F4901 in release 1.0
 =====  ============  ======  ==========================================  ==================================
 
 Registers 0x00 to 0x03 are the held configuration. Neither reset changes them,
@@ -241,14 +241,15 @@ so all four must be written after power-up. STATUS bits 1 to 3 are core flags,
 each seen through a two-flop synchronizer of its own, and a read shows a change
 two to three ring cycles after the core makes it. ``ring_rst_n`` alone leaves
 them as they are. The low byte of ``ID`` is the revision, 0x01 for release
-1.0, 0x02 for releases 1.1 to 1.4 and 0x03 for release 1.5.
+1.0, 0x02 for releases 1.1 to 1.4, 0x03 for release 1.5 and 0x04 for release
+1.6.
 
 Bit 2 is set by an error response, by a burst whose ``axi_rlast`` disagrees
 with the beat count and by a dropped beat (section 3). The core sets bit 2 two
 ``clk`` cycles after it takes the beat that shows an error response or an
 ``axi_rlast`` that disagrees with the count, whatever follows in the burst. It
-sets bit 2 one ``clk`` cycle after it takes a dropped beat. In release 1.5,
-bit 3 is set by a dropped beat and by nothing else, so a dropped beat sets
+sets bit 2 one ``clk`` cycle after it takes a dropped beat. In releases 1.5
+and 1.6, bit 3 is set by a dropped beat and by nothing else, so a dropped beat sets
 both bits in the core on the same ``clk`` edge. Both bits are sticky and are
 cleared by an applied commit and by ``rst_n``. When a bit is set in the same
 cycle as a commit is applied, the set wins and the bit stays set. The core
@@ -267,21 +268,28 @@ settled state.
 Releases 1.2, 1.3 and 1.4 read as release 1.1 does. In release 1.4 the bits
 listed below are each driven by a tie cell of their own, which a metal-only
 fix can move to the other tie or to new logic without new base masks.
-Release 1.5 is such a fix and used ``STATUS`` bit 3 and revision bit 0.
-Every other bit of the map is fixed by the logic. The bits that remain on
-their own tie cells in release 1.5 are ``STATUS`` bits 4 to 7 and revision
-bits 1 to 7.
+Releases 1.5 and 1.6 are such fixes. Release 1.5 used ``STATUS`` bit 3 and
+revision bit 0, and release 1.6 revision bits 0 to 2. Every other bit of
+the map is fixed by the logic. The bits that remain on their own tie cells
+in release 1.6 are ``STATUS`` bits 4 to 7 and revision bits 3 to 7.
 
-============  =====  ========================  ==========================================
-Register      Bits   Release 1.4               Release 1.5
-============  =====  ========================  ==========================================
-``ID``        [0]    0, on its own tie cell    1, moved in metal to a tie-high cell
-``ID``        [7:1]  bit 1 at 1, bits 2 to 7   unchanged, free for a later fix
-                     at 0, on own tie cells
-``STATUS``    [3]    0, on its own tie cell    dropped beat seen, from a synchronizer of
-                                               spare flip-flops
-``STATUS``    [7:4]  0, on own tie cells       unchanged, free for a later fix
-============  =====  ========================  ==========================================
+============  =====  ========================  ==========================  ==========================
+Register      Bits   Release 1.4               Release 1.5                 Release 1.6
+============  =====  ========================  ==========================  ==========================
+``ID``        [0]    0, on its own tie cell    1, moved in metal to a      0, back on its own tie
+                                               spare tie-high cell         cell
+``ID``        [1]    1, on its own tie cell    unchanged                   0, moved to a spare
+                                                                           tie-low cell
+``ID``        [2]    0, on its own tie cell    unchanged                   1, moved to a spare
+                                                                           tie-high cell
+``ID``        [7:3]  0, on own tie cells       unchanged                   unchanged, free for a
+                                                                           later fix
+``STATUS``    [3]    0, on its own tie cell    dropped beat seen, from a   unchanged
+                                               synchronizer of spare
+                                               flip-flops
+``STATUS``    [7:4]  0, on own tie cells       unchanged                   unchanged, free for a
+                                                                           later fix
+============  =====  ========================  ==========================  ==========================
 
 A new ``STATUS`` flag from the core domain needs two spare flip-flops as its
 synchronizer in the ring domain (Specification, section 16). Bit 3 of release
@@ -312,17 +320,26 @@ accepted.
 ======================
 
 The ports behave as follows around each reset. Both clocks run throughout, and
-the minimum lengths are those of the Specification, section 9.3.
+the minimum lengths are those of the Specification, section 9.3. Edges are
+counted from the first rising edge that samples the reset low at its
+synchronizer's first stage. The clock's insertion delay is longer than the
+reset's path from its pin to that stage, so a reset that falls shortly
+after a clock edge at the pins can be sampled by that same edge.
 
 ===============================================  ===============================================================
 Event                                            Ports
 ===============================================  ===============================================================
 ``rst_n`` falls                                  ``roi_ready``, ``axi_arvalid``, ``axi_rready`` and
-                                                 ``bin_tvalid`` are low from the fourth ``clk`` rising edge on.
-                                                 Inputs of these interfaces are ignored from then on, and a
-                                                 transfer at the first three edges is lost with the core state.
-``rst_n`` low, ``STATUS`` read                   The core clears ``STATUS`` bits 1 and 2, and bit 3 in release
-                                                 1.5. A read shows them at 0 two to three ring cycles later.
+                                                 ``bin_tvalid`` fall at the third ``clk`` rising edge, so the
+                                                 fourth edge and every later one sees them low. Inputs of these
+                                                 interfaces are ignored from the fourth edge on, and a transfer
+                                                 at the first three edges is lost with the core state. This
+                                                 holds for release 1.6. In releases 1.0 to 1.5 the four outputs
+                                                 fall only at the fourth edge, which can still take a transfer
+                                                 that is then lost (Specification, section 18.1).
+``rst_n`` low, ``STATUS`` read                   The core clears ``STATUS`` bits 1 and 2, and bit 3 in releases
+                                                 1.5 and 1.6. A read shows them at 0 two to three ring cycles
+                                                 later.
 ``rst_n`` rises                                  The four outputs stay low for at least two more cycles.
                                                  ``roi_ready`` rises only after a commit has been applied, so
                                                  a descriptor offered in the first cycle after the reset is
@@ -330,9 +347,9 @@ Event                                            Ports
 ``ring_rst_n`` low                               ``ring_out_valid`` is low and ring words are dropped. Words at
                                                  the first three ``ring_clk`` rising edges after ``ring_rst_n``
                                                  falls may still be handled, and words from the fourth edge on
-                                                 are dropped. ``STATUS`` bits 1 and 2, and bit 3 in release
-                                                 1.5, keep their values, because their synchronizers have no
-                                                 reset.
+                                                 are dropped. ``STATUS`` bits 1 and 2, and bit 3 in releases
+                                                 1.5 and 1.6, keep their values, because their synchronizers
+                                                 have no reset.
 ``ring_rst_n`` rises                             Words at the first three ``ring_clk`` rising edges after the
                                                  release are dropped, because the release passes a two-stage
                                                  synchronizer and a fan-out stage. Words from the fourth edge
@@ -344,7 +361,7 @@ pending commit is served when the core is out of reset. After the reset no map
 is applied, and the ring master commits again when STATUS bit 1 reads 0. No
 beat of an earlier burst may arrive after the reset (section 3). If one does,
 it is dropped when its ID has no burst outstanding, which sets STATUS bit 2
-(and bit 3 in release 1.5), and it is taken as a beat of the new burst when
+(and bit 3 in releases 1.5 and 1.6), and it is taken as a beat of the new burst when
 its ID has been requested again. A ring reset alone leaves ROI, AXI4 and
 stream traffic running with the applied map.
 
@@ -395,7 +412,8 @@ Read data of different IDs                 free order, each beat steered by ``ax
 Two read-address requests                  one at a time on the address channel, in the tracker's fetch order,
                                            up to eight outstanding, one for each ID
 ``axi_rlast`` against the beat count       the count wins, and a disagreeing burst is errored (section 3)
-Beat on an ID with no burst outstanding    taken and dropped, STATUS bit 2 set (and bit 3 in release 1.5), no
+Beat on an ID with no burst outstanding    taken and dropped, STATUS bit 2 set (and bit 3 in releases 1.5 and
+                                           1.6), no
                                            tile or bin changed (section 3). Release 1.0 counted it into the
                                            slot of its ID
 Beat after beat 63 of a burst, same ID     dropped in the same way, and the next burst on the ID is counted
@@ -408,7 +426,8 @@ Commit against ROI traffic                 intake stops, accepted ROIs and fetch
                                            applied and the port reopens. ROIs accepted before
                                            ``roi_ready`` falls use the old map and all their bins leave
                                            before any bin of a later ROI
-STATUS set and applied commit, one cycle   the set wins, and bit 2 (and bit 3 in release 1.5) stays set
+STATUS set and applied commit, one cycle   the set wins, and bit 2 (and bit 3 in releases 1.5 and 1.6) stays
+                                           set
 ``STATUS`` read as a change reaches it     bits 2 and 3 can disagree in that read for one ring cycle, and agree
                                            within three ring cycles (section 6.1)
 Held-register write, commit pending        ignored
@@ -417,7 +436,9 @@ Ring read, commit pending                  returns the held value, which cannot 
 Ring words to one register                 applied in ring order, so a read request after a write returns the
                                            written value, unless the write was ignored
 ``rst_n`` against transfers                no port of the core accepts a transfer while the core is in reset
-                                           (section 7). Descriptors, bursts and bins in flight are lost
+                                           (section 7). Descriptors, bursts and bins in flight are lost.
+                                           Releases 1.0 to 1.5 break this rule at the fourth ``clk`` edge
+                                           after ``rst_n`` falls, and release 1.6 keeps it
 ``ring_rst_n`` against ring words          words are dropped and ``ring_out_valid`` is low
 ``ring_rst_n``, commit pending             a commit not yet copied by the core is dropped, one already copied
                                            stays applied. The master commits again

@@ -134,6 +134,13 @@ via layers alone. Its function, cycle counts, read values and power limit
 are release 1.3's. Section 16 gives the spares, the tie bits and the
 figures.
 
+Releases 1.5 and 1.6 are metal-only fixes, release 1.5 of release 1.4's
+layout and release 1.6 of release 1.5's. Release 1.5 adds ``STATUS`` bit 3
+for a dropped beat and reads revision 0x03 (section 17). Release 1.6 clears
+the four port flops one edge before their units when ``rst_n`` falls, so
+that no port takes a transfer while the logic behind it is in reset, and
+reads revision 0x04 (section 18). Releases 1.0 to 1.5 carry that fault.
+
 2. Number formats and arithmetic
 ================================
 
@@ -910,9 +917,14 @@ Reset             Minimum low time            Effect
 ================  ==========================  ==================================================================
 
 While a domain is in reset its ports are quiet. ``roi_ready``,
-``axi_arvalid``, ``axi_rready`` and ``bin_tvalid`` are low from the fourth
-``clk`` rising edge after ``rst_n`` falls until at least two cycles after it
-rises, and ``roi_ready`` stays low until a commit is applied after the reset.
+``axi_arvalid``, ``axi_rready`` and ``bin_tvalid`` are cleared from the
+synchronizer's output, one edge before the units behind them, so they fall
+at the third ``clk`` rising edge after ``rst_n`` falls and are low at the
+fourth, where the units enter reset. They stay low until at least two cycles
+after ``rst_n`` rises, and ``roi_ready`` stays low until a commit is applied
+after the reset. This holds for release 1.6. In releases 1.0 to 1.5 the port
+flops clear with their units at the fourth edge, which can still take a
+transfer (section 18.1).
 ``ring_out_valid`` is low and incoming ring words are dropped while the station
 is in reset. The cycle counts seen at the ports are given in the Interface
 Specification, section 7.
@@ -2322,3 +2334,295 @@ class loses 3.3 ps at the ``axi_rready`` output, whose data arrives as in
 release 1.4. Its required time, which the constraints take from the
 register clocked nearest the mean arrival, moved by 3.3 ps. Power is unchanged to 0.001 mW, since the spare flip-flops were
 clocked in release 1.4 and the workload drops no beat.
+
+18. Release 1.6: metal-only fix, port flops in reset
+====================================================
+
+Release 1.6 clears the four port flops from the core reset synchronizer,
+one ``clk`` edge before the units behind them, so that no port takes a
+transfer at the edge at which its unit enters reset, and reads revision
+0x04 in ``ID`` (0x524F4904). It is made on release 1.5's routed layout in
+the metal and via layers alone, from release 1.4's spare cells and tie
+cells, with every cell, place and base layer of release 1.5 kept.
+Releases 1.0 to 1.5 stay as they are and carry the fault that release 1.6
+mends (section 18.1). The figures of this section name the run that made
+them.
+
+18.1 The fault
+--------------
+
+Edges are counted from the first ``clk`` rising edge that samples
+``rst_n`` low at the synchronizer's first stage (Interface Specification,
+section 7). ``rst_n`` passes the two-flop synchronizer ``u_reset_sync``,
+whose output ``core_reset_n`` is low from the second edge, and then the
+fan-out flops ``rst_front``, ``rst_fetch`` and
+``rst_data``, which are high from the third. In releases 1.0 to 1.5 the
+port flops ``roi_ready``, ``address_valid`` (``axi_arvalid``),
+``axi_rready`` and ``bin_tvalid`` are cleared by those fan-out resets, so
+they clear at the fourth edge together with their units. The fourth edge
+still samples them high, and a descriptor, read address, read beat or bin
+offered then is handed over while the unit behind the port is already in
+reset. The descriptor or beat is lost, and the descriptor never gives a bin
+or an error. This breaks the rule that no port accepts a transfer while the
+logic behind it is in reset (Interface Specification, section 9). The
+fault shows only when ``rst_n`` falls during traffic.
+
+18.2 What stays and what changes
+--------------------------------
+
+Release 1.6 keeps the ports, registers, cycle counts outside reset, outline,
+pins and pin order of release 1.5. Its revision of 0x04 lets software and
+the NPU's reset controller tell it from release 1.5, which carries the
+fault. What stays and what changes is listed below.
+
+=====================================  ===================================  ===================================
+Item                                   Release 1.5                          Release 1.6
+=====================================  ===================================  ===================================
+The four port outputs after            high at the fourth ``clk`` edge      low at the fourth ``clk`` edge
+``rst_n`` falls                        if they were high before             and every later one
+The four port outputs after            low for at least two cycles          the same
+``rst_n`` rises
+``ID``                                 0x524F4903                           0x524F4904
+Function, cycle counts, workload       release 1.3's, 31,370 cycles         the same
+Cells, places, base layers, fill       release 1.4's                        the same, unchanged
+Layers changed                         M1 to M6 and V1 to V5                M1 to M7 and V1 to V6
+Layers kept                            M7, V6 and the power layers          the power layers V7, M8, V8 and M9
+Sign-off configuration                 rroi-metal                           rroi-port
+=====================================  ===================================  ===================================
+
+The RTL change is a patch (eco/port_reset.patch) that make applies after
+release 1.5's patches to the release's copy of the sources in
+build/port/src. The bench change is a patch of its own
+(eco/tb_port_reset.patch) applied after eco/tb_drop.patch. The release's
+synthesis gives the reference netlist of the change. The layout is the
+stage of release 1.5 (flow/metal.tcl) run on release 1.5's final database
+with its own edit list (flow/port_edit.txt), in its own folder
+(flow/port.mk). The sign-off configuration (signoff/rroi_port.toml) takes
+release 1.3's limits unchanged and holds the layout frozen against release
+1.5's.
+
+18.3 RTL
+--------
+
+The top forms ``port_rst``, the complement of the synchronizer's output,
+and each of the four port flops clears on ``port_rst`` as well as on its
+unit's reset. The ring station's ``ID`` value becomes 0x524F4904, whose
+revision byte the tie cells hold. No register is added. The port flops are
+listed below.
+
+==========================================  ====================  ==================================
+Port flop                                   Port                  Cleared by
+==========================================  ====================  ==================================
+``u_intake.roi_ready``                      ``roi_ready``         ``rst_front`` or ``port_rst``
+``u_fetch.u_address.address_valid``         ``axi_arvalid``       ``rst_fetch`` or ``port_rst``
+``u_fetch.axi_rready``                      ``axi_rready``        ``rst_fetch`` or ``port_rst``
+``u_datapath.u_out.bin_tvalid``             ``bin_tvalid``        ``rst_data`` or ``port_rst``
+==========================================  ====================  ==================================
+
+``port_rst`` is high from the second edge after ``rst_n`` falls, so the
+port flops clear at the third edge and are low when the fourth samples
+them. The units clear at the fourth edge as before. A transfer at the
+third edge is still taken by its unit, which is out of reset until the
+fourth, and lost with the core state. When ``rst_n`` rises, ``port_rst``
+falls one edge before the fan-out resets, and the port flops stay cleared
+by their units' resets until the units leave reset, so the outputs rise no
+earlier than in release 1.5. ``rst_n`` pulses shorter than the minimum
+length are not covered, as before.
+
+18.4 Realization in metal
+-------------------------
+
+Each port flop's D input becomes its old next value ANDed with
+``core_reset_n``. The synchronizer's flip-flop has QN only, and its QN net
+carries ``port_rst``, so an inverter of the nearest spare group gives
+``core_reset_n`` and a spare buffer takes it to each side of the block. An
+AO22 whose B inputs stay on the group's TIELO serves as the AND, and where
+a group's AO22 is in use by release 1.5, a NAND2 and an inverter serve.
+The spare cells and ties used are listed below (flow/port_edit.txt).
+
+=====  ============  =========================  =================================================
+Group  Cell          Function                   Inputs (release 1.5 nets) and output net
+=====  ============  =========================  =================================================
+30     ``inv0``      ``core_reset_n``           ``_014286_`` (QN of ``u_reset_sync.stable``), out
+                                                ``port_clear_n``
+30     ``buf0``      buffer to the east         out ``port_clear_n_east``
+29     ``buf0``      buffer to the west         out ``port_clear_n_west``
+27     ``nand1``     ``roi_ready`` term         ``_056149_`` (old next value),
+                                                ``port_clear_n_west``, out ``port_roi_ready_n``
+27     ``inv1``      ``roi_ready`` next value   out ``port_roi_ready_next``, to the flop's D
+07     ``ao0``       ``axi_arvalid`` next       ``net8038`` (old next value, after the hold
+                     value                      buffers), ``port_clear_n_west``, out
+                                                ``port_arvalid_next``
+08     ``ao0``       ``axi_rready`` next value  ``_056146_``, ``port_clear_n_west``, out
+                                                ``port_rready_next``
+24     ``ao0``       ``bin_tvalid`` next value  ``_055627_``, ``port_clear_n_east``, out
+                                                ``port_tvalid_next``
+26     ``tielo``     revision bit 1             ``spare_g26_low``, to the read multiplexer's
+                                                ``_088081_`` pin A1
+26     ``tiehi``     revision bit 2             ``spare_g26_high``, to ``_088086_`` pin B1,
+                                                freed by bit 0
+-      own TIELO     revision bit 0             ``_050786_``, back to ``_088075_`` pin B1 as in
+                                                release 1.4
+=====  ============  =========================  =================================================
+
+Group 30 lies 6 um from the synchronizer, and each AND lies 8 to 12 um
+from its flop. The eastern buffer drives 123 um of wire to group 24, and
+the western buffer 128 um to groups 27, 07 and 08. The 8 spare cells come
+from six groups. The other 1,046 spare cells, release 1.5's spares among
+them, and every other tie are connected as in release 1.5. The TIEHI of
+revision bit 1 and the TIELO of bit 2 stay in place with no load. The old
+next-value nets keep their drivers and now feed the ANDs alone.
+
+18.5 Routing
+------------
+
+The stage reconnects the pins in the edit list, takes the wires off every
+net that lost a pin, and routes the changed nets incrementally, with the
+global router held to M2 to M5 as in release 1.5. The nets routed again are
+listed below (build/port/layout/reports/7_3_layers.rpt).
+
+==============================  =====  ===========================================================
+Nets                            Count  Names
+==============================  =====  ===========================================================
+New                             8      ``port_*``
+Lost a pin, wires taken off     13     the TIELO nets of groups 07, 08, 24, 27, 29 and 30, the
+                                       old next values ``_056149_``, ``net8038``, ``_056146_``
+                                       and ``_055627_``, ``spare_g26_high`` and the ties of
+                                       revision bits 1 and 2, ``_050792_`` and ``_050800_``
+Gained a pin, wires kept        3      ``_014286_``, ``_050786_`` and ``spare_g26_low``
+==============================  =====  ===========================================================
+
+No other net was moved by the router. The detailed router took the western
+buffer's vertical run of 45 um, from ``roi_ready`` down to the AXI4 flops,
+onto M7, so the fix changes M1 to M7 and V1 to V6, and only the power
+layers are kept. Trials that held the global routes to M2 to M4, or gave
+the two southern ANDs a buffer of their own (group 19), still took a long
+net onto M7, and holding the detailed router under M7 routed 2,039 nets
+again. Release 1.5's 264 markers between port pins and the notch of the die
+stay as they were.
+
+18.6 New paths
+--------------
+
+Every changed net is timed on the fix's extracted parasitics at SS for
+setup and at FF for hold, each corner in a session of its own
+(build/port/layout/reports/7_4_nets_slow.rpt and 7_4_nets_fast.rpt). The
+nets that carry a path are listed below. The tie nets carry none.
+
+==========================  ======  ========  =========  =========
+Net                         Cap SS  Slew SS   Setup SS   Hold FF
+                            (fF)    (ps)      (ps)       (ps)
+==========================  ======  ========  =========  =========
+``_014286_``                11.88   155.0     +626.6     +28.4
+``port_clear_n``            5.26    91.8      +626.6     +102.6
+``port_clear_n_east``       11.56   87.3      +672.2     +102.6
+``port_clear_n_west``       19.77   141.8     +626.6     +107.9
+``_056149_``                2.06    35.7      +345.1     +45.5
+``port_roi_ready_n``        0.67    33.9      +345.1     +45.5
+``port_roi_ready_next``     1.42    25.8      +345.1     +45.5
+``net8038``                 1.68    34.9      +293.7     +48.6
+``port_arvalid_next``       1.75    31.2      +293.7     +48.6
+``_056146_``                2.22    37.4      +289.1     +41.9
+``port_rready_next``        2.82    43.2      +289.1     +41.9
+``_055627_``                1.42    17.5      +306.2     +30.1
+``port_tvalid_next``        2.05    33.2      +306.2     +30.1
+==========================  ======  ========  =========  =========
+
+The worst setup path through a changed net ends at ``axi_rready`` with
++289.1 ps at SS. The worst paths into ``roi_ready``, ``axi_arvalid`` and
+``bin_tvalid`` start at the port inputs ``roi_valid``, ``axi_arready`` and
+``bin_tready`` and keep +345.1, +293.7 and +306.2 ps. The path from the
+synchronizer through ``core_reset_n`` keeps +626.6 ps. The worst hold, +28.4 ps at FF, is the
+synchronizer's own path into ``rst_fetch``, whose QN net gained the
+inverter's input. Every changed net's transition is at most 155 ps at SS,
+against the 320 ps limit.
+
+18.7 Verification
+-----------------
+
+The bench of release 1.6 judges the four port outputs as each rising edge
+samples them, from the value held on the falling edge before it, and
+fails when any of them is high at the fourth edge after ``rst_n`` falls or
+at a later edge while ``rst_n`` is low. The window check of the falling
+edges stays as it was. The run ``reset_core`` opens with a directed case in
+which every port is open as ``rst_n`` falls: a bin held by ``bin_tready``,
+a fill streaming with a beat offered, the next read address held by
+``axi_arready`` and ``roi_ready`` high. ``rst_n`` falls a quarter period
+after a rising edge. From the third edge on, a descriptor is offered,
+``bin_tready`` and ``axi_arready`` rise, and the memory model keeps its
+read beats on offer up to the fourth edge, so that every port would hand
+over a transfer at the fourth edge if it were high. The case also fails if
+any of the four outputs or ``axi_rvalid`` is low as the third edge samples
+it, so that it stays the worst case. ``ID`` reads 0x524F4904 in the runs
+``ring`` and ``reset_ring,reset_both``, which keeps the bench at 12 runs.
+The sign-off runs the bench on the RTL and on the fix's netlist. Each own
+check below is also run on a bad input that it must refuse.
+
+================================  ==============================================  ==========================================
+Check                             Covers                                          Bad input
+================================  ==============================================  ==========================================
+``make port-rtl-equivalence``     release 1.6's RTL with ``port_rst`` at 0 and    the RTL untied
+                                  the revision at 0x03 against release 1.5's
+                                  synthesized netlist, and release 1.5's RTL
+                                  against the same netlist
+``make port-equivalence``         release 1.6's RTL against its synthesized       a copy of the fix's netlist with
+                                  netlist, and that netlist against the fix's     ``bin_tvalid``'s flop on its old next
+                                  routed netlist, with release 1.5's spare        value
+                                  flip-flops named as their RTL registers
+``make port-check-spares``        every pin that the edit moves on its net, and   a used spare input left on its tie, and
+                                  every other pin of the 1,054 spare cells on     an unused spare input moved
+                                  its release 1.5 net
+``make port-check-tie-bits``      the same for every tie cell and the read        revision bit 4's term moved
+                                  terms that the ties drive
+``make port-check-pins``          the abstract's pins against release 1.1's       ``bin_tvalid`` moved by one track
+``make port-bench-release15``     release 1.6's bench on release 1.5's RTL        (itself a bad input: must fail
+                                                                                  ``reset_core`` on the four ports at the
+                                                                                  fourth edge)
+================================  ==============================================  ==========================================
+
+``make port-own-checks`` runs release 1.0's own checks on the release's
+build, the scan shift simulation through every chain and the four-state
+reset simulation on the fix's routed netlist among them, and then every
+check above but the bench. CI runs the release's lock, design and bench,
+and both proofs against release 1.5's synthesized netlist.
+
+18.8 Results
+------------
+
+Release 1.6's figures are listed below beside release 1.5's. Power,
+current and drop are at the sustained workload's activity at TT and
+0.70 V, with 3 mW added for each SRAM, and are estimates.
+
+=====================================  ======================================  ======================================
+Figure                                 Release 1.5 (run 25)                    Release 1.6 (run 28)
+=====================================  ======================================  ======================================
+Port outputs at the fourth edge        high if they were high before           low
+after ``rst_n`` falls
+Power at the workload                  57.14 mW                                57.14 mW (at most 58.0 mW)
+Static drop, VDD and VSS               1.18%, 1.01%                            1.18%, 1.01%
+Setup slack, func SS                   +74.2 ps                                +74.2 ps
+Hold slack, func FF and SS             +8.2 ps, +25.2 ps                       +8.1 ps, +24.2 ps
+Changed paths, setup SS and hold FF    +190.5 ps, +16.1 ps or more             +289.1 ps, +28.4 ps or more
+Cells placed, design and spares        60,605 and 1,054                        the same cells, of which 8 more spare
+                                                                               cells now in use
+Spare groups used                      08, 18, 27 and 26                       30, 29, 27, 07, 08 and 24, and the
+                                                                               ties of group 26
+Nets routed again                      26 (goal at most 26)                    24 (goal at most 24)
+Cells added, removed, resized, moved   0, 0, 0, 0                              0, 0, 0, 0
+Layers changed                         M1 to M6, V1 to V5                      M1 to M7, V1 to V6
+Crossings                              64                                      64
+Clock skew, port registers off the     31.2 ps, 12.6 ps                        31.2 ps, 12.6 ps
+mean (sign-off, SS)
+DRC markers judged, router markers     0, 0                                    0, 0
+Samples a cycle, workload cycles       1.637, 31,370                           1.637, 31,370
+Latency, grant to bin                  9 cycles                                9 cycles
+Lines and branches covered             99.7%, 99.4%                            99.7%, 99.4%
+Mutants caught, all and control        96.7%, 100%                             96.7%, 100%
+=====================================  ======================================  ======================================
+
+The slack by class (``make port-classes``, each in a session of one
+corner) equals release 1.5's within 0.5 ps in every class for setup at SS
+and hold at FF. The output class gains 6.7 ps of hold at SS, because
+``bin_tvalid``'s data, its worst hold path in release 1.5, now passes the
+AND. Power rises by 0.001 mW, since the new cells switch only around the
+workload's reset.
