@@ -26,7 +26,18 @@ Release  Content                                           Sign-off run,        
          bits on tie cells
 1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          9292499, 27
          flags a dropped beat, revision 0x03
+1.6      metal-only fix of release 1.5, port flops         28, 8c1229c           not yet rebuilt
+         cleared before their units, revision 0x04
 =======  ================================================  ===================  ===================
+
+Releases 1.0 to 1.5 carry a fault at the ports. When ``rst_n`` falls in
+traffic, ``roi_ready``, ``axi_arvalid``, ``axi_rready`` and ``bin_tvalid``
+are still high at the fourth ``clk`` edge, where the units behind them are
+already in reset, so a descriptor, read address, read beat or bin can be
+handed over there and is lost. This breaks the rule that no port takes a
+transfer while the logic behind it is in reset (Specification, section
+18.1). The six releases are kept as they were released, and release 1.6
+mends the fault.
 
 1. Release 1.0
 ==============
@@ -518,3 +529,79 @@ The items below concern release 1.5. None of them fails a check.
   survivors lie in logic older than release 1.5, and release 1.4's bench
   leaves them too. The sign-off's own draw catches 29 of 30 (run 25).
 
+7. Release 1.6 (metal-only fix)
+===============================
+
+Release 1.6 is release 1.5's routed layout with the four port flops cleared
+from the core reset synchronizer, one ``clk`` edge before the units behind
+them, and the revision of ``ID`` at 0x04 (0x524F4904), made in the metal
+and via layers alone from release 1.4's spare cells and tie cells. Every
+cell, place and base layer, the fill and the clock tree of release 1.5 are
+kept. The RTL change is eco/port_reset.patch and the bench change
+eco/tb_port_reset.patch, which make applies after release 1.5's patches to
+the release's copy in build/port/src. The layout is release 1.5's scripted
+stage (flow/metal.tcl) on release 1.5's final database, driven by its own
+edit list (flow/port_edit.txt). Specification section 18 describes the
+release, and the Interface Specification, section 7, the ports around the
+core reset.
+
+The sign-off (signoff/rroi_port.toml) applies release 1.3's limits and
+holds ports, pins, pin order, outline, placement, clock tree, base layers
+and the power layers frozen against release 1.5, and bounds the nets routed
+again at 24, as the fix's trial gave. The whole sign-off ended ``SIGNOFF
+PASS`` at 57.14 mW (run 28, commit 8c1229c), and the own checks passed on the
+release's build and refused their broken inputs. Release 1.6 has not yet
+been rebuilt from a clean checkout with the other releases, so it has no
+release commit.
+
+.. figure:: images/rroi_port_fix.png
+   :width: 600px
+   :alt: Release 1.6, the metal fix
+
+   Release 1.6 on release 1.5's layout, with the spare cells and port flops
+   that the fix uses ringed and its added wires in red (``make
+   port-picture``)
+
+7.1 Figures beside release 1.5
+------------------------------
+
+The figures of release 1.6 are listed below beside release 1.5's. Power,
+current and drop are at the workload's activity at TT.
+
+===================================================  ========================  ====================================
+Figure                                               Release 1.5 (run 25)      Release 1.6 (run 28)
+===================================================  ========================  ====================================
+Port outputs at the fourth edge after ``rst_n``      high if high before       low
+falls
+``ID``                                               0x524F4903                0x524F4904
+Power at the workload                                57.14 mW                  57.14 mW
+Setup slack SS, hold slack FF and SS                 +74.2, +8.2, +25.2 ps     +74.2, +8.1, +24.2 ps
+Changed paths, setup SS and hold FF                  +190.5 ps and +16.1 ps    +289.1 ps and +28.4 ps or more
+                                                     or more
+Placed cells, design and spares                      60,605 and 1,054          the same, 8 more spares in use and
+                                                                               three tie moves
+Cells added, removed, resized, moved                 0, 0, 0, 0                0, 0, 0, 0
+Nets routed again                                    26                        24
+Layers changed                                       M1 to M6, V1 to V5        M1 to M7, V1 to V6
+Static drop VDD, VSS                                 1.18%, 1.01%              1.18%, 1.01%
+DRC markers judged, router markers                   0, 0                      0, 0
+Samples a cycle, workload cycles, latency            1.637, 31,370, 9 cycles   1.637, 31,370, 9 cycles
+===================================================  ========================  ====================================
+
+7.2 Listed items
+----------------
+
+The items below concern release 1.6. None of them fails a check.
+
+- The detailed router took the western buffer's vertical run onto M7, so
+  the fix changes every routing layer, M1 to M7 and V1 to V6, and keeps
+  only the power layers. Holding the global routes to M2 to M4, or giving
+  the two southern ports a buffer of their own, still took a long net onto
+  M7, and holding the detailed router under M7 routed 2,039 nets again
+  (run 28).
+- The edges are counted at the synchronizer's first stage. A reset that
+  falls shortly after a clock edge at the pins is sampled by that edge, so
+  at the pins the ports can fall one edge earlier than the count gives
+  (Interface Specification, section 7).
+- Release 1.6 is signed off on the development build of run 28 and has not
+  been rebuilt from a clean checkout with releases 1.0 to 1.5.

@@ -90,6 +90,24 @@ rroi-metal,setup_slack_ns,0.074207
 rroi-metal,synth_cells,51385
 rroi-metal,timed_endpoints,59620
 rroi-metal,wire_length_um,489539
+rroi-port,bench_bin_latency_cycles,9
+rroi-port,bench_cycles,31370
+rroi-port,bench_reach_cycles,37539
+rroi-port,bench_reach_samples_per_cycle,0.501
+rroi-port,bench_samples_per_cycle,1.637
+rroi-port,cell_area_um2,10554.9
+rroi-port,core_area_um2,43300.4
+rroi-port,die_area_um2,44217.1
+rroi-port,excepted_endpoints,256
+rroi-port,exceptions,7
+rroi-port,hold_slack_ns,0.008116
+rroi-port,max_delays_ns,1
+rroi-port,period_ns,1.0666
+rroi-port,power_mw,57.1372
+rroi-port,setup_slack_ns,0.074207
+rroi-port,synth_cells,51339
+rroi-port,timed_endpoints,59620
+rroi-port,wire_length_um,489906
 rroi-spare,bench_bin_latency_cycles,9
 rroi-spare,bench_cycles,31370
 rroi-spare,bench_reach_cycles,37539
