@@ -361,9 +361,9 @@ pending commit is served when the core is out of reset. After the reset no map
 is applied, and the ring master commits again when STATUS bit 1 reads 0. No
 beat of an earlier burst may arrive after the reset (section 3). If one does,
 it is dropped when its ID has no burst outstanding, which sets STATUS bit 2
-(and bit 3 in releases 1.5 and 1.6), and it is taken as a beat of the new burst when
-its ID has been requested again. A ring reset alone leaves ROI, AXI4 and
-stream traffic running with the applied map.
+(and bit 3 in releases 1.5 and 1.6), and it is taken as a beat of the new
+burst when its ID has been requested again. A ring reset alone leaves ROI,
+AXI4 and stream traffic running with the applied map.
 
 8. Latency and throughput
 =========================
