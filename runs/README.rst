@@ -40,6 +40,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 25   16b3ac9  whole sign-off      +74.2      0       +8.2       0         0     10,555     release 1.5 metal fix, PASS
 26   b430a92  release sign-off    +74.2      0       +8.2       0         0     10,555     1.0-1.4 PASS; 1.5 after f1bb35d
 27   9292499  release sign-off    +74.2      0       +8.2       0         0     10,555     1.0-1.5 PASS, one checkout
+28   8c1229c  whole sign-off      +74.2      0       +8.1       0         0     10,555     release 1.6 metal fix, PASS
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -71,10 +72,11 @@ Records:
 * 25_release15.rst
 * 26_release_run.rst
 * 27_release_run.rst
+* 28_release16.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)
 of run 20 (rows rroi-lp, release 1.3), of run 23 (rows rroi-spare,
-release 1.4) and of run 25 (rows rroi-metal, release 1.5), written by the
-sign-off's
-``--record``, against which later runs are held.
+release 1.4), of run 25 (rows rroi-metal, release 1.5) and of run 28
+(rows rroi-port, release 1.6), written by the sign-off's ``--record``,
+against which later runs are held.
