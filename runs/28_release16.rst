@@ -192,3 +192,13 @@ commit. Edges are counted at the synchronizer, so at the pins the ports can
 fall one edge earlier than the count gives, which no check judges. ``rst_n``
 pulses shorter than the minimum length are not covered. A second draw of
 mutants was not run.
+
+9. Continuous integration
+=========================
+
+CI gains release 1.6's source copy, the lock, design and bench of its copy,
+and both proofs against release 1.5's synthesized netlist, for 35 steps. A
+clean clone of e50ca6c, with an empty HOME and nothing else running, passed
+``35 passed, 0 failed`` in 10.1 minutes (604 s), the lanes in 598 s. The
+release's bench took 115 s and its proofs, with the synthesis of release
+1.5's copy, 82 s.
