@@ -26,8 +26,8 @@ Release  Content                                           Sign-off run,        
          bits on tie cells
 1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          9292499, 27
          flags a dropped beat, revision 0x03
-1.6      metal-only fix of release 1.5, port flops         28, 8c1229c           not yet rebuilt
-         cleared before their units, revision 0x04
+1.6      metal-only fix of release 1.5, port flops         28, 8c1229c          none yet; rebuilt
+         cleared before their units, revision 0x04                              alone in 29
 =======  ================================================  ===================  ===================
 
 Releases 1.0 to 1.5 carry a fault at the ports. When ``rst_n`` falls in
@@ -549,10 +549,13 @@ The sign-off (signoff/rroi_port.toml) applies release 1.3's limits and
 holds ports, pins, pin order, outline, placement, clock tree, base layers
 and the power layers frozen against release 1.5, and bounds the nets routed
 again at 24, as the fix's trial gave. The whole sign-off ended ``SIGNOFF
-PASS`` at 57.14 mW (run 28, commit 8c1229c), and the own checks passed on the
-release's build and refused their broken inputs. Release 1.6 has not yet
-been rebuilt from a clean checkout with the other releases, so it has no
-release commit.
+PASS`` at 57.14 mW (run 28, commit 8c1229c), and the own checks passed on
+the release's build and refused their broken inputs. A clean checkout of
+6bf50a1 rebuilt releases 1.4 to 1.6 and release 1.1's views, with every
+final DEF byte for byte as in run 28, and release 1.6's sign-off at the
+release bars ended ``SIGNOFF PASS`` with every recorded figure held (run
+29). Release 1.6 has not yet been rebuilt in a release run with the other
+releases, so it has no release commit.
 
 .. figure:: images/rroi_port_fix.png
    :width: 600px
@@ -603,5 +606,6 @@ The items below concern release 1.6. None of them fails a check.
   falls shortly after a clock edge at the pins is sampled by that edge, so
   at the pins the ports can fall one edge earlier than the count gives
   (Interface Specification, section 7).
-- Release 1.6 is signed off on the development build of run 28 and has not
-  been rebuilt from a clean checkout with releases 1.0 to 1.5.
+- Release 1.6 was rebuilt from a clean checkout and signed off at the
+  release bars on its own (run 29), not in a release run with releases 1.0
+  to 1.5, so it has no release commit.

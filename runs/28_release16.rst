@@ -186,9 +186,9 @@ the goal, the revision 0x04, the Integration Notes, the figures of section
 ==============
 
 Release 1.6 was signed off on the development build, whose release 1.5
-layout this session rebuilt from commit 8003b8e. It has not been rebuilt
-from a clean checkout with releases 1.0 to 1.5, so it has no release
-commit. Edges are counted at the synchronizer, so at the pins the ports can
+layout was rebuilt from commit 8003b8e before the fix. Run 29 rebuilt it
+from a clean checkout on its own, and no release run of all seven has been
+made, so it has no release commit. Edges are counted at the synchronizer, so at the pins the ports can
 fall one edge earlier than the count gives, which no check judges. ``rst_n``
 pulses shorter than the minimum length are not covered. A second draw of
 mutants was not run.

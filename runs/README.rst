@@ -41,6 +41,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 26   b430a92  release sign-off    +74.2      0       +8.2       0         0     10,555     1.0-1.4 PASS; 1.5 after f1bb35d
 27   9292499  release sign-off    +74.2      0       +8.2       0         0     10,555     1.0-1.5 PASS, one checkout
 28   8c1229c  whole sign-off      +74.2      0       +8.1       0         0     10,555     release 1.6 metal fix, PASS
+29   6bf50a1  release sign-off    +74.2      0       +8.1       0         0     10,555     1.6 alone, clean checkout, PASS
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -73,6 +74,7 @@ Records:
 * 26_release_run.rst
 * 27_release_run.rst
 * 28_release16.rst
+* 29_release16_rebuild.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)

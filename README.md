@@ -43,7 +43,7 @@ SRAMs at 3.42 mW), release 1.3 against its own (power at most 58.0 mW,
 workload exactly 31,370 cycles), and releases 1.4 to 1.6 against release
 1.3's.
 
-| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9; run 27, 9292499) | release 1.6 (run 28, 8c1229c; not yet rebuilt from a clean checkout) |
+| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9; run 27, 9292499) | release 1.6 (run 28, 8c1229c; run 29, 6bf50a1, rebuilt alone) |
 |---|---|---|---|---|---|---|---|---|
 | core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift; the new paths +190.5 ps or more | +74.2 ps worst slack, func and shift; the changed paths +289.1 ps or more |
 | hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS | +7.9 ps (FF), +24.3 ps at SS; every class +7.8 ps or more at FF after the hold ECO | +8.2 ps (FF), +25.2 ps at SS; the new paths +16.1 ps or more at FF | +8.1 ps (FF), +24.2 ps at SS; the changed paths +28.4 ps or more at FF |
@@ -70,9 +70,10 @@ Open: releases 1.0 to 1.5 miss the rule that no port takes a transfer
 while the logic behind it is in reset, which their benches and sign-offs
 do not judge. They are kept as released, and release 1.6 meets it. Every
 other target above is met in each release, and signoff/pending is empty.
-Release 1.6 is signed off on the development build and has not yet been
-rebuilt from a clean checkout with the other releases. The Status section
-lists what stays open without failing a check.
+Release 1.6 was rebuilt from a clean checkout and signed off at the
+release bars on its own ([run 29](runs/29_release16_rebuild.rst)), but not
+yet in a release run with the other releases, so it has no release commit.
+The Status section lists what stays open without failing a check.
 
 ## Status
 
@@ -83,7 +84,9 @@ signed them off at the release bars in 4 hours 22 minutes, above the four
 hours aimed at, on a machine where each phase took about 1.5 times as long
 as in run 26 ([run 27](runs/27_release_run.rst), section 2). Release 1.6
 passed its whole sign-off and its own checks on the development build
-([run 28](runs/28_release16.rst)). The items below stay listed without
+([run 28](runs/28_release16.rst)), and again at the release bars on a clean
+checkout that rebuilt releases 1.4 to 1.6 byte for byte
+([run 29](runs/29_release16_rebuild.rst)). The items below stay listed without
 failing a check. The Release Notes give the detail of each in the
 "Listed items" section of the release that it first concerns.
 
@@ -117,7 +120,7 @@ failing a check. The Release Notes give the detail of each in the
 | every | The release run of all six took 4 h 22 min on run 27's machine, above the four hours aimed at; the sign-offs, one at a time, are 83% of it. | [run 27](runs/27_release_run.rst) |
 | 1.0 to 1.5 | The four port outputs are still high at the fourth `clk` edge after `rst_n` falls, so a transfer there is taken while the unit behind the port is in reset, and lost. The releases are kept as released. | Specification, section 18.1 |
 | 1.6 | The router took one long net of the fix onto M7, so the fix changes every routing layer, M1 to M7, and keeps only the power layers. | Specification, section 18.5 |
-| 1.6 | Release 1.6 is signed off on the development build and not yet rebuilt from a clean checkout, so it has no release commit. | [run 28](runs/28_release16.rst) |
+| 1.6 | Release 1.6 was rebuilt from a clean checkout and signed off at the release bars alone, not in a release run of all seven, so it has no release commit. | [run 29](runs/29_release16_rebuild.rst) |
 | 1.3 | Release 1.3's layout target does not build its bank-branch timing reports, because its make file uses their list before it sets it; `make lp-branch-timing` builds them. | Release Notes, section 4.2 |
 
 The SRAM model has a typical view only, so every figure that rests on its
