@@ -9,6 +9,7 @@ include flow/lp.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/port.mk
+include flow/port_1067.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/bank_gate.mk
@@ -38,7 +39,7 @@ gds: $(FINAL_GDS)
 
 picture: picture-run
 
-views: $(VIEWS) $(ECO_VIEWS) $(G_VIEWS) $(LP_VIEWS) $(SPARE_VIEWS)
+views: $(VIEWS) $(ECO_VIEWS) $(LP_VIEWS) $(SPARE_VIEWS)
 
 layout: final gds views
 
@@ -60,10 +61,12 @@ ci:
 	bash scripts/ci.sh
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of release 1.0, of release 1.1, of speed grade 1067
-# (release 1.2) and of releases 1.3 to 1.6, from the layout onward,
-# each followed by the checks that the sign-off command does not make.
-.PHONY: signoff model eco release-build
+# The whole sign-off of the offered releases, 1.6 and 1.7, from the layout
+# onward, each followed by the checks that the sign-off command does not
+# make. Release 1.6 is built on the layouts of releases 1.0, 1.1, 1.3, 1.4
+# and 1.5, which are withdrawn but still built; `make signoff-withdrawn`
+# signs off the six withdrawn releases (Release Notes).
+.PHONY: signoff signoff-withdrawn model eco release-build
 SIGNOFF_FLAGS ?=
 
 # Release builds
@@ -74,7 +77,7 @@ SIGNOFF_FLAGS ?=
 # 1.7 GB, so memory sets no limit.
 RELEASE_JOBS ?= 2
 
-release-build: layout eco g1067-layout lp-layout spare-layout metal-layout port-layout
+release-build: layout eco lp-layout spare-layout metal-layout port-layout port1067-layout
 
 # The simulator's cell models are made before the power gates of releases
 # 1.3 and 1.4, because each gate runs its estimate in a make of its own and
@@ -87,6 +90,13 @@ $(LP_POWER_GATE) $(SPARE_POWER_GATE): | $(KIT_MODELS)
 # towards their 30-minute limit.
 signoff:
 	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) --output-sync=target release-build
+	signoff run signoff/rroi_port.toml -j 8 --out build/signoff/rroi-port $(SIGNOFF_FLAGS)
+	$(MAKE) port-own-checks
+	signoff run signoff/rroi_port1067.toml -j 8 --out build/signoff/rroi-port1067 $(SIGNOFF_FLAGS)
+	$(MAKE) port1067-own-checks
+
+signoff-withdrawn:
+	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) --output-sync=target release-build g1067-layout
 	signoff run signoff/rroi.toml -j 8 --out build/signoff/rroi $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SIGNOFF_REPORTS=build/signoff/rroi/report.json
 	signoff run signoff/rroi_eco.toml -j 8 --out build/signoff/rroi-eco $(SIGNOFF_FLAGS)
@@ -99,8 +109,6 @@ signoff:
 	$(MAKE) spare-own-checks
 	signoff run signoff/rroi_metal.toml -j 8 --out build/signoff/rroi-metal $(SIGNOFF_FLAGS)
 	$(MAKE) metal-own-checks
-	signoff run signoff/rroi_port.toml -j 8 --out build/signoff/rroi-port $(SIGNOFF_FLAGS)
-	$(MAKE) port-own-checks
 
 # The cycle model's prediction of the sustained workload at three memory
 # latencies: the bench's 100 cycles (93.75 ns at grade 1067), 107 and 114

@@ -267,3 +267,14 @@ port-bench-release15:
 	@$(RUN_CHECK) --expect-fail '$(PORT_OLD_FAILURE)' port-bench-release15 \
 	    $(PORT_OLD_LOG) 1200 '^SIGNOFF PASS' \
 	    signoff run signoff/rroi_port.toml -D src=$(PORT_OLD_SRC) --only design,bench -j 4 --out build/signoff/port-bench-release15
+
+# ---------------------------------------------------------------- layout picture
+# The README's picture of the release's routed block.
+PORT_LAYOUT_PICTURE = doc/images/rroi_port_layout.png
+
+.PHONY: port-layout-picture
+port-layout-picture: $(PORT_FINAL_DEF)
+	@mkdir -p $(dir $(PORT_LAYOUT_PICTURE))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PORT_FINAL_DEF) PICTURE=$(PORT_LAYOUT_PICTURE) \
+	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(PORT_LAYOUT_DIR)/6_4_picture.log 2>&1 \
+	    || { tail -20 $(PORT_LAYOUT_DIR)/6_4_picture.log; exit 1; }

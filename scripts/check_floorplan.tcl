@@ -329,7 +329,10 @@ proc data_source {net} {
     return ""
 }
 
-# Scan inputs and ports that a net reaches through buffers.
+# Scan inputs and scan outputs that a net reaches through buffers and
+# inverters. Timing repair can rebuffer a scan net with a pair of inverters,
+# which keeps the chain, and a flop's output also feeds functional
+# inverters, so other output ports are not scan loads.
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -338,12 +341,12 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
         }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
             lappend found [$bterm getName]
         }
     }

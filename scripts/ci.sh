@@ -36,13 +36,13 @@ step() {
 }
 
 # ---------------------------------------------------------------- sources
-step model          python3 model/check_model.py
-step eco_source     make eco-source
-step g1067_source   make g1067-source
-step lp_source      make lp-source
-step spare_source   make spare-source
-step metal_source   make metal-source
-step port_source    make port-source
+step model           python3 model/check_model.py
+step eco_source      make eco-source
+step port1067_source make port1067-source
+step lp_source       make lp-source
+step spare_source    make spare-source
+step metal_source    make metal-source
+step port_source     make port-source
 
 # ---------------------------------------------------------------- lanes
 # Release 1.0's RTL and bench checks.
@@ -50,30 +50,31 @@ lane_function() {
     step function   signoff run signoff/rroi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
 
-# The benches of the patched copies: release 1.1's on its RTL, release
-# 1.1's at 937.5 ps on the grade's copy, and the lock, design and bench of
-# releases 1.5 and 1.6 on their copies. Then release 1.6's RTL with the port
-# clear tied, and release 1.5's RTL, each against release 1.5's synthesized
-# netlist.
+# The benches of the patched copies: release 1.1's on its RTL, and the
+# lock, design and bench of releases 1.7, 1.5 and 1.6 on their copies. Then
+# release 1.6's RTL with the port clear tied, and release 1.5's RTL, each
+# against release 1.5's synthesized netlist, and the same for release 1.7
+# against release 1.2's.
 lane_benches() {
-    step eco_function         signoff run signoff/rroi_eco.toml --only lock,design,bench --out build/signoff/ci_eco
-    step g1067_function       signoff run signoff/rroi_1067.toml --only lock,design,bench --out build/signoff/ci_1067
-    step metal_function       signoff run signoff/rroi_metal.toml --only lock,design,bench --out build/signoff/ci_metal
-    step port_function        signoff run signoff/rroi_port.toml --only lock,design,bench --out build/signoff/ci_port
-    step port_rtl_equivalence make port-rtl-equivalence
+    step eco_function             signoff run signoff/rroi_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+    step port1067_function        signoff run signoff/rroi_port1067.toml --only lock,design,bench --out build/signoff/ci_port1067
+    step metal_function           signoff run signoff/rroi_metal.toml --only lock,design,bench --out build/signoff/ci_metal
+    step port_function            signoff run signoff/rroi_port.toml --only lock,design,bench --out build/signoff/ci_port
+    step port_rtl_equivalence     make port-rtl-equivalence
+    step port1067_rtl_equivalence make port1067-rtl-equivalence
 }
 
 # Release 1.0's flow through placement with its equivalence, early
-# sign-off and floorplan check, then the grade's.
+# sign-off and floorplan check, then release 1.7's.
 lane_place() {
-    step place             make place
-    step equivalence       make equivalence
-    step early             make early
-    step floorplan         make check-floorplan
-    step g1067_place       make g1067-place
-    step g1067_equivalence make g1067-equivalence
-    step g1067_early       make g1067-early
-    step g1067_floorplan   make g1067-check-floorplan
+    step place                make place
+    step equivalence          make equivalence
+    step early                make early
+    step floorplan            make check-floorplan
+    step port1067_place       make port1067-place
+    step port1067_equivalence make port1067-equivalence
+    step port1067_early       make port1067-early
+    step port1067_floorplan   make port1067-check-floorplan
 }
 
 # Release 1.3: the bank wrapper's testbench and its late-enable copy, the
@@ -119,8 +120,8 @@ for lane in $lanes; do
 done
 
 # ---------------------------------------------------------------- verdict
-# 35 steps: seven before the lanes and 28 in them.
-expected=35
+# 36 steps: seven before the lanes and 29 in them.
+expected=36
 passed=$(grep -c "^passed " "$RESULTS")
 failed=$(grep -c "^FAILED " "$RESULTS")
 failures=$(grep "^FAILED " "$RESULTS" | cut -d' ' -f2 | tr '\n' ' ')
