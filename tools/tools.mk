@@ -575,3 +575,83 @@ port-rtl-equivalence-bad: $(addprefix $(PORT_RTL_EQ_DIR)/,in/metal_gates.v)
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|untied|g" tools/eqcheck_metal_rtl.yaml > $(PORT_RTL_EQ_BAD)/job.yaml
 	@cd "$$(realpath $(PORT_RTL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
 	    port-rtl-equivalence-untied ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
+
+# ---------------------------------------------------------------- release 1.7
+# The release's copy of release 1.2's RTL with the port clear, synthesized
+# with the grade's script settings and constraints (flow/port_1067.mk).
+$(PORT1067_SYNTH_NETLIST): $(call stamps,$(PORT1067_RTL_FILES) tools/synth.tcl $(G_SDC_FILES))
+	@mkdir -p $(PORT1067_SYNTH_DIR)
+	SYNTH_TOP=rroi SYNTH_RTL="$(PORT1067_RTL_FILES)" SYNTH_SDC=constraints/rroi_1067_func.sdc \
+	SYNTH_OUT=$(PORT1067_SYNTH_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) RAM_LIB=$(RAM_LIB) \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(G_SLVT_PRICE) \
+	gatesyn tools/synth.tcl > $(PORT1067_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(PORT1067_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(PORT1067_SYNTH_DIR)/synth.log
+
+# eqcheck proves the release's placed netlist equal to its RTL in capture
+# mode, as the grade's job does (tools/eqcheck.yaml).
+PORT1067_EQ_DIR = $(PORT1067_DIR)/eqcheck
+
+$(PORT1067_EQ_DIR)/in/ref.v: $(call stamps,$(PORT1067_RTL_FILES))
+	@mkdir -p $(PORT1067_EQ_DIR)/in
+	gatesyn ref --top rroi $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(PORT1067_EQ_DIR)/in/ref.findings -o $@ $(PORT1067_RTL_FILES) > $(PORT1067_EQ_DIR)/ref.log 2>&1
+
+$(PORT1067_EQ_DIR)/in/rroi.v: $(call stamps,$(PORT1067_PLACED_NETLIST) tools/drop_output.tcl)
+	@mkdir -p $(PORT1067_EQ_DIR)/in
+	tclsh tools/drop_output.tcl scan_out $(PORT1067_PLACED_NETLIST) $@
+
+$(PORT1067_EQ_DIR)/job.yaml: $(call stamps,tools/eqcheck.yaml $(PORT1067_SYNTH_NETLIST))
+	@mkdir -p $(PORT1067_EQ_DIR)/in
+	rm -rf $(PORT1067_EQ_DIR)/in/stages && cp -r $(PORT1067_SYNTH_DIR)/stages $(PORT1067_EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck.yaml > $@
+
+.PHONY: port1067-equivalence
+port1067-equivalence: $(PORT1067_EQ_DIR)/job.yaml $(PORT1067_EQ_DIR)/in/ref.v $(PORT1067_EQ_DIR)/in/rroi.v
+	cd $(realpath $(PORT1067_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
+
+# Release 1.7's RTL with port_rst tied to 0 and the revision at 0x02
+# against release 1.2's synthesized netlist, and release 1.2's RTL against
+# the same netlist (tools/eqcheck_grade_rtl.yaml): 1.7 tied = 1.2.
+PORT1067_RTL_EQ_DIR = $(PORT1067_DIR)/eqcheck_rtl
+
+$(PORT1067_RTL_EQ_DIR)/tied/copied: $(PORT1067_COPIED) scripts/tie_release17.py
+	rm -rf $(PORT1067_RTL_EQ_DIR)/tied && mkdir -p $(PORT1067_RTL_EQ_DIR)/tied
+	cp $(PORT1067_RTL_FILES) $(PORT1067_RTL_EQ_DIR)/tied/
+	python3 scripts/tie_release17.py $(PORT1067_RTL_EQ_DIR)/tied
+	touch $@
+
+$(PORT1067_RTL_EQ_DIR)/in/tied.v: $(PORT1067_RTL_EQ_DIR)/tied/copied
+	$(call spare_golden,tied,$(addprefix $(PORT1067_RTL_EQ_DIR)/tied/,$(notdir $(PORT1067_RTL_FILES))),$(PORT1067_RTL_EQ_DIR))
+
+$(PORT1067_RTL_EQ_DIR)/in/grade.v: $(call stamps,$(G_RTL_FILES))
+	$(call spare_golden,grade,$(G_RTL_FILES),$(PORT1067_RTL_EQ_DIR))
+
+$(PORT1067_RTL_EQ_DIR)/in/grade_gates.v: $(call stamps,$(G_SYNTH_NETLIST))
+	@mkdir -p $(PORT1067_RTL_EQ_DIR)/in
+	rm -rf $(PORT1067_RTL_EQ_DIR)/in/stages && cp -r $(G_SYNTH_DIR)/stages $(PORT1067_RTL_EQ_DIR)/in/stages
+	cp $(G_SYNTH_NETLIST) $@
+
+$(PORT1067_RTL_EQ_DIR)/job_%.yaml: $(call stamps,tools/eqcheck_grade_rtl.yaml)
+	@mkdir -p $(PORT1067_RTL_EQ_DIR)
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|$*|g" tools/eqcheck_grade_rtl.yaml > $@
+
+.PHONY: port1067-rtl-equivalence port1067-rtl-equivalence-bad
+port1067-rtl-equivalence: $(addprefix $(PORT1067_RTL_EQ_DIR)/,in/grade_gates.v in/tied.v in/grade.v job_tied.yaml job_grade.yaml)
+	@cd $(realpath $(PORT1067_RTL_EQ_DIR)) && status=0; \
+	for job in tied grade; do \
+	    eqcheck --config job_$$job.yaml > $$job.eqcheck.log 2>&1 || status=1; \
+	    echo "$$job: $$(grep -h 'Verdict' $$job.eqcheck.log | cut -c1-160)"; \
+	done; exit $$status
+
+# Release 1.7's RTL without the ties must fail: its port flops clear a cycle
+# earlier and it reads revision 0x05.
+PORT1067_RTL_EQ_BAD = $(PORT1067_RTL_EQ_DIR)_bad
+
+port1067-rtl-equivalence-bad: $(PORT1067_COPIED) $(addprefix $(PORT1067_RTL_EQ_DIR)/,in/grade_gates.v)
+	rm -rf $(PORT1067_RTL_EQ_BAD) && mkdir -p $(PORT1067_RTL_EQ_BAD)/in
+	$(call spare_golden,untied,$(PORT1067_RTL_FILES),$(PORT1067_RTL_EQ_BAD))
+	cp -r $(PORT1067_RTL_EQ_DIR)/in/grade_gates.v $(PORT1067_RTL_EQ_DIR)/in/stages $(PORT1067_RTL_EQ_BAD)/in/
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|; s|@GOLDEN@|untied|g" tools/eqcheck_grade_rtl.yaml > $(PORT1067_RTL_EQ_BAD)/job.yaml
+	@cd "$$(realpath $(PORT1067_RTL_EQ_BAD))" && $(realpath scripts/run_check.sh) --expect-fail 'Verdict: NOT-EQUIVALENT' \
+	    port1067-rtl-equivalence-untied ../eqcheck_rtl_bad.log 1800 'Verdict: EQUIVALENT' eqcheck --config job.yaml
