@@ -904,10 +904,10 @@ Its findings are listed below.
      - The Integration Notes told integrators of releases 1.0 to 1.5 to
        reset the NoC port with ``rst_n``, while the next paragraph allows
        reset or drain, and implied that release 1.6 loses no transfer.
-     - Section 5 says that transfers at the first three edges are lost in
-       every release, that a descriptor at the fourth is also lost in
-       releases 1.0 to 1.5, and that the reset or drain covers an address
-       taken at the fourth edge.
+     - Section 5 says that transfers at the first three edges are lost,
+       and that the reset or drain of the NoC port covers an address taken
+       at them. The releases that carry the fault are withdrawn (Release
+       Notes), and the notes give no advice for them.
      - Integration Notes, section 5
    * - P6
      - Specification section 18 gave a wire length of about 150 um where
@@ -931,3 +931,37 @@ Its findings are listed below.
      - The comment says that CI runs both, since no other CI step proves
        release 1.5's synthesized netlist equal to its RTL.
      - The make file of the tools
+
+11. Release 1.7
+===============
+
+Release 1.7 (Specification, section 19) applies release 1.6's RTL change to
+release 1.2's RTL and lays the grade out anew with release 1.2's stages,
+settings and constraints. It changes nothing in the architecture beyond
+what section 10 covers, so no review of its own was made. The findings of
+section 10 that concern the RTL and the bench apply to it with covers of
+its own, listed below. P3 and P8 concern the metal fix of release 1.6 and
+do not apply, and P5, P6 and P7 are met by the same documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - ID
+     - Applied to release 1.7
+     - Cover
+   * - P1
+     - The bench patch (eco/tb_port_reset_1067.patch) is in the tree, and
+       the demonstration on release 1.2's RTL expects the core reset run
+       to fail on the ports at the fourth edge.
+     - CI's release 1.7 steps, ``make port1067-bench-release12``
+   * - P2
+     - The bench judges the four outputs as the fourth and every later
+       edge samples them while ``rst_n`` is low, at the grade's period.
+     - The bench on release 1.7's RTL and netlists in the sign-off, and on
+       release 1.2's RTL, where it must fail
+   * - P4
+     - Release 1.7 reads revision 0x05, so that software and the reset
+       controller can tell it from release 1.2.
+     - The bench's ``ID`` read, and the proof of the RTL with the port
+       clear tied and revision 0x02 against release 1.2's

@@ -231,9 +231,10 @@ Addr   Name          Access  Bits                                        Reset
                              [2] read error seen (sticky),               [1] to [3] 0 after ``rst_n``
                              [3] dropped beat seen (sticky, releases     and kept by ``ring_rst_n``
                              1.5 and 1.6, read as 0 before)
-0x06   ``ID``        R       0x524F4904 in release 1.6, 0x524F4903       constant
-                             in release 1.5, 0x524F4902 in releases
-                             1.1 to 1.4, 0x524F4901 in release 1.0
+0x06   ``ID``        R       0x524F4905 in release 1.7, 0x524F4904       constant
+                             in release 1.6, 0x524F4903 in release 1.5,
+                             0x524F4902 in releases 1.1 to 1.4,
+                             0x524F4901 in release 1.0
 =====  ============  ======  ==========================================  ==================================
 
 Registers 0x00 to 0x03 are the held configuration. Neither reset changes them,
@@ -241,8 +242,8 @@ so all four must be written after power-up. STATUS bits 1 to 3 are core flags,
 each seen through a two-flop synchronizer of its own, and a read shows a change
 two to three ring cycles after the core makes it. ``ring_rst_n`` alone leaves
 them as they are. The low byte of ``ID`` is the revision, 0x01 for release
-1.0, 0x02 for releases 1.1 to 1.4, 0x03 for release 1.5 and 0x04 for release
-1.6.
+1.0, 0x02 for releases 1.1 to 1.4, 0x03 for release 1.5, 0x04 for release
+1.6 and 0x05 for release 1.7.
 
 Bit 2 is set by an error response, by a burst whose ``axi_rlast`` disagrees
 with the beat count and by a dropped beat (section 3). The core sets bit 2 two
@@ -265,7 +266,8 @@ returned, and takes bits 2 and 3 from the second read before it tells a
 dropped beat from a failed burst. Bit 3 set with bit 2 clear is never a
 settled state.
 
-Releases 1.2, 1.3 and 1.4 read as release 1.1 does. In release 1.4 the bits
+Releases 1.2, 1.3 and 1.4 read as release 1.1 does, and so does release
+1.7 but for its revision. In release 1.4 the bits
 listed below are each driven by a tie cell of their own, which a metal-only
 fix can move to the other tie or to new logic without new base masks.
 Releases 1.5 and 1.6 are such fixes. Release 1.5 used ``STATUS`` bit 3 and
@@ -334,9 +336,8 @@ Event                                            Ports
                                                  fourth edge and every later one sees them low. Inputs of these
                                                  interfaces are ignored from the fourth edge on, and a transfer
                                                  at the first three edges is lost with the core state. This
-                                                 holds for release 1.6. In releases 1.0 to 1.5 the four outputs
-                                                 fall only at the fourth edge, which can still take a transfer
-                                                 that is then lost (Specification, section 18.1).
+                                                 holds for releases 1.6 and 1.7. The Release Notes name the
+                                                 withdrawn releases that break it.
 ``rst_n`` low, ``STATUS`` read                   The core clears ``STATUS`` bits 1 and 2, and bit 3 in releases
                                                  1.5 and 1.6. A read shows them at 0 two to three ring cycles
                                                  later.
@@ -437,8 +438,8 @@ Ring words to one register                 applied in ring order, so a read requ
                                            written value, unless the write was ignored
 ``rst_n`` against transfers                no port of the core accepts a transfer while the core is in reset
                                            (section 7). Descriptors, bursts and bins in flight are lost.
-                                           Releases 1.0 to 1.5 break this rule at the fourth ``clk`` edge
-                                           after ``rst_n`` falls, and release 1.6 keeps it
+                                           Releases 1.6 and 1.7 keep this rule, and the Release Notes
+                                           name the withdrawn releases that break it
 ``ring_rst_n`` against ring words          words are dropped and ``ring_out_valid`` is low
 ``ring_rst_n``, commit pending             a commit not yet copied by the core is dropped, one already copied
                                            stays applied. The master commits again

@@ -11,36 +11,52 @@ Every release of ``rroi`` is the same L-shaped ASAP7 hard macro, with release
 folder and sign-off configuration. A release is a commit that was rebuilt
 from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release`` and ended
 ``SIGNOFF PASS`` at the release bars. The releases are listed below with the
-sign-off run of each and the run that rebuilt it (records in runs/).
+sign-off run of each, the run that rebuilt it (records in runs/) and
+whether it is offered for integration.
 
-=======  ================================================  ===================  ===================
-Release  Content                                           Sign-off run,        Release commit,
+=======  ================================================  ===================  ===================  ===========
+Release  Content                                           Sign-off run,        Release commit,      Status
                                                            commit               rebuild run
-=======  ================================================  ===================  ===================
-1.0      the block at 937.5 MHz                            13, 123fc41          95fbee4, 14
-1.1      ECO on release 1.0's routed database, stray       15, 35ac23e          2b5dfe7, 16
+=======  ================================================  ===================  ===================  ===========
+1.0      the block at 937.5 MHz                            13, 123fc41          95fbee4, 14          withdrawn
+1.1      ECO on release 1.0's routed database, stray       15, 35ac23e          2b5dfe7, 16          withdrawn
          read beats dropped
-1.2      speed grade 1067, at 1066.7 MHz                   18, 325de17          86784f3, 19
-1.3      power recovery, SRAM bank clocks gated            20, 7868649          02303b7, 22
-1.4      spare cells for metal-only fixes, constant read   23, 843c07c          e595481, 24
+1.2      speed grade 1067, at 1066.7 MHz                   18, 325de17          86784f3, 19          withdrawn
+1.3      power recovery, SRAM bank clocks gated            20, 7868649          02303b7, 22          withdrawn
+1.4      spare cells for metal-only fixes, constant read   23, 843c07c          e595481, 24          withdrawn
          bits on tie cells
-1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          9292499, 27
+1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          9292499, 27          withdrawn
          flags a dropped beat, revision 0x03
-1.6      metal-only fix of release 1.5, port flops         28, 8c1229c          none yet; rebuilt
+1.6      metal-only fix of release 1.5, port flops         28, 8c1229c          none yet; rebuilt    offered
          cleared before their units, revision 0x04                              alone in 29
-=======  ================================================  ===================  ===================
+1.7      release 1.2 with the port flops cleared before    30, 6bf2567          none yet             offered
+         their units, laid out anew at 1066.7 MHz,
+         revision 0x05
+=======  ================================================  ===================  ===================  ===========
 
-Releases 1.0 to 1.5 carry a fault at the ports. When ``rst_n`` falls in
-traffic, ``roi_ready``, ``axi_arvalid``, ``axi_rready`` and ``bin_tvalid``
-are still high at the fourth ``clk`` edge, where the units behind them are
-already in reset, so a descriptor, read address, read beat or bin can be
-handed over there and is lost. This breaks the rule that no port takes a
-transfer while the logic behind it is in reset (Specification, section
-18.1). The six releases are kept as they were released, and release 1.6
-mends the fault.
+Releases 1.0 to 1.5 are withdrawn and are not for integration. They carry
+a fault at the ports: when ``rst_n`` falls in traffic, ``roi_ready``,
+``axi_arvalid``, ``axi_rready`` and ``bin_tvalid`` are still high at the
+fourth ``clk`` edge, where the units behind them are already in reset, so a
+descriptor, read address, read beat or bin can be handed over there and is
+lost. This breaks the rule that no port takes a transfer while the logic
+behind it is in reset (Specification, section 18.1). Release 1.6 replaces
+releases 1.0, 1.1, 1.3, 1.4 and 1.5 at 937.5 MHz, and release 1.7 replaces
+release 1.2 at 1066.7 MHz. Both are built in the same outline and pins, so
+the NPU floorplan's slot is unchanged.
 
-1. Release 1.0
-==============
+The withdrawn releases' sources, patches, scripts and sign-off
+configurations stay in the tree, because the offered releases are built on
+them. Release 1.6 is built on the patches of releases 1.1 to 1.5 and on the
+layouts of releases 1.4 and 1.5, release 1.7 on release 1.2's sources and
+stages, and both are held to release 1.1's layout at the block's edge.
+``make signoff`` builds every layout that the offered releases need and
+signs off releases 1.6 and 1.7. ``make signoff-withdrawn`` signs off the
+six withdrawn releases, as their release commits did. Sections 1 to 6
+describe the withdrawn releases as they were released.
+
+1. Release 1.0 (withdrawn)
+==========================
 
 Release 1.0 is the block at 937.5 MHz, built from the RTL in rtl/ and the
 testbench in tb/ with its own constraints and flow. It is signed off by
@@ -93,8 +109,8 @@ fails a check.
   for the grade). Currents at SS and FF were not computed for any release
   (Integration Notes, section 10).
 
-2. Release 1.1 (functional ECO)
-===============================
+2. Release 1.1 (functional ECO, withdrawn)
+==========================================
 
 Release 1.1 is a functional ECO on the routed database of release 1.0
 (commit 95fbee4). A read beat whose ID has no burst outstanding (a 65th
@@ -157,8 +173,8 @@ built on it. None of them fails a check.
   removed are therefore not in the frozen table, and run 15 records them
   (Design Review, section 5, E2).
 
-3. Release 1.2 (speed grade 1067)
-=================================
+3. Release 1.2 (speed grade 1067, withdrawn)
+============================================
 
 Release 1.2 is speed grade 1067. It is release 1.1's RTL and bench,
 unchanged, re-implemented from synthesis at 1066.7 MHz (0.9375 ns), the
@@ -244,8 +260,8 @@ The items below concern the grade. Neither fails a check.
   release 1.1's, and ``clk`` is within 1 ps of release 1.1's mean
   (Integration Notes, section 11.2).
 
-4. Release 1.3 (power recovery)
-===============================
+4. Release 1.3 (power recovery, withdrawn)
+==========================================
 
 Release 1.3 is release 1.1's function, cycle counts, outline and pins at
 937.5 MHz, with the clock of each SRAM bank gated by its registered bank
@@ -346,8 +362,8 @@ The items below concern release 1.3. None of them fails a check.
   the layout target before it sets the list. Release 1.3's make file is
   released and stays as it is.
 
-5. Release 1.4 (spare cells)
-============================
+5. Release 1.4 (spare cells, withdrawn)
+=======================================
 
 Release 1.4 is release 1.3's function, cycle counts, bank clock gates,
 outline and pins at 937.5 MHz, built anew with 62 groups of spare cells
@@ -438,8 +454,8 @@ The items below concern release 1.4. None of them fails a check.
   seen by the group count (62) rather than by the reach (Specification,
   section 16.7).
 
-6. Release 1.5 (metal-only fix)
-===============================
+6. Release 1.5 (metal-only fix, withdrawn)
+==========================================
 
 Release 1.5 is release 1.4's routed layout with ``STATUS`` bit 3, a sticky
 flag set by a dropped beat alone, and the revision of ``ID`` at 0x03
@@ -609,3 +625,77 @@ The items below concern release 1.6. None of them fails a check.
 - Release 1.6 was rebuilt from a clean checkout and signed off at the
   release bars on its own (run 29), not in a release run with releases 1.0
   to 1.5, so it has no release commit.
+
+8. Release 1.7 (grade 1067, port flops in reset)
+================================================
+
+Release 1.7 is speed grade 1067 with the four port flops cleared from the
+core reset synchronizer, one ``clk`` edge before the units behind them, and
+the revision of ``ID`` at 0x05 (0x524F4905). Release 1.2 has no spare
+cells, so the release is release 1.2's RTL with the change, synthesized and
+laid out anew at 1066.7 MHz by release 1.2's stages, settings and
+constraints in the same outline and pins. The RTL change is
+eco/port_reset_1067.patch and the bench change eco/tb_port_reset_1067.patch,
+release 1.6's changes applied to release 1.1's RTL and bench, which make
+applies after release 1.1's patches to the release's copy in
+build/port1067/src (flow/port_1067.mk). Specification section 19 describes
+the release, and Integration Notes section 16 what differs for the NPU.
+
+The sign-off (signoff/rroi_port1067.toml) applies the grade's limits and
+holds ports, pins, pin order and outline frozen against release 1.1, as
+release 1.2's does. The whole sign-off ended ``SIGNOFF PASS`` at +51.4 ps
+of setup and 72.16 mW (run 30, commit 6bf2567), and the own checks passed on
+the release's build and refused their broken inputs. Release 1.7's bench
+fails on release 1.2's RTL in ``reset_core`` at the fourth edge, as it
+must. Release 1.7 has not yet been rebuilt from a clean checkout, so it
+has no release commit.
+
+.. figure:: images/rroi_port1067_layout.png
+   :width: 360px
+   :alt: Routed rroi, release 1.7
+
+   Routed rroi, release 1.7 (``make port1067-picture``)
+
+8.1 Figures beside release 1.2
+------------------------------
+
+The figures of release 1.7 are listed below beside release 1.2's.
+Specification section 19.4 gives the full table. Power, current and drop
+are at the workload's activity at TT, simulated at the grade's clock.
+
+===================================================  ========================  ====================================
+Figure                                               Release 1.2 (run 18)      Release 1.7 (run 30)
+===================================================  ========================  ====================================
+Port outputs at the fourth edge after ``rst_n``      high if high before       low
+falls
+``ID``                                               0x524F4902                0x524F4905
+Setup slack SS, hold slack FF and SS                 +44.1, +6.8, +22.7 ps     +51.4, +8.3, +22.9 ps
+Power at the workload, of which SRAMs                72.17, 51.50 mW           72.16, 51.55 mW
+Static drop VDD, VSS                                 1.41%, 1.35%              1.53%, 1.87%
+Synthesized cells, hold delay cells                  52,278, 3,460             51,974, 3,442
+DRC markers judged, router markers                   0, 0                      0, 0
+Samples a cycle, workload cycles, latency            1.637, 31,370, 9 cycles   1.637, 31,370, 9 cycles
+===================================================  ========================  ====================================
+
+8.2 Listed items
+----------------
+
+The items below concern release 1.7. None of them fails a check.
+
+- The edges are counted at the synchronizer's first stage, as in release
+  1.6. A reset that falls shortly after a clock edge at the pins is sampled
+  by that edge, so at the pins the ports can fall one edge earlier than the
+  count gives. The bench has no clock insertion delay and counts at the
+  synchronizer (Interface Specification, section 7).
+- The bench's directed case drops ``rst_n`` a quarter period after a rising
+  edge only. Resets at other phases are judged by the random core resets of
+  the same run, which do not hold every port open.
+- ``STATUS`` bit 3 reads 0, as in release 1.2, so a dropped beat and a
+  failed burst look alike to software (Integration Notes, section 14.1).
+- The own four-state reset simulation runs the locked bench at release
+  1.0's period of 1.0667 ns, as for release 1.2 (Design Review, section 6,
+  G3).
+- Repair at placement rebuffered the scan input of chain 13 with a pair of
+  inverters. The floorplan check now follows inverters on scan paths, and a
+  copy of the placed layout with that chain cut shows that it still fails
+  on a broken chain (Specification, section 19.2).

@@ -139,7 +139,13 @@ layout and release 1.6 of release 1.5's. Release 1.5 adds ``STATUS`` bit 3
 for a dropped beat and reads revision 0x03 (section 17). Release 1.6 clears
 the four port flops one edge before their units when ``rst_n`` falls, so
 that no port takes a transfer while the logic behind it is in reset, and
-reads revision 0x04 (section 18). Releases 1.0 to 1.5 carry that fault.
+reads revision 0x04 (section 18).
+
+Release 1.7 is release 1.2 with the port flops cleared as in release 1.6,
+laid out anew at 1066.7 MHz in the same outline and pins, and reads
+revision 0x05 (section 19). Releases 1.6 and 1.7 are the offered parts at
+937.5 MHz and 1066.7 MHz, and the Release Notes name the withdrawn
+releases.
 
 2. Number formats and arithmetic
 ================================
@@ -922,9 +928,9 @@ synchronizer's output, one edge before the units behind them, so they fall
 at the third ``clk`` rising edge after ``rst_n`` falls and are low at the
 fourth, where the units enter reset. They stay low until at least two cycles
 after ``rst_n`` rises, and ``roi_ready`` stays low until a commit is applied
-after the reset. This holds for release 1.6. In releases 1.0 to 1.5 the port
-flops clear with their units at the fourth edge, which can still take a
-transfer (section 18.1).
+after the reset. This holds for releases 1.6 and 1.7 (sections 18 and 19).
+The withdrawn releases that clear the port flops with their units at the
+fourth edge are named in the Release Notes (section 18.1).
 ``ring_out_valid`` is low and incoming ring words are dropped while the station
 is in reset. The cycle counts seen at the ports are given in the Interface
 Specification, section 7.
@@ -2343,10 +2349,8 @@ one ``clk`` edge before the units behind them, so that no port takes a
 transfer at the edge at which its unit enters reset, and reads revision
 0x04 in ``ID`` (0x524F4904). It is made on release 1.5's routed layout in
 the metal and via layers alone, from release 1.4's spare cells and tie
-cells, with every cell, place and base layer of release 1.5 kept.
-Releases 1.0 to 1.5 stay as they are and carry the fault that release 1.6
-mends (section 18.1). The figures of this section name the run that made
-them.
+cells, with every cell, place and base layer of release 1.5 kept. The
+figures of this section name the run that made them.
 
 18.1 The fault
 --------------
@@ -2356,7 +2360,8 @@ Edges are counted from the first ``clk`` rising edge that samples
 section 7). ``rst_n`` passes the two-flop synchronizer ``u_reset_sync``,
 whose output ``core_reset_n`` is low from the second edge, and then the
 fan-out flops ``rst_front``, ``rst_fetch`` and
-``rst_data``, which are high from the third. In releases 1.0 to 1.5 the
+``rst_data``, which are high from the third. In release 1.5, and in the
+other releases that the Release Notes name as carrying the fault, the
 port flops ``roi_ready``, ``address_valid`` (``axi_arvalid``),
 ``axi_rready`` and ``bin_tvalid`` are cleared by those fan-out resets, so
 they clear at the fourth edge together with their units. The fourth edge
@@ -2372,8 +2377,8 @@ fault shows only when ``rst_n`` falls during traffic.
 
 Release 1.6 keeps the ports, registers, cycle counts outside reset, outline,
 pins and pin order of release 1.5. Its revision of 0x04 lets software and
-the NPU's reset controller tell it from release 1.5, which carries the
-fault. What stays and what changes is listed below.
+the NPU's reset controller tell it from release 1.5. What stays and what
+changes is listed below.
 
 =====================================  ===================================  ===================================
 Item                                   Release 1.5                          Release 1.6
@@ -2626,3 +2631,161 @@ and hold at FF. The output class gains 6.7 ps of hold at SS, because
 ``bin_tvalid``'s data, its worst hold path in release 1.5, now passes the
 AND. Power rises by 0.001 mW, since the new cells switch only around the
 workload's reset.
+
+19. Release 1.7: grade 1067 with port flops in reset
+====================================================
+
+Release 1.7 is speed grade 1067 with the four port flops cleared from the
+core reset synchronizer, one ``clk`` edge before the units behind them, as
+in release 1.6 (section 18.3), and with revision 0x05 in ``ID``
+(0x524F4905). Release 1.2 has no spare cells, so the change cannot be made
+in metal. Release 1.7 is release 1.2's RTL with the change, synthesized and
+laid out anew by release 1.2's stages, settings and constraints in the same
+outline and pins. The figures of this section name the run that made them.
+
+19.1 What stays and what changes
+--------------------------------
+
+Release 1.7 keeps the function, cycle counts outside reset, clock,
+budgets, outline, pins and pin order of release 1.2. What stays and what
+changes is listed below.
+
+=====================================  ===================================  ===================================
+Item                                   Release 1.2                          Release 1.7
+=====================================  ===================================  ===================================
+The four port outputs after            high at the fourth ``clk`` edge      low at the fourth ``clk`` edge
+``rst_n`` falls                        if they were high before             and every later one
+``ID``                                 0x524F4902                           0x524F4905
+``STATUS`` bit 3                       reads 0                              reads 0
+Core clock, limits                     0.9375 ns, the grade's               the same
+RTL                                    release 1.1's                        release 1.1's with
+                                                                            eco/port_reset_1067.patch
+Synthesis, layout stages, settings     the grade's                          the same, run anew
+Outline, pins, pin order               release 1.1's                        the same (frozen against 1.1)
+Sign-off configuration                 rroi-1067                            rroi-port1067
+=====================================  ===================================  ===================================
+
+The RTL change (eco/port_reset_1067.patch) is release 1.6's, applied to
+release 1.1's RTL, with the ring station's ``ID`` value at 0x524F4905. The
+bench change (eco/tb_port_reset_1067.patch) is release 1.6's bench change
+applied to release 1.1's bench, with the directed case placed after the
+core reset run and the bench's ``ID`` at 0x524F4905. Make applies both after
+release 1.1's patches to the release's copy of the sources in
+build/port1067/src, whose design description gives ``clk`` the grade's
+period (flow/port_1067.mk). The sign-off configuration
+(signoff/rroi_port1067.toml) takes the grade's limits unchanged and holds
+ports, pins, pin order and outline frozen against release 1.1's final
+layout, as release 1.2's does.
+
+19.2 Layout
+-----------
+
+The layout runs release 1.2's stages on the new netlist with no setting
+changed. Repair at placement rebuffered the scan input of chain 13 with a
+pair of inverters, which the floorplan check did not follow, so the check
+now follows inverters as it does buffers and takes only scan outputs as the
+ends of a chain (scripts/check_floorplan.tcl). The check passes on every
+other release's placed layout as before.
+
+The routed worst setup slack by class at SS (``make port1067-classes``, run
+30) is listed below beside release 1.2's, rebuilt in the same run.
+
+==============  ==========  ==========
+Class           Release     Release
+                1.2 (ps)    1.7 (ps)
+==============  ==========  ==========
+setup unit      +31.0       +43.7
+lanes           +43.8       +47.0
+sampler         +60.0       +61.7
+bin sum         +53.8       +68.4
+queue           +42.2       +41.3
+fetch           +65.1       +65.7
+tiles           +75.4       +66.4
+grant loop      +77.9       +83.6
+crossbar        +188.7      +197.7
+output          +99.2       +63.1
+ports           +179.6      +159.3
+ring            +493.7      +458.3
+SRAM pins       +451.1      +453.1
+==============  ==========  ==========
+
+Every class keeps at least 41 ps at the flow's slow-corner timing. The
+output class moves with the new placement of the FIFO's clock gates, and
+the ports class ends at ``axi_rready`` in both releases.
+
+19.3 Verification
+-----------------
+
+The bench of release 1.7 judges the four port outputs as release 1.6's does
+(section 18.7), at the grade's period, with the same directed case at the
+start of the run ``reset_core``. ``ID`` reads 0x524F4905 in the runs
+``ring`` and ``reset_ring,reset_both``. The sign-off runs the bench on the
+RTL and on the netlists. Each own check below is also run on a bad input
+that it must refuse.
+
+====================================  ==============================================  ==========================================
+Check                                 Covers                                          Bad input
+====================================  ==============================================  ==========================================
+``make port1067-rtl-equivalence``     release 1.7's RTL with ``port_rst`` at 0 and    the RTL untied
+                                      the revision at 0x02 against release 1.2's
+                                      synthesized netlist, and release 1.2's RTL
+                                      against the same netlist
+``make port1067-equivalence``         release 1.7's placed netlist against its RTL    (a CI step, with no bad input of its own)
+``make port1067-check-floorplan``     the floorplan and scan targets on the placed    a floorplan log at 48.1%, and chain 13
+                                      design, with the grade's 48% ceiling            cut at its rebuffered scan input
+``make port1067-check-pins``          the abstract's pins against release 1.1's       ``bin_tvalid`` moved by one track
+``make port1067-bench-release12``     release 1.7's bench on release 1.2's RTL        (itself a bad input: must fail
+                                                                                      ``reset_core`` on the four ports at the
+                                                                                      fourth edge)
+====================================  ==============================================  ==========================================
+
+``make port1067-own-checks`` runs release 1.0's own checks on the release's
+build, the scan shift simulation through every chain and the four-state
+reset simulation among them, and then the pins, floorplan and RTL proof
+checks above. CI runs the release's lock, design and bench, the RTL proof,
+and the flow through placement with its equivalence, early sign-off and
+floorplan check.
+
+19.4 Results
+------------
+
+Release 1.7's figures are listed below beside release 1.2's. Power,
+current and drop are at the sustained workload's activity at TT and
+0.70 V, simulated at the grade's clock with 3.42 mW added for each SRAM,
+and are estimates.
+
+=====================================  ======================================  ======================================
+Figure                                 Release 1.2 (run 18)                    Release 1.7 (run 30)
+=====================================  ======================================  ======================================
+Port outputs at the fourth edge        high if they were high before           low
+after ``rst_n`` falls
+Setup slack, func SS                   +44.1 ps                                +51.4 ps
+Hold slack, func FF and SS             +6.8 ps, +22.7 ps                       +8.3 ps, +22.9 ps
+Scan shift, setup SS                   +551 ps                                 +553 ps
+Power at the workload                  72.17 mW                                72.16 mW
+Of which SRAMs, leakage                51.50 mW, 1.14 mW                       51.55 mW, 1.14 mW
+Static drop, VDD and VSS               1.41%, 1.35%                            1.53%, 1.87%
+Synthesized cells, cell area           52,278, 10,519 um2                      51,974, 10,510 um2
+Cells in the routed netlist            61,805                                  61,161
+Hold delay cells                       3,460                                   3,442
+Starting utilization                   46.8% (at most 48%)                     46.7% (at most 48%)
+SLVT share (own Vt check)              5.2%                                    4.7%
+``clk`` arrival at the registers, SS   284.5 to 314.9 ps                       259.2 to 310.0 ps
+``clk`` arrival at the registers, FF   170.3 to 186.7 ps                       155.7 to 185.8 ps
+``ring_clk`` arrival, SS and FF        153.5 to 160.1, 86.1 to 89.8 ps         193.3 to 199.3, 109.9 to 115.9 ps
+Port registers off the mean (SS)       5.3 ps                                  7.0 ps
+Crossings                              63                                      63
+DRC markers judged, router markers     0, 0                                    0, 0
+Samples a cycle, samples per ns        1.637, 1.746                            1.637, 1.746
+Workload cycles, latency               31,370, 9 cycles                        31,370, 9 cycles
+Lines and branches covered             99.7%, 99.4%                            99.7%, 99.4%
+Mutants caught, all and control        96.7%, 100%                             96.7%, 100%
+=====================================  ======================================  ======================================
+
+The arrivals are the own clock check's (``make check-clocks``) on release
+1.2's layout, rebuilt in run 30, and on release 1.7's. ``ring_clk`` arrives
+about 40 ps later at SS and 24 ps later at FF than in release 1.2, and the
+``clk`` registers spread over 50.7 ps at SS against 30.4 ps, so an NPU that
+balances its neighbours to release 1.2 balances them again (Integration
+Notes, section 16). The port registers, which the budgets count from, lie
+within 7.0 ps of their clock's mean.

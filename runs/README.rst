@@ -42,6 +42,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 27   9292499  release sign-off    +74.2      0       +8.2       0         0     10,555     1.0-1.5 PASS, one checkout
 28   8c1229c  whole sign-off      +74.2      0       +8.1       0         0     10,555     release 1.6 metal fix, PASS
 29   6bf50a1  release sign-off    +74.2      0       +8.1       0         0     10,555     1.6 alone, clean checkout, PASS
+30   6bf2567  whole sign-off      +51.4      0       +8.3       0         0     10,510     release 1.7, grade 1067, PASS
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -75,10 +76,12 @@ Records:
 * 27_release_run.rst
 * 28_release16.rst
 * 29_release16_rebuild.rst
+* 30_release17.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)
 of run 20 (rows rroi-lp, release 1.3), of run 23 (rows rroi-spare,
-release 1.4), of run 25 (rows rroi-metal, release 1.5) and of run 28
-(rows rroi-port, release 1.6), written by the sign-off's ``--record``,
-against which later runs are held.
+release 1.4), of run 25 (rows rroi-metal, release 1.5), of run 28 (rows
+rroi-port, release 1.6) and of run 30 (rows rroi-port1067, release 1.7),
+written by the sign-off's ``--record``, against which later runs are
+held.

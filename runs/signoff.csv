@@ -108,6 +108,25 @@ rroi-port,setup_slack_ns,0.074207
 rroi-port,synth_cells,51339
 rroi-port,timed_endpoints,59620
 rroi-port,wire_length_um,489906
+rroi-port1067,bench_bin_latency_cycles,9
+rroi-port1067,bench_cycles,31370
+rroi-port1067,bench_reach_cycles,37539
+rroi-port1067,bench_reach_samples_per_cycle,0.501
+rroi-port1067,bench_samples_per_cycle,1.637
+rroi-port1067,cell_area_um2,10510.1
+rroi-port1067,core_area_um2,43300.4
+rroi-port1067,die_area_um2,44217.1
+rroi-port1067,excepted_endpoints,252
+rroi-port1067,exceptions,7
+rroi-port1067,hold_slack_ns,0.008343
+rroi-port1067,max_delays_ns,0.9375
+rroi-port1067,period_ns,0.9375
+rroi-port1067,power_mw,72.1609
+rroi-port1067,samples_per_ns,1.74613
+rroi-port1067,setup_slack_ns,0.051415
+rroi-port1067,synth_cells,51974
+rroi-port1067,timed_endpoints,59348
+rroi-port1067,wire_length_um,494848
 rroi-spare,bench_bin_latency_cycles,9
 rroi-spare,bench_cycles,31370
 rroi-spare,bench_reach_cycles,37539

@@ -9,119 +9,92 @@ bins on a 64-bit AXI4-Stream. Map size, base address and group count are set
 over a daisy-chained register ring. The block is L-shaped, with its upper-right
 quarter left to the NMS block.
 
-<img src="doc/images/rroi_layout.png" alt="Routed rroi block" width="360">
+<img src="doc/images/rroi_port_layout.png" alt="Routed rroi block, release 1.6" width="360">
 
-Releases 1.0 to 1.6 are signed off, in one outline and one set of pins.
-Release 1.1 drops a read beat whose ID has no burst outstanding, release 1.2
-is speed grade 1067 at 1066.7 MHz, release 1.3 gates the clock of each SRAM
-bank to save power, and release 1.4 is release 1.3 built anew with 62 spare
-groups and its constant read bits on tie cells, for fixes in the metal
-layers alone. Release 1.5 is such a fix of release 1.4's layout: STATUS
-bit 3 flags a dropped beat and `ID` reads revision 0x03, made from 12 spare
-cells in the metal and via layers M1 to M6. Release 1.6 is such a fix of
-release 1.5's layout: the four port flops clear one `clk` edge before the
-units behind them, and `ID` reads revision 0x04, made from 8 spare cells
-and three tie moves in M1 to M7.
-
-Releases 1.0 to 1.5 carry a fault at the ports. While `rst_n` falls in
-traffic, `roi_ready`, `axi_arvalid`, `axi_rready` and `bin_tvalid` are
-still high at the fourth `clk` edge, where the units behind them are
-already in reset, so a descriptor, read address, read beat or bin can be
-handed over there and is lost (Specification, section 18.1). They are kept
-as they were released, and release 1.6 mends the fault. The
-[release notes](doc/release_notes.rst) give each release's commit, the
-runs that signed it off and rebuilt it, and its pictures.
+Two releases are offered, in one outline and one set of pins. Release 1.6
+is the block at 937.5 MHz, with the clock of each SRAM bank gated, spare
+cells for fixes in the metal layers, STATUS bit 3 for a dropped read beat,
+and the four port flops cleared one `clk` edge before the units behind
+them. Release 1.7 is speed grade 1067 at 1066.7 MHz, with the same port
+flops, laid out anew. Releases 1.0 to 1.5 are withdrawn and not for
+integration. The [release notes](doc/release_notes.rst) say why, and give
+each release's commit, the runs that signed it off and rebuilt it, and its
+pictures.
 
 ## Targets and results
 
 The table gives each target of the requirements and the figures measured for
-it in each release (records in [runs/](runs/)). A column's header names the
-sign-off run and commit that measured its figures, then the release run and
-commit that rebuilt the release from a clean checkout and reproduced them.
-Grade 1067 is judged against its own limits (clock and crossings 0.9375 ns,
-SRAMs at 3.42 mW), release 1.3 against its own (power at most 58.0 mW,
-workload exactly 31,370 cycles), and releases 1.4 to 1.6 against release
-1.3's.
+it in each offered release (records in [runs/](runs/)). A column's header
+names the sign-off run and commit that measured its figures, then the
+release run and commit that rebuilt the release from a clean checkout and
+reproduced them. Release 1.6 is judged against release 1.3's limits (power
+at most 58.0 mW, workload exactly 31,370 cycles), and release 1.7 against
+the grade's (clock and crossings 0.9375 ns, SRAMs at 3.42 mW).
 
-| target | limit | release 1.0 (run 13, 123fc41; run 14, 95fbee4) | release 1.1 (run 15, 35ac23e; run 16, 2b5dfe7) | release 1.2, grade 1067 (run 18, 325de17; run 19, 86784f3) | release 1.3 (run 20, 7868649; run 22, 02303b7) | release 1.4 (run 23, 843c07c; run 24, e595481) | release 1.5 (run 25, 16b3ac9; run 27, 9292499) | release 1.6 (run 28, 8c1229c; run 29, 6bf50a1, rebuilt alone) |
-|---|---|---|---|---|---|---|---|---|
-| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +32.1 ps worst slack, func and shift | +28.4 ps, on the new path from `axi_rid[1]` | 1066.7 MHz (0.9375 ns): +44.1 ps worst slack, func and shift; every class positive | +53.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift | +74.2 ps worst slack, func and shift; the new paths +190.5 ps or more | +74.2 ps worst slack, func and shift; the changed paths +289.1 ps or more |
-| hold at SS and FF | 8 ps uncertainty | +8.6 ps worst (FF), +24.2 ps at SS | +8.6 ps (FF), +23.4 ps at SS | +6.8 ps (FF), +22.7 ps at SS | +0.9 ps (FF, `scan_in[4]` to a scan input), +7.2 ps at SS | +7.9 ps (FF), +24.3 ps at SS; every class +7.8 ps or more at FF after the hold ECO | +8.2 ps (FF), +25.2 ps at SS; the new paths +16.1 ps or more at FF | +8.1 ps (FF), +24.2 ps at SS; the changed paths +28.4 ps or more at FF |
-| ring clock `ring_clk` | 100 MHz, asynchronous | met; 63 crossings of listed schemes, each bounded to 1 ns | met; the same 63 crossings | met; the same 63 crossings, each bounded to 0.9375 ns | met; the same 63 crossings, each bounded to 1 ns | met; the same 63 crossings, each bounded to 1 ns | met; 64 crossings, the drop sticky through its own two spare stages, each bounded to 1 ns | met; the same 64 crossings, each bounded to 1 ns |
-| scan shift mode | both clocks 100 MHz | +573 ps setup; 32 chains shifted by the own scan simulation | +573 ps; 32 chains shifted | +551 ps; 32 chains shifted | +630 ps; 32 chains shifted | +625 ps; 32 chains shifted, spares included (chain 0: 169, chains 1 to 30: 462, chain 31: 439) | +626 ps; 32 chains shifted on the fix's netlist | +624 ps; 32 chains shifted on the fix's netlist |
-| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 7.0 ps of the mean | met; within 7.0 ps | met, same budgets in ns; port registers within 5.3 ps of the mean | met; port registers within 7.3 ps of the mean | met; port registers within 12.6 ps of the mean | met; port registers within 12.6 ps of the mean | met; port registers within 12.6 ps of the mean |
-| SLVT share | at most 35% of cells | met (own Vt check) | met (own Vt check) | 5.2% (own Vt check) | 3.2% (own Vt check) | 4.1% (own Vt check) | 4.1% (own Vt check) | 4.1% (own Vt check) |
-| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2, goal at most 44,220), frozen at the RTL freeze; 46.6% start on the new netlist | unchanged (frozen check) | unchanged (frozen against release 1.1); 46.8% start, at most 48% (floorplan check) | unchanged (frozen against release 1.1); 46.5% start, at most 48% (floorplan check) | unchanged (frozen against release 1.1); 47.0% start with the spares, 46.6% without, at most 48% (floorplan check) | unchanged (frozen against release 1.4) | unchanged (frozen against release 1.5) |
-| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | met (floorplan check, sign-off routing) | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.0's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen check); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen against release 1.4); LEF pins equal release 1.1's | ports, pins and pin order unchanged (frozen against release 1.5); LEF pins equal release 1.1's |
-| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.60% VDD, 1.59% VSS | 1.60% VDD, 1.59% VSS | 1.41% VDD, 1.35% VSS, SRAMs at 3.42 mW | 1.44% VDD, 1.10% VSS | 1.18% VDD, 1.01% VSS | 1.18% VDD, 1.01% VSS | 1.18% VDD, 1.01% VSS |
-| no transfer while the logic behind the port is in reset | ports low from the edge at which their units enter reset | not met: the fourth `clk` edge after `rst_n` falls can take a transfer (Specification, section 18.1) | not met: the fourth `clk` edge after `rst_n` falls can take a transfer (Specification, section 18.1) | not met: the fourth `clk` edge after `rst_n` falls can take a transfer (Specification, section 18.1) | not met: the fourth `clk` edge after `rst_n` falls can take a transfer (Specification, section 18.1) | not met: the fourth `clk` edge after `rst_n` falls can take a transfer (Specification, section 18.1) | not met: the fourth `clk` edge after `rst_n` falls can take a transfer (Specification, section 18.1) | met; the four ports are low at the fourth edge and every later one (bench, test=reset_core) |
-| latency, grant to bin | at most 14 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
-| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (31,370 cycles) in runs 11 (7c843cb) and 13 | 1.637 (31,370 cycles) | 1.637 (31,370 cycles), 1.746 samples per ns; model 1.628 at 114 cycles of memory latency | 1.637 (exactly 31,370 cycles, goal 31,370) | 1.637 (exactly 31,370 cycles, goal 31,370) | 1.637 (exactly 31,370 cycles, goal 31,370) | 1.637 (exactly 31,370 cycles, goal 31,370) |
-| throughput, stress workload (`test=reach`) | no target | 0.501 (37,539 cycles) in runs 11 (7c843cb) and 13 | 0.501 | 0.501 | 0.501 | 0.501 | 0.501 | 0.501 |
-| size | about 52,000 placed cells, eight 256x64 SRAMs | 52,005 synthesized, 61,220 placed with tree, hold and repair buffers | 61,250 placed | 52,278 synthesized, 61,797 placed | 51,434 synthesized, 59,963 placed | 51,691 synthesized (13 tie cells), 60,605 placed and 1,054 spare cells (62 groups) | release 1.4's cells and places, of which 12 spare cells and a spare TIEHI of groups 08, 18, 27 and 26 are now in use | release 1.5's cells and places, of which 8 more spare cells of groups 30, 29, 27, 07, 08 and 24, and three tie moves |
-| hold cells | broken down by class | 3,454 (5.6% of cells) in runs 12 (f8c1ef9) and 13, from 11,282 in run 08 | none added by the ECO | 3,460, by class in run 17 | 2,750 (737 on SRAM inputs, 770 in release 1.1) | 3,030 (907 on SRAM inputs) and one ECO delay cell | release 1.4's; no spare delay cell needed | release 1.5's; no spare delay cell needed |
-| ECO bounds | goals from the trial run | - | 37 cells added, 7 removed, 0 moved, 102 nets re-routed (at most 37, 7, 0, 102) | - | - | - | 0 cells added, removed, resized or moved; 26 nets routed again (goal at most 26); M1 to M6 and V1 to V5 changed | 0 cells added, removed, resized or moved; 24 nets routed again (goal at most 24); M1 to M7 and V1 to V6 changed |
-| frozen layout | ports, pins, pin order, outline, clock tree, placement | - | 0 changes beyond the 7 removed gates | ports, pins, pin order, outline: 0 changes | ports, pins, pin order, outline: 0 changes | ports, pins, pin order, outline: 0 changes | against release 1.4: ports, pins, pin order, outline, placement, clock tree, base layers, and M7, V6 and the power layers: 0 changes | against release 1.5: ports, pins, pin order, outline, placement, clock tree, base layers, and the power layers: 0 changes |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) |
-| power at the workload | reported | 63.5 mW (45.4 mW in the SRAMs with 3 mW each added, typical corner) | 63.5 mW | 72.17 mW (51.50 mW in the SRAMs with 3.42 mW each added, typical corner) | 57.09 mW, goal at most 58.0 mW (39.49 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, of which spare cells 0.14 mW (39.44 mW in the SRAMs with 3 mW each added, typical corner) | 57.14 mW, goal at most 58.0 mW, as release 1.4's | 57.14 mW, goal at most 58.0 mW (57.137 against release 1.5's 57.136) |
+| target | limit | release 1.6 (run 28, 8c1229c; run 29, 6bf50a1, rebuilt alone) | release 1.7, grade 1067 (run 30, 6bf2567; not yet rebuilt from a clean checkout) |
+|---|---|---|---|
+| core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +74.2 ps worst slack, func and shift; the paths that the fix changed +289.1 ps or more | 1066.7 MHz (0.9375 ns): +51.4 ps worst slack, func and shift; every class positive |
+| hold at SS and FF | 8 ps uncertainty | +8.1 ps (FF), +24.2 ps at SS; the changed paths +28.4 ps or more at FF | +8.3 ps (FF), +22.9 ps at SS |
+| ring clock `ring_clk` | 100 MHz, asynchronous | met; 64 crossings of listed schemes, each bounded to 1 ns | met; 63 crossings, each bounded to 0.9375 ns |
+| scan shift mode | both clocks 100 MHz | +624 ps setup; 32 chains shifted by the own scan simulation on the fix's netlist, spares included | +553 ps; 32 chains shifted |
+| port budgets (ROI 380, AXI4 470, stream 420, ring 4000 ps) | from the mean clock arrival | met; port registers within 12.6 ps of the mean | met, same budgets in ns; port registers within 7.0 ps of the mean |
+| SLVT share | at most 35% of cells | 4.1% (own Vt check) | 4.7% (own Vt check) |
+| outline | L, 1.4:1, upper-right quarter notched, 46% start | 248.886 x 177.660 um (44,217 um2), frozen against release 1.5; 47.0% start with the spares, at most 48% (floorplan check) | unchanged (frozen against release 1.1); 46.7% start, at most 48% (floorplan check) |
+| edges and layers | interfaces on their edges; signals to M7, power M8/M9 | ports, pins and pin order frozen; LEF pins equal release 1.1's | ports, pins and pin order frozen; LEF pins equal release 1.1's |
+| static IR drop | at most 3% per rail, SRAMs at 3 mW, from the Pad-strap landings | 1.18% VDD, 1.01% VSS | 1.53% VDD, 1.87% VSS, SRAMs at 3.42 mW |
+| no transfer while the logic behind the port is in reset | ports low from the edge at which their units enter reset | met; the four ports are low at the fourth edge and every later one (bench, test=reset_core) | met; the same, at 0.9375 ns |
+| latency, grant to bin | at most 14 cycles | 9 cycles | 9 cycles |
+| throughput, sustained workload | at least 1.6 samples/cycle | 1.637 (exactly 31,370 cycles, goal 31,370) | 1.637 (31,370 cycles), 1.746 samples per ns |
+| throughput, stress workload (`test=reach`) | no target | 0.501 | 0.501 |
+| size | about 52,000 placed cells, eight 256x64 SRAMs | 51,691 synthesized (13 tie cells), 60,605 placed and 1,054 spare cells in 62 groups, 20 of them in use by the fixes of releases 1.5 and 1.6 | 51,974 synthesized, 61,161 in the routed netlist |
+| hold cells | broken down by class | 3,030 (907 on SRAM inputs) and one ECO delay cell | 3,442 (816 on SRAM inputs) |
+| ECO bounds | goals from the trial run | 0 cells added, removed, resized or moved; 24 nets routed again (goal at most 24); M1 to M7 and V1 to V6 changed | - (a new layout) |
+| frozen layout | ports, pins, pin order, outline, clock tree, placement | against release 1.5: ports, pins, pin order, outline, placement, clock tree, base layers and power layers, 0 changes | against release 1.1: ports, pins, pin order, outline, 0 changes |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 judged DRC markers, LVS clean, 0 router markers | 0, LVS clean, 0 |
+| RTL checks | coverage 90%, mutants 85% | 99.7% lines, 99.4% branches; mutants 96.7% (control 100%) | 99.7%, 99.4%; mutants 96.7% (control 100%) |
+| power at the workload | reported | 57.14 mW, goal at most 58.0 mW (39.44 mW in the SRAMs with 3 mW each added, typical corner) | 72.16 mW (51.55 mW in the SRAMs with 3.42 mW each added, typical corner) |
 
-Open: releases 1.0 to 1.5 miss the rule that no port takes a transfer
-while the logic behind it is in reset, which their benches and sign-offs
-do not judge. They are kept as released, and release 1.6 meets it. Every
-other target above is met in each release, and signoff/pending is empty.
-Release 1.6 was rebuilt from a clean checkout and signed off at the
-release bars on its own ([run 29](runs/29_release16_rebuild.rst)), but not
-yet in a release run with the other releases, so it has no release commit.
-The Status section lists what stays open without failing a check.
+Every target above is met by both offered releases, and signoff/pending is
+empty. Release 1.6 was rebuilt from a clean checkout and signed off at
+the release bars on its own ([run 29](runs/29_release16_rebuild.rst)), and
+release 1.7 has not yet been rebuilt from a clean checkout, so neither has
+a release commit until one release run has rebuilt both.
 
 ## Status
 
-Releases 1.0 to 1.5 passed their sign-offs and their release sign-offs,
-and the own checks passed on every build and refused their broken inputs.
-Run 27 rebuilt those six releases from one clean checkout of 9292499 and
-signed them off at the release bars in 4 hours 22 minutes, above the four
-hours aimed at, on a machine where each phase took about 1.5 times as long
-as in run 26 ([run 27](runs/27_release_run.rst), section 2). Release 1.6
-passed its whole sign-off and its own checks on the development build
-([run 28](runs/28_release16.rst)), and again at the release bars on a clean
-checkout that rebuilt releases 1.4 to 1.6 byte for byte
-([run 29](runs/29_release16_rebuild.rst)). The items below stay listed without
-failing a check. The Release Notes give the detail of each in the
-"Listed items" section of the release that it first concerns.
+Release 1.6 passed its whole sign-off and its own checks on the
+development build ([run 28](runs/28_release16.rst)), and again at the
+release bars on a clean checkout that rebuilt releases 1.4 to 1.6 byte for
+byte ([run 29](runs/29_release16_rebuild.rst)). Release 1.7 passed its
+whole sign-off and its own checks on the development build, and the own
+checks refused their broken inputs ([run 30](runs/30_release17.rst)). The items below stay listed without failing a check. The Release
+Notes give the detail of each in the "Listed items" section of the release
+that it first concerns.
 
 | release | item | explained in |
 |---|---|---|
-| every | A drawn mutant that holds a clock gate's test pin high survives, since it changes only power. | Design Review, section 2, W3 |
-| every | The sign-off takes at most 12 bench runs, so some tests and the cases of release 1.1 share runs. | Specification, section 13 |
-| every | The LEF view states the L by obstructions, because the kit has no OVERLAP layer. | Integration Notes, section 2.1 |
-| every | The sign-off's rtl check leaves about 1,000 compare points to random cycles. The own proof of the placed netlist is complete. | [run 18](runs/18_grade1067_signoff.rst) |
-| every | The block's current at the workload is known at TT only. | Integration Notes, section 10 |
-| 1.1 | A stale beat on an ID that is outstanding again is still taken, so the NPU resets or drains the NoC port. | Integration Notes, section 5 |
-| 1.1 to 1.4 | STATUS bit 2 does not tell an error response, an `axi_rlast` mismatch and a dropped beat apart; release 1.5's bit 3 does. | Interface Specification, section 6.1 |
-| 1.1 | The routed ECO netlist is proved against the patched RTL in two steps, because one proof stayed undecided. | [run 15](runs/15_eco.rst) |
-| 1.1 | The 56 fill cells that the ECO removed are recorded in run 15, not in the frozen table. | Design Review, section 5, E2 |
-| 1.2, grade 1067 | The own four-state reset simulation runs at the locked bench's 1.0667 ns period. | Design Review, section 6, G3 |
-| 1.2, grade 1067 | `ring_clk` arrives about 45 ps earlier at SS than in release 1.1. | Integration Notes, section 11.2 |
-| 1.3 | The worst hold slack is +0.9 ps at FF, from `scan_in[4]` to a late-clocked scan input. | Specification, section 15.8 |
-| 1.3 | A bank gate held open changes only power and would fail the power goal, which has 0.9 mW of margin. | Specification, sections 15.6 and 15.7 |
-| 1.3 | `rroi_bank` gains a `scan_en` pin, which release 1.1's copy also gains for the RTL proof. | Specification, section 15.7 |
-| 1.3 | Run 20 was routed before the power estimate existed, and power recovery is not applied. | Specification, section 15.6 |
-| 1.4 | The checker's setting for spare registers is refused, so the spares stay in the proof of the placed netlist. | Specification, section 16.7 |
-| 1.4 | 62 spare groups, not the plan's 42, cost 0.27 mW, not 0.1 mW. | Specification, sections 16.3 and 16.5 |
-| 1.4 | The spare flip-flops are clocked after the tree is built and are not marked do-not-touch. | Specification, section 16.4 |
-| 1.4 | The spare check bounds the reach at 20 um, so a lost group is seen by the group count. | Specification, section 16.7 |
-| 1.5 | STATUS bits 2 and 3 pass separate synchronizers and can disagree for one ring cycle, so software reads STATUS twice. | Interface Specification, section 6.1 |
-| 1.5 | The fix's routed netlist is proved against the RTL in two steps, with the used spares named as their RTL registers, because one proof stayed undecided. | [run 25](runs/25_release15.rst) |
-| 1.5 | On the bad copy with bit 3's term on its TIELO the proof answers NOT-EQUIVALENT in some runs and INCONCLUSIVE in others, so its demonstration takes the found difference. | [run 26](runs/26_release_run.rst) |
-| 1.5 | One via of the drop link reaches M6, so the fix changes M1 to M6 and V1 to V5, and only M7, V6 and the power layers are kept. | Specification, section 17.4 |
-| 1.5 | The bench cannot see the cycle in which a commit applies, so the same-cycle case rests on a sweep of 40 offsets, and drops are injected only while the read port is quiet. | [run 25](runs/25_release15.rst) |
-| every | A second draw of mutants (seed 2) leaves 10 survivors, all in logic older than release 1.5, which release 1.4's bench also leaves; the sign-off's own draw passes. | [run 25](runs/25_release15.rst) |
-| every | The release run of all six took 4 h 22 min on run 27's machine, above the four hours aimed at; the sign-offs, one at a time, are 83% of it. | [run 27](runs/27_release_run.rst) |
-| 1.0 to 1.5 | The four port outputs are still high at the fourth `clk` edge after `rst_n` falls, so a transfer there is taken while the unit behind the port is in reset, and lost. The releases are kept as released. | Specification, section 18.1 |
+| both | A drawn mutant that holds a clock gate's test pin high survives, since it changes only power. | Design Review, section 2, W3 |
+| both | The sign-off takes at most 12 bench runs, so some tests and the cases of release 1.1 share runs. | Specification, section 13 |
+| both | The LEF view states the L by obstructions, because the kit has no OVERLAP layer. | Integration Notes, section 2.1 |
+| both | The sign-off's rtl check leaves about 1,000 compare points to random cycles. The own proof of the placed netlist is complete. | [run 18](runs/18_grade1067_signoff.rst), [run 30](runs/30_release17.rst) |
+| both | The block's current at the workload is known at TT only. | Integration Notes, section 10 |
+| both | A stale beat on an ID that is outstanding again is still taken, so the NPU resets or drains the NoC port. | Integration Notes, section 5 |
+| both | The edges of a core reset are counted at the synchronizer's first stage, so at the pins the ports can fall one edge earlier, which no check judges. | Interface Specification, section 7 |
+| 1.6 | A bank gate held open changes only power and would fail the power goal, which has 0.86 mW of margin. | Specification, sections 15.6 and 15.7 |
+| 1.6 | `rroi_bank` has a `scan_en` pin, which release 1.1's copy also gains for the RTL proof of release 1.3. | Specification, section 15.7 |
+| 1.6 | The checker's setting for spare registers is refused, so the spares stay in the proof of release 1.4's placed netlist. | Specification, section 16.7 |
+| 1.6 | 62 spare groups, not the plan's 42, cost 0.27 mW, not 0.1 mW. | Specification, sections 16.3 and 16.5 |
+| 1.6 | The spare flip-flops are clocked after the tree is built and are not marked do-not-touch. | Specification, section 16.4 |
+| 1.6 | The spare check bounds the reach at 20 um, so a lost group is seen by the group count. | Specification, section 16.7 |
+| 1.6 | STATUS bits 2 and 3 pass separate synchronizers and can disagree for one ring cycle, so software reads STATUS twice. | Interface Specification, section 6.1 |
+| 1.6 | The fix's routed netlist is proved against the RTL in two steps, with the used spares named as their RTL registers, because one proof of release 1.5's stayed undecided. | [run 25](runs/25_release15.rst) |
+| 1.6 | The bench cannot see the cycle in which a commit applies, so the same-cycle drop rests on a sweep of 40 offsets, and drops are injected only while the read port is quiet. | [run 25](runs/25_release15.rst) |
+| 1.6 | A second draw of mutants (seed 2) leaves 10 survivors, all in logic older than release 1.5; the sign-off's own draw passes. | [run 25](runs/25_release15.rst) |
 | 1.6 | The router took one long net of the fix onto M7, so the fix changes every routing layer, M1 to M7, and keeps only the power layers. | Specification, section 18.5 |
-| 1.6 | Release 1.6 was rebuilt from a clean checkout and signed off at the release bars alone, not in a release run of all seven, so it has no release commit. | [run 29](runs/29_release16_rebuild.rst) |
-| 1.3 | Release 1.3's layout target does not build its bank-branch timing reports, because its make file uses their list before it sets it; `make lp-branch-timing` builds them. | Release Notes, section 4.2 |
+| 1.6 | Release 1.3's layout target, which the build of release 1.6 runs, does not build release 1.3's bank-branch timing reports; `make lp-branch-timing` builds them. | Release Notes, section 4.2 |
+| 1.7 | STATUS bit 2 does not tell an error response, an `axi_rlast` mismatch and a dropped beat apart, since bit 3 reads 0. | Integration Notes, section 14.1 |
+| 1.7 | The own four-state reset simulation runs at the locked bench's 1.0667 ns period. | Design Review, section 6, G3 |
+| 1.7 | The bench's directed reset case falls at one phase only; other phases are judged by random resets that do not hold every port open. | Release Notes, section 8.2 |
 
 The SRAM model has a typical view only, so every figure that rests on its
 timing or power is an estimate. Flat timing across a hierarchy does not
@@ -142,21 +115,20 @@ runs (`.ci/run`), is
 
     make ci
 
-It runs the checks below for each release and ends with a line
-`N passed, N failed`. After the source copies, its steps run in five lanes
-side by side, each lane in order, and it fails unless all 35 steps ended.
-On a clean clone with nothing else running it took 10.1 minutes
-([run 28](runs/28_release16.rst)).
+It runs the checks below and ends with a line `N passed, N failed`. The
+withdrawn releases keep the checks of what the offered releases are built
+on. After the source copies, its steps run in five lanes side by side, each
+lane in order, and it fails unless all 36 steps ended. @CI@
 
 | release | checks in `make ci` |
 |---|---|
 | 1.0 | the sign-off checks of the RTL and bench (lock, design, bench, coverage, mutants), the flow through placement, the equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan check |
 | 1.1 | the bench on the patched copy (lock, design, bench of the ECO's configuration) |
-| 1.2, grade 1067 | the bench at 0.9375 ns, the flow through placement, the equivalence of the placed netlist with the grade's RTL, the early sign-off, the floorplan check with the 48% ceiling |
 | 1.3 | the bank gate testbench and its late-enable copy, the proof of its RTL against release 1.1's with the bank wrappers boxed, the flow through placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check |
 | 1.4 | the proof of its RTL against release 1.3's, the flow through spare insertion and placement, the equivalence of its placed netlist with its RTL, its early sign-off, its floorplan check, the tie-bit and spare checks with their broken inputs on the placed layout |
 | 1.5 | the lock, design and bench of its copy, and the proof of its RTL with the new bits tied against release 1.4's synthesized netlist |
 | 1.6 | the lock, design and bench of its copy, and the proofs of its RTL with the port clear tied and revision 0x03, and of release 1.5's RTL, against release 1.5's synthesized netlist |
+| 1.7 | the lock, design and bench of its copy at 0.9375 ns, the proofs of its RTL with the port clear tied and revision 0x02, and of release 1.2's RTL, against release 1.2's synthesized netlist, the flow through placement, the equivalence of the placed netlist with its RTL, the early sign-off, the floorplan check with the 48% ceiling |
 
 The other targets are listed below.
 
@@ -164,10 +136,11 @@ The other targets are listed below.
 |---|---|
 | `make synth`, `make place` | synthesized netlist, placed database |
 | `make layout` | clock tree, routing, fill, final DEF and GDS, and the views |
-| `make views` | hand-off views in build/views (release 1.0), build/views/eco (release 1.1), build/views/1067 (grade 1067), build/views/lp (release 1.3), build/views/spare (release 1.4), build/views/metal (release 1.5) and build/views/port (release 1.6): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode |
+| `make views` | views in build/views (release 1.0), build/views/eco (release 1.1), build/views/lp (release 1.3) and build/views/spare (release 1.4): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode; the hand-off views of the offered releases are in build/views/port (`make port`) and build/views/port1067 (`make port1067`) |
 | `make eco` | release 1.1: the patched copy of RTL and bench (eco/), its reference synthesis, the derived netlist edit, the ECO on the routed release 1.0 database (flow/eco.tcl), GDS and views |
-| `make signoff` | from a clean checkout, the layouts and views of releases 1.0, 1.1, 1.2 (grade 1067), 1.3, 1.4, 1.5 and 1.6, built side by side (`RELEASE_JOBS`, 2 by default), then one after another the sign-off of each release with its own checks: signoff/rroi.toml, rroi_eco.toml, rroi_1067.toml, rroi_lp.toml, rroi_spare.toml, rroi_metal.toml and rroi_port.toml; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
-| `make g1067` | grade 1067: its copy of release 1.1's sources (build/1067/src, `clk` at 0.9375 ns), synthesis, layout, reports, GDS and views; `make g1067-place` stops at placement and prints the slack by class |
+| `make signoff` | from a clean checkout, the layouts and views of releases 1.0, 1.1, 1.3, 1.4, 1.5, 1.6 and 1.7, built side by side (`RELEASE_JOBS`, 2 by default), then the sign-offs of the offered releases, each with its own checks: signoff/rroi_port.toml and rroi_port1067.toml; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-withdrawn` | the same build with release 1.2's layout, then the sign-offs of the six withdrawn releases with their own checks, as their release commits ran them |
+| `make g1067` | release 1.2, grade 1067 (withdrawn): its copy of release 1.1's sources (build/1067/src, `clk` at 0.9375 ns), synthesis, layout, reports, GDS and views; `make g1067-place` stops at placement and prints the slack by class |
 | `make g1067-own-checks` | the own checks on the grade's build, its RTL against release 1.1's, its LEF pins against release 1.1's, and its floorplan check with the 48% ceiling; `make g1067-own-checks-bad` runs each on a broken input |
 | `make g1067-classes`, `make g1067-congestion` | routed slack by class beside release 1.1's; the crossbar's global-route usage beside release 1.0's |
 | `make g1067-equivalence`, `make g1067-early` | the grade's placed netlist against its RTL; its early sign-off on the placed DEF |
@@ -185,7 +158,10 @@ The other targets are listed below.
 | `make metal-classes`, `make metal-picture` | routed slack by class beside release 1.4's; the picture of the fix on release 1.4's layout |
 | `make port` | release 1.6: its copy of release 1.5's sources with eco/port_reset.patch and eco/tb_port_reset.patch (build/port/src), its reference synthesis, the fix on release 1.5's final layout (flow/metal.tcl with flow/port_edit.txt), the records of nets, layers and changed paths (`make port-record`), reports, GDS and views |
 | `make port-own-checks` | the own checks on release 1.6's build, its LEF pins against release 1.1's, the two-step proof of the fix's netlist, the RTL proofs against release 1.5, and the spare and tie-cell checks against release 1.5's layout; `make port-own-checks-bad` runs each on a broken input, and release 1.6's bench on release 1.5's RTL (`make port-bench-release15`) |
-| `make port-classes`, `make port-picture` | routed slack by class beside release 1.5's; the picture of the fix on release 1.5's layout |
+| `make port-classes`, `make port-picture`, `make port-layout-picture` | routed slack by class beside release 1.5's; the picture of the fix on release 1.5's layout; the README's picture |
+| `make port1067` | release 1.7: its copy of release 1.2's sources with eco/port_reset_1067.patch and eco/tb_port_reset_1067.patch (build/port1067/src, `clk` at 0.9375 ns), synthesis, the grade's layout stages, reports, GDS and views; `make port1067-place` stops at placement and prints the slack by class |
+| `make port1067-own-checks` | the own checks on release 1.7's build, its LEF pins against release 1.1's, its floorplan check with the 48% ceiling, and the RTL proofs against release 1.2; `make port1067-own-checks-bad` runs each on a broken input, and release 1.7's bench on release 1.2's RTL (`make port1067-bench-release12`) |
+| `make port1067-equivalence`, `make port1067-early`, `make port1067-classes`, `make port1067-picture` | release 1.7's placed netlist against its RTL; its early sign-off on the placed DEF; routed slack by class beside release 1.2's; the layout picture |
 | `make model-latency` | the cycle model's workload at 100, 107 and 114 cycles of memory latency (model/latency_1067.txt) |
 | `make own-checks` | scan shift through every chain, four-state reset, Vt share, clock tree, outline and bench figures, view read-back |
 | `make own-checks-bad` | each own check run once on a broken input, which it must refuse |
@@ -196,6 +172,7 @@ The other targets are listed below.
 | `make model` | reference model checks and the Murphi slot-protocol models (needs `rumur`) |
 
 Each release has its own sign-off configuration, which includes its limits.
+Those of the withdrawn releases, 1.0 to 1.5, stay for `make signoff-withdrawn`.
 
 | release | sign-off | limits |
 |---|---|---|
@@ -206,6 +183,7 @@ Each release has its own sign-off configuration, which includes its limits.
 | 1.4 | [signoff/rroi_spare.toml](signoff/rroi_spare.toml) | release 1.3's, signoff/rroi_lp.limits.toml |
 | 1.5 | [signoff/rroi_metal.toml](signoff/rroi_metal.toml), with its frozen table against release 1.4 and the goal on nets routed again | release 1.3's, signoff/rroi_lp.limits.toml |
 | 1.6 | [signoff/rroi_port.toml](signoff/rroi_port.toml), with its frozen table against release 1.5 and the goal on nets routed again | release 1.3's, signoff/rroi_lp.limits.toml |
+| 1.7 | [signoff/rroi_port1067.toml](signoff/rroi_port1067.toml), with its frozen table against release 1.1 | the grade's, signoff/rroi_1067.limits.toml |
 
 Any open item goes in signoff/pending.
 
@@ -218,6 +196,6 @@ Any open item goes in signoff/pending.
 | [doc/integration.rst](doc/integration.rst) | integration notes: pins, budgets, clocks, resets, scan, power feed, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [doc/release_notes.rst](doc/release_notes.rst) | release notes: each release, its commit, the runs that signed it off and rebuilt it, its pictures, its figures beside an earlier release and its listed items |
-| [eco/](eco/) | the RTL and bench changes of release 1.1, as patches on release 1.0, the bank gate of release 1.3 (eco/bank_gate.patch), the tie bits of release 1.4 (eco/tie_bits.patch) the dropped-beat flag of release 1.5 (eco/drop_flag.patch, eco/tb_drop.patch) and the port reset fix of release 1.6 (eco/port_reset.patch, eco/tb_port_reset.patch), applied after them |
+| [eco/](eco/) | the RTL and bench changes of release 1.1, as patches on release 1.0, the bank gate of release 1.3 (eco/bank_gate.patch), the tie bits of release 1.4 (eco/tie_bits.patch), the dropped-beat flag of release 1.5 (eco/drop_flag.patch, eco/tb_drop.patch) and the port reset fix of release 1.6 (eco/port_reset.patch, eco/tb_port_reset.patch), applied after them, and the same fix on release 1.1's sources for release 1.7 (eco/port_reset_1067.patch, eco/tb_port_reset_1067.patch) |
 | [model/latency_1067.txt](model/latency_1067.txt) | the cycle model's workload at three memory latencies, for grade 1067 (generated) |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
