@@ -127,7 +127,18 @@ on the same check, and the runs ``ring`` and ``reset_ring,reset_both`` read
 hand, each taking ``port_rst`` off one port flop's reset in release 1.7's
 RTL, each failed ``reset_core`` at cycle 561 naming only its port.
 
-6. Not checked
+6. Continuous integration
+=========================
+
+CI replaces release 1.2's source copy, bench and flow steps with release
+1.7's, and gains release 1.7's RTL proofs, for 36 steps. A clean clone of
+6bf2567, with an empty HOME and nothing else running, passed ``36 passed, 0
+failed`` in 12.3 minutes (740 s), the lanes in 734 s. The lane of the
+patched benches now sets the time: release 1.7's bench took 180 s and its
+RTL proofs, with the synthesis of release 1.2's copy, 87 s. The flow lane,
+with release 1.7's flow through placement, took 652 s.
+
+7. Not checked
 ==============
 
 The bench has no clock insertion delay and counts edges at the

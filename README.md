@@ -118,7 +118,9 @@ runs (`.ci/run`), is
 It runs the checks below and ends with a line `N passed, N failed`. The
 withdrawn releases keep the checks of what the offered releases are built
 on. After the source copies, its steps run in five lanes side by side, each
-lane in order, and it fails unless all 36 steps ended. @CI@
+lane in order, and it fails unless all 36 steps ended. On a clean clone
+with nothing else running it took 12.3 minutes, and the lane of the
+patched benches set the time ([run 30](runs/30_release17.rst)).
 
 | release | checks in `make ci` |
 |---|---|
