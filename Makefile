@@ -63,8 +63,9 @@ ci:
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the offered releases, 1.6 and 1.7, from the layout
 # onward, each followed by the checks that the sign-off command does not
-# make. Release 1.6 is built on the layouts of releases 1.0, 1.1, 1.3, 1.4
-# and 1.5, which are withdrawn but still built; `make signoff-withdrawn`
+# make. The withdrawn releases' layouts are still built: release 1.6 is a
+# fix of release 1.5's layout, itself a fix of release 1.4's, and both
+# offered releases are held to release 1.1's pins. `make signoff-withdrawn`
 # signs off the six withdrawn releases (Release Notes).
 .PHONY: signoff signoff-withdrawn model eco release-build
 SIGNOFF_FLAGS ?=
