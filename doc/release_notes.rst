@@ -27,9 +27,9 @@ Release  Content                                           Sign-off run,        
          bits on tie cells
 1.5      metal-only fix of release 1.4, STATUS bit 3       25, 16b3ac9          9292499, 27          withdrawn
          flags a dropped beat, revision 0x03
-1.6      metal-only fix of release 1.5, port flops         28, 8c1229c          none yet; rebuilt    offered
-         cleared before their units, revision 0x04                              alone in 29
-1.7      release 1.2 with the port flops cleared before    30, 6bf2567          none yet             offered
+1.6      metal-only fix of release 1.5, port flops         28, 8c1229c          0c15b7f, 31          offered
+         cleared before their units, revision 0x04
+1.7      release 1.2 with the port flops cleared before    30, 6bf2567          0c15b7f, 31          offered
          their units, laid out anew at 1066.7 MHz,
          revision 0x05
 =======  ================================================  ===================  ===================  ===========
@@ -570,8 +570,10 @@ the release's build and refused their broken inputs. A clean checkout of
 6bf50a1 rebuilt releases 1.4 to 1.6 and release 1.1's views, with every
 final DEF byte for byte as in run 28, and release 1.6's sign-off at the
 release bars ended ``SIGNOFF PASS`` with every recorded figure held (run
-29). Release 1.6 has not yet been rebuilt in a release run with the other
-releases, so it has no release commit.
+29). Release 1.6 is commit 0c15b7f. Rebuilt from one clean checkout with
+``make signoff SIGNOFF_FLAGS=--release``, with release 1.7 (run 31), it
+ended ``SIGNOFF PASS``, every recorded figure held, and its own checks
+passed and refused their broken inputs.
 
 .. figure:: images/rroi_port_fix.png
    :width: 600px
@@ -622,9 +624,6 @@ The items below concern release 1.6. None of them fails a check.
   falls shortly after a clock edge at the pins is sampled by that edge, so
   at the pins the ports can fall one edge earlier than the count gives
   (Interface Specification, section 7).
-- Release 1.6 was rebuilt from a clean checkout and signed off at the
-  release bars on its own (run 29), not in a release run with releases 1.0
-  to 1.5, so it has no release commit.
 
 8. Release 1.7 (grade 1067, port flops in reset)
 ================================================
@@ -647,8 +646,11 @@ release 1.2's does. The whole sign-off ended ``SIGNOFF PASS`` at +51.4 ps
 of setup and 72.16 mW (run 30, commit 6bf2567), and the own checks passed on
 the release's build and refused their broken inputs. Release 1.7's bench
 fails on release 1.2's RTL in ``reset_core`` at the fourth edge, as it
-must. Release 1.7 has not yet been rebuilt from a clean checkout, so it
-has no release commit.
+must. Release 1.7 is commit 0c15b7f. Rebuilt from one clean checkout with
+``make signoff SIGNOFF_FLAGS=--release``, with release 1.6 (run 31), it
+ended ``SIGNOFF PASS``, every recorded figure held, the final DEF came out
+byte for byte as in run 30, and its own checks passed and refused their
+broken inputs.
 
 .. figure:: images/rroi_port1067_layout.png
    :width: 360px

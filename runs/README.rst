@@ -43,6 +43,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 28   8c1229c  whole sign-off      +74.2      0       +8.1       0         0     10,555     release 1.6 metal fix, PASS
 29   6bf50a1  release sign-off    +74.2      0       +8.1       0         0     10,555     1.6 alone, clean checkout, PASS
 30   6bf2567  whole sign-off      +51.4      0       +8.3       0         0     10,510     release 1.7, grade 1067, PASS
+31   0c15b7f  release sign-off    +74.2      0       +8.1       0         0     10,555     1.6 and 1.7 PASS, one checkout
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -77,6 +78,7 @@ Records:
 * 28_release16.rst
 * 29_release16_rebuild.rst
 * 30_release17.rst
+* 31_release_run.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)

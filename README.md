@@ -31,7 +31,7 @@ reproduced them. Release 1.6 is judged against release 1.3's limits (power
 at most 58.0 mW, workload exactly 31,370 cycles), and release 1.7 against
 the grade's (clock and crossings 0.9375 ns, SRAMs at 3.42 mW).
 
-| target | limit | release 1.6 (run 28, 8c1229c; run 29, 6bf50a1, rebuilt alone) | release 1.7, grade 1067 (run 30, 6bf2567; not yet rebuilt from a clean checkout) |
+| target | limit | release 1.6 (run 28, 8c1229c; run 31, 0c15b7f) | release 1.7, grade 1067 (run 30, 6bf2567; run 31, 0c15b7f) |
 |---|---|---|---|
 | core clock `clk`, setup at SS with 5% OCV | 937.5 MHz, 28 ps uncertainty | +74.2 ps worst slack, func and shift; the paths that the fix changed +289.1 ps or more | 1066.7 MHz (0.9375 ns): +51.4 ps worst slack, func and shift; every class positive |
 | hold at SS and FF | 8 ps uncertainty | +8.1 ps (FF), +24.2 ps at SS; the changed paths +28.4 ps or more at FF | +8.3 ps (FF), +22.9 ps at SS |
@@ -55,21 +55,22 @@ the grade's (clock and crossings 0.9375 ns, SRAMs at 3.42 mW).
 | power at the workload | reported | 57.14 mW, goal at most 58.0 mW (39.44 mW in the SRAMs with 3 mW each added, typical corner) | 72.16 mW (51.55 mW in the SRAMs with 3.42 mW each added, typical corner) |
 
 Every target above is met by both offered releases, and signoff/pending is
-empty. Release 1.6 was rebuilt from a clean checkout and signed off at
-the release bars on its own ([run 29](runs/29_release16_rebuild.rst)), and
-release 1.7 has not yet been rebuilt from a clean checkout, so neither has
-a release commit until one release run has rebuilt both.
+empty. Both were rebuilt from one clean checkout of 0c15b7f and signed off
+at the release bars ([run 31](runs/31_release_run.rst)), which makes that
+commit the release commit of each.
 
 ## Status
 
 Release 1.6 passed its whole sign-off and its own checks on the
-development build ([run 28](runs/28_release16.rst)), and again at the
-release bars on a clean checkout that rebuilt releases 1.4 to 1.6 byte for
-byte ([run 29](runs/29_release16_rebuild.rst)). Release 1.7 passed its
-whole sign-off and its own checks on the development build, and the own
-checks refused their broken inputs ([run 30](runs/30_release17.rst)). The items below stay listed without failing a check. The Release
-Notes give the detail of each in the "Listed items" section of the release
-that it first concerns.
+development build ([run 28](runs/28_release16.rst)), and release 1.7 on
+its own ([run 30](runs/30_release17.rst)). Run 31 rebuilt every layout that
+the two need from one clean checkout of 0c15b7f, each final DEF byte for
+byte as in the development builds, and signed off both releases at the
+release bars in 1 hour 46 minutes, with every recorded figure held and the
+own checks passed. The bad inputs were refused on the same build. The
+items below stay listed without failing a check. The Release Notes give the
+detail of each in the "Listed items" section of the release that it first
+concerns.
 
 | release | item | explained in |
 |---|---|---|
