@@ -140,23 +140,23 @@ The other targets are listed below.
 | `make synth`, `make place` | synthesized netlist, placed database |
 | `make layout` | clock tree, routing, fill, final DEF and GDS, and the views |
 | `make views` | views in build/views (release 1.0), build/views/eco (release 1.1), build/views/lp (release 1.3) and build/views/spare (release 1.4): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode; the hand-off views of the offered releases are in build/views/port (`make port`) and build/views/port1067 (`make port1067`) |
-| `make eco` | release 1.1: the patched copy of RTL and bench (eco/), its reference synthesis, the derived netlist edit, the ECO on the routed release 1.0 database (flow/eco.tcl), GDS and views |
+| `make eco` | release 1.1 (withdrawn): the patched copy of RTL and bench (eco/), its reference synthesis, the derived netlist edit, the ECO on the routed release 1.0 database (flow/eco.tcl), GDS and views |
 | `make signoff` | from a clean checkout, the layouts and views of releases 1.0, 1.1, 1.3, 1.4, 1.5, 1.6 and 1.7, built side by side (`RELEASE_JOBS`, 2 by default), then the sign-offs of the offered releases, each with its own checks: signoff/rroi_port.toml and rroi_port1067.toml; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-withdrawn` | the same build with release 1.2's layout, then the sign-offs of the six withdrawn releases with their own checks, as their release commits ran them |
 | `make g1067` | release 1.2, grade 1067 (withdrawn): its copy of release 1.1's sources (build/1067/src, `clk` at 0.9375 ns), synthesis, layout, reports, GDS and views; `make g1067-place` stops at placement and prints the slack by class |
 | `make g1067-own-checks` | the own checks on the grade's build, its RTL against release 1.1's, its LEF pins against release 1.1's, and its floorplan check with the 48% ceiling; `make g1067-own-checks-bad` runs each on a broken input |
 | `make g1067-classes`, `make g1067-congestion` | routed slack by class beside release 1.1's; the crossbar's global-route usage beside release 1.0's |
 | `make g1067-equivalence`, `make g1067-early` | the grade's placed netlist against its RTL; its early sign-off on the placed DEF |
-| `make lp` | release 1.3: its copy of release 1.1's sources with eco/bank_gate.patch (build/lp/src), synthesis, layout with the gated bank branches, the power gate before routing, reports, GDS and views; `make lp-place` stops at placement and prints the slack by class |
+| `make lp` | release 1.3 (withdrawn): its copy of release 1.1's sources with eco/bank_gate.patch (build/lp/src), synthesis, layout with the gated bank branches, the power gate before routing, reports, GDS and views; `make lp-place` stops at placement and prints the slack by class |
 | `make lp-own-checks` | the own checks on release 1.3's build, its LEF pins against release 1.1's, its floorplan check, the bank-branch layout check, the bank gate testbench, the RTL proof against release 1.1 and the power gate; `make lp-own-checks-bad` runs each on a broken input |
 | `make lp-power-estimate`, `make eco-power-estimate` | the workload power from a gate-level run of the workload, on release 1.3's tree stage and on release 1.1's routed layout |
 | `make lp-branch-timing`, `make lp-picture` | each SRAM pin's routed arrival and slew against its registers at SS and FF; the layout picture with the gates and branches marked |
 | `make lp-equivalence`, `make lp-early` | release 1.3's placed netlist against its RTL; its early sign-off on the placed DEF |
-| `make spare` | release 1.4: its copy of release 1.3's sources with eco/tie_bits.patch (build/spare/src), synthesis, the spare groups, release 1.3's tree stage with the spares' clocks and leaf sizes finished after it, the power gate, routing, the hold ECO, reports, GDS and views; `make spare-place` stops at placement |
+| `make spare` | release 1.4 (withdrawn): its copy of release 1.3's sources with eco/tie_bits.patch (build/spare/src), synthesis, the spare groups, release 1.3's tree stage with the spares' clocks and leaf sizes finished after it, the power gate, routing, the hold ECO, reports, GDS and views; `make spare-place` stops at placement |
 | `make spare-own-checks` | the own checks on release 1.4's build, its LEF pins against release 1.1's, its floorplan check, the bank-branch check, the RTL proof against release 1.3, the power gate, the tie-bit check and the spare check; `make spare-own-checks-bad` runs each on a broken input |
 | `make spare-classes`, `make spare-picture` | routed slack by class beside release 1.3's; the layout picture with the spare groups marked |
 | `make spare-equivalence`, `make spare-early` | release 1.4's placed netlist, spares included, against its RTL; its early sign-off on the placed DEF |
-| `make metal` | release 1.5: its copy of release 1.4's sources with eco/drop_flag.patch and eco/tb_drop.patch (build/metal/src), its reference synthesis, the fix on release 1.4's final layout (flow/metal.tcl with flow/metal_edit.txt), the records of nets, layers and new paths (`make metal-record`), reports, GDS and views |
+| `make metal` | release 1.5 (withdrawn): its copy of release 1.4's sources with eco/drop_flag.patch and eco/tb_drop.patch (build/metal/src), its reference synthesis, the fix on release 1.4's final layout (flow/metal.tcl with flow/metal_edit.txt), the records of nets, layers and new paths (`make metal-record`), reports, GDS and views |
 | `make metal-own-checks` | the own checks on release 1.5's build, its LEF pins against release 1.1's, the two-step proof of the fix's netlist, the RTL proof against release 1.4, and the spare and tie-cell checks against release 1.4's layout; `make metal-own-checks-bad` runs each on a broken input, and release 1.5's bench on release 1.4's RTL (`make metal-bench-release14`) |
 | `make metal-classes`, `make metal-picture` | routed slack by class beside release 1.4's; the picture of the fix on release 1.4's layout |
 | `make port` | release 1.6: its copy of release 1.5's sources with eco/port_reset.patch and eco/tb_port_reset.patch (build/port/src), its reference synthesis, the fix on release 1.5's final layout (flow/metal.tcl with flow/port_edit.txt), the records of nets, layers and changed paths (`make port-record`), reports, GDS and views |
