@@ -39,7 +39,7 @@ gds: $(FINAL_GDS)
 
 picture: picture-run
 
-views: $(VIEWS) $(ECO_VIEWS) $(LP_VIEWS) $(SPARE_VIEWS)
+views: $(VIEWS) $(ECO_VIEWS) $(G_VIEWS) $(LP_VIEWS) $(SPARE_VIEWS)
 
 layout: final gds views
 
@@ -61,13 +61,12 @@ ci:
 	bash scripts/ci.sh
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of the offered releases, 1.6 and 1.7, from the layout
-# onward, each followed by the checks that the sign-off command does not
-# make. The withdrawn releases' layouts are still built: release 1.6 is a
-# fix of release 1.5's layout, itself a fix of release 1.4's, and both
-# offered releases are held to release 1.1's pins. `make signoff-withdrawn`
-# signs off the six withdrawn releases (Release Notes).
-.PHONY: signoff signoff-withdrawn model eco release-build
+# The whole sign-off of every release, from the layout onward, each
+# followed by the checks that the sign-off command does not make: releases
+# 1.0 to 1.5, which are withdrawn (Release Notes) and still rebuilt and
+# signed off as released, then the offered releases 1.6 and 1.7.
+# `make signoff-offered` signs off the offered releases alone.
+.PHONY: signoff signoff-offered model eco release-build
 SIGNOFF_FLAGS ?=
 
 # Release builds
@@ -78,7 +77,7 @@ SIGNOFF_FLAGS ?=
 # 1.7 GB, so memory sets no limit.
 RELEASE_JOBS ?= 2
 
-release-build: layout eco lp-layout spare-layout metal-layout port-layout port1067-layout
+release-build: layout eco g1067-layout lp-layout spare-layout metal-layout port-layout port1067-layout
 
 # The simulator's cell models are made before the power gates of releases
 # 1.3 and 1.4, because each gate runs its estimate in a make of its own and
@@ -91,13 +90,6 @@ $(LP_POWER_GATE) $(SPARE_POWER_GATE): | $(KIT_MODELS)
 # towards their 30-minute limit.
 signoff:
 	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) --output-sync=target release-build
-	signoff run signoff/rroi_port.toml -j 8 --out build/signoff/rroi-port $(SIGNOFF_FLAGS)
-	$(MAKE) port-own-checks
-	signoff run signoff/rroi_port1067.toml -j 8 --out build/signoff/rroi-port1067 $(SIGNOFF_FLAGS)
-	$(MAKE) port1067-own-checks
-
-signoff-withdrawn:
-	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) --output-sync=target release-build g1067-layout
 	signoff run signoff/rroi.toml -j 8 --out build/signoff/rroi $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SIGNOFF_REPORTS=build/signoff/rroi/report.json
 	signoff run signoff/rroi_eco.toml -j 8 --out build/signoff/rroi-eco $(SIGNOFF_FLAGS)
@@ -110,6 +102,14 @@ signoff-withdrawn:
 	$(MAKE) spare-own-checks
 	signoff run signoff/rroi_metal.toml -j 8 --out build/signoff/rroi-metal $(SIGNOFF_FLAGS)
 	$(MAKE) metal-own-checks
+	$(MAKE) --no-print-directory signoff-offered
+
+signoff-offered:
+	$(MAKE) --no-print-directory -j $(RELEASE_JOBS) --output-sync=target release-build
+	signoff run signoff/rroi_port.toml -j 8 --out build/signoff/rroi-port $(SIGNOFF_FLAGS)
+	$(MAKE) port-own-checks
+	signoff run signoff/rroi_port1067.toml -j 8 --out build/signoff/rroi-port1067 $(SIGNOFF_FLAGS)
+	$(MAKE) port1067-own-checks
 
 # The cycle model's prediction of the sustained workload at three memory
 # latencies: the bench's 100 cycles (93.75 ns at grade 1067), 107 and 114
