@@ -50,10 +50,10 @@ configurations stay in the tree, because the offered releases are built on
 them. Release 1.6 is built on the patches of releases 1.1 to 1.5 and on the
 layouts of releases 1.4 and 1.5, release 1.7 on release 1.2's sources and
 stages, and both are held to release 1.1's layout at the block's edge.
-``make signoff`` builds every layout that the offered releases need and
-signs off releases 1.6 and 1.7. ``make signoff-withdrawn`` signs off the
-six withdrawn releases, as their release commits did. Sections 1 to 6
-describe the withdrawn releases as they were released.
+``make signoff`` still rebuilds and signs off every release, the withdrawn
+ones as they were released, and ``make signoff-offered`` signs off releases
+1.6 and 1.7 alone. Sections 1 to 6 describe the withdrawn releases as they
+were released.
 
 1. Release 1.0 (withdrawn)
 ==========================

@@ -73,12 +73,15 @@ Own checks of release 1.7                 3.3 min
 Whole run                                 106 min (1 h 46 min)
 ========================================  ==========
 
-The run peaked at 13.0 GB. The six withdrawn releases' sign-offs are no
-longer part of the release run (``make signoff-withdrawn`` runs them), and
-release 1.2's layout is not built by it.
+The run peaked at 13.0 GB. At commit 0c15b7f ``make signoff`` signed off
+the offered releases alone and did not build release 1.2's layout. Later
+commits give that run the name ``make signoff-offered`` and make ``make
+signoff`` sign off every release again, the withdrawn ones first, as
+before; run 32 signs the withdrawn releases off on this run's build.
 
 4. Not run
 ==========
 
-The sign-offs of the withdrawn releases were not run. The rest is as listed
-in the README's Status section, and signoff/pending is empty.
+The sign-offs of the withdrawn releases were not part of this run (run
+32). The rest is as listed in the README's Status section, and
+signoff/pending is empty.

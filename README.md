@@ -139,10 +139,10 @@ The other targets are listed below.
 |---|---|
 | `make synth`, `make place` | synthesized netlist, placed database |
 | `make layout` | clock tree, routing, fill, final DEF and GDS, and the views |
-| `make views` | views in build/views (release 1.0), build/views/eco (release 1.1), build/views/lp (release 1.3) and build/views/spare (release 1.4): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode; the hand-off views of the offered releases are in build/views/port (`make port`) and build/views/port1067 (`make port1067`) |
+| `make views` | views in build/views (release 1.0), build/views/eco (release 1.1), build/views/1067 (release 1.2), build/views/lp (release 1.3) and build/views/spare (release 1.4): GDS, LEF, Liberty SS and FF, netlist, SPEF SS and FF, SDC of each mode; the hand-off views of the offered releases are in build/views/port (`make port`) and build/views/port1067 (`make port1067`) |
 | `make eco` | release 1.1 (withdrawn): the patched copy of RTL and bench (eco/), its reference synthesis, the derived netlist edit, the ECO on the routed release 1.0 database (flow/eco.tcl), GDS and views |
-| `make signoff` | from a clean checkout, the layouts and views of releases 1.0, 1.1, 1.3, 1.4, 1.5, 1.6 and 1.7, built side by side (`RELEASE_JOBS`, 2 by default), then the sign-offs of the offered releases, each with its own checks: signoff/rroi_port.toml and rroi_port1067.toml; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-withdrawn` | the same build with release 1.2's layout, then the sign-offs of the six withdrawn releases with their own checks, as their release commits ran them |
+| `make signoff` | from a clean checkout, the layouts and views of releases 1.0 to 1.7, built side by side (`RELEASE_JOBS`, 2 by default), then one after another the sign-off of each release with its own checks: signoff/rroi.toml, rroi_eco.toml, rroi_1067.toml, rroi_lp.toml, rroi_spare.toml, rroi_metal.toml, rroi_port.toml and rroi_port1067.toml; `make signoff SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-offered` | the same build, then the sign-offs of the offered releases 1.6 and 1.7 alone, with their own checks |
 | `make g1067` | release 1.2, grade 1067 (withdrawn): its copy of release 1.1's sources (build/1067/src, `clk` at 0.9375 ns), synthesis, layout, reports, GDS and views; `make g1067-place` stops at placement and prints the slack by class |
 | `make g1067-own-checks` | the own checks on the grade's build, its RTL against release 1.1's, its LEF pins against release 1.1's, and its floorplan check with the 48% ceiling; `make g1067-own-checks-bad` runs each on a broken input |
 | `make g1067-classes`, `make g1067-congestion` | routed slack by class beside release 1.1's; the crossbar's global-route usage beside release 1.0's |
@@ -175,7 +175,7 @@ The other targets are listed below.
 | `make model` | reference model checks and the Murphi slot-protocol models (needs `rumur`) |
 
 Each release has its own sign-off configuration, which includes its limits.
-Those of the withdrawn releases, 1.0 to 1.5, stay for `make signoff-withdrawn`.
+Those of the withdrawn releases, 1.0 to 1.5, stay, and `make signoff` runs them as released.
 
 | release | sign-off | limits |
 |---|---|---|
