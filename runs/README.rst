@@ -44,6 +44,7 @@ Run  Commit   Stage reached       WNS (ps)   TNS     Hold (ps)  Overflow  DRC   
 29   6bf50a1  release sign-off    +74.2      0       +8.1       0         0     10,555     1.6 alone, clean checkout, PASS
 30   6bf2567  whole sign-off      +51.4      0       +8.3       0         0     10,510     release 1.7, grade 1067, PASS
 31   0c15b7f  release sign-off    +74.2      0       +8.1       0         0     10,555     1.6 and 1.7 PASS, one checkout
+32   0c15b7f  release sign-off    +32.1      0       +0.9       0         0     10,440     1.0-1.5 PASS on run 31's build
 ===  =======  ==================  =========  ======  =========  ========  ====  =========  ===============================
 
 Records:
@@ -79,6 +80,7 @@ Records:
 * 29_release16_rebuild.rst
 * 30_release17.rst
 * 31_release_run.rst
+* 32_withdrawn_signoff.rst
 
 runs/signoff.csv holds the main figures of run 13 (rows rroi), of run 15
 (rows rroi-eco), of run 18 (rows rroi-1067, speed grade 1067 at 0.9375 ns)

@@ -57,7 +57,9 @@ the grade's (clock and crossings 0.9375 ns, SRAMs at 3.42 mW).
 Every target above is met by both offered releases, and signoff/pending is
 empty. Both were rebuilt from one clean checkout of 0c15b7f and signed off
 at the release bars ([run 31](runs/31_release_run.rst)), which makes that
-commit the release commit of each.
+commit the release commit of each. The same build signed off releases
+1.0 to 1.5 again at the release bars, each with every recorded figure held
+([run 32](runs/32_withdrawn_signoff.rst)).
 
 ## Status
 
